@@ -171,3 +171,27 @@ Using ``2^e`` in place of ``2^e * d`` for a parallel axis keeps the ray's positi
 that axis. Multiplying by the infinite component instead would give
 ``-inf + inf`` for both planes of any child with the origin inside the slab, and the
 box could not be told from one beside it.
+
+Signs, zeros and NaNs
+---------------------
+
+These rules complete the arithmetic where IEEE 754 leaves a choice or the rules above
+do not reach.
+
+* A sum of two zeros of one sign keeps that sign. Any other exact zero sum is ``+0``
+  when rounded up and ``-0`` when rounded down.
+* The sign of a zero product is the exclusive OR of the operand signs, zero times an
+  infinity included. ``lo * scale`` with ``lo = 0`` takes the sign of ``scale``.
+* Every NaN that an addition or multiplication produces is ``0x7FC00000``.
+* A NaN inverse direction gives a NaN scale. A zero or subnormal inverse direction
+  gives a zero scale and is not a parallel axis, so every box is hit at ``t = 0`` on that
+  axis.
+* ``max`` and ``min`` order ``-0`` below ``+0``. With a NaN operand they return the
+  first NaN in the order x, y, z, then ``t_min`` or ``t_max``, unchanged. Subnormal
+  ``t_min`` and ``t_max`` are read as zero of the same sign.
+* A slot that is not present has entry, child index, count and hit of zero, and follows
+  the present slots in the order, by slot. Inner child indices wrap at 26 bits and leaf
+  bases at 32 bits.
+* The inner children pushed and visited are those found in step 1 of a visit. They are
+  not tested again after the node's distances arrive.
+* The root is the node whose root flag is set.
