@@ -184,8 +184,8 @@ do not reach.
   infinity included. ``lo * scale`` with ``lo = 0`` takes the sign of ``scale``.
 * Every NaN that an addition or multiplication produces is ``0x7FC00000``.
 * A NaN inverse direction gives a NaN scale. A zero or subnormal inverse direction
-  gives a zero scale and is not a parallel axis, so every box is hit at ``t = 0`` on that
-  axis.
+  gives a zero scale and is not a parallel axis, so that axis gives a near and far of
+  zero for every box.
 * ``max`` and ``min`` order ``-0`` below ``+0``. With a NaN operand they return the
   first NaN in the order x, y, z, then ``t_min`` or ``t_max``, unchanged. Subnormal
   ``t_min`` and ``t_max`` are read as zero of the same sign.
