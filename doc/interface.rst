@@ -76,7 +76,9 @@ Ray port
        binary32); tag in 263:256
 
 ``ray_ready`` is high when the dispatch register is empty, ``CTRL.ENABLE`` is set and
-no BIST or invalidation runs. A ray is held in the dispatch register until a lane has
+no BIST or invalidation runs. After a ``COMMAND`` write with ``BIST_START`` or
+``INVALIDATE``, ``ray_ready`` also stays low for the next ten cycles, accepted or
+refused, while the idle view of the partitions settles. A ray is held in the dispatch register until a lane has
 a free slot and its tag is not in flight. A tag is in flight from the cycle its ray
 is taken until its end-of-ray record is accepted. The lane is chosen round robin among
 the lanes with a free slot. Tags are unique among rays in flight. Two rays with one

@@ -125,8 +125,9 @@ Resets
 
 ``rst_n`` resets the ``clk`` domain and ``axi_rst_n`` the ``axi_clk`` domain. Both are
 active low and synchronous. Each is registered at its pin and pipelined into the
-partitions, three ``clk`` stages for ``rst_n`` and two ``axi_clk`` stages for
-``axi_rst_n``. Every flop has a synchronous reset, because no ASAP7 scan flop has an
+partitions. ``rst_n`` passes two flops in the top and the input flop of each
+partition, so that it reaches the last partition flop three ``clk`` edges after the
+pin. ``axi_rst_n`` passes two ``axi_clk`` flops. Every flop has a synchronous reset, because no ASAP7 scan flop has an
 asynchronous one.
 
 ``rst_n`` must stay low for at least 32 cycles of ``clk``. Three cycles carry it to the

@@ -82,8 +82,14 @@ capture register. A macro's output holds its last read until the next read.
      - as above, with 7-bit addresses
 
 Each wrapper also has ``clk``, ``rst_n`` (for the capture register), and ``bist_mode``,
-``bist_ce`` (single port) or ``bist_ren`` and ``bist_wen`` (two-port), ``bist_we``,
-``bist_addr`` and ``bist_wdata`` driven by its collar. ``rtu_bist_collar`` is
+``test_mode``, and ``bist_ce`` (single port) or ``bist_ren`` and ``bist_wen``
+(two-port), ``bist_we``, ``bist_addr`` and ``bist_wdata`` driven by its collar. While
+``test_mode`` is high the mux selects the collar, whose enables are then held low, so
+that scan capture cycles never write a macro.
+
+The behavioural models read as follows. A write does not change the read output. A
+two-port read and write of one word in the same cycle returns the old word. A word that
+was never written reads as unknown. ``rtu_bist_collar`` is
 parameterized by depth and width and serves both kinds.
 
 Macro map

@@ -1,0 +1,54 @@
+module fakeram_32x46 (
+  input  logic        clk,
+  input  logic        ce_in,
+  input  logic        we_in,
+  input  logic [4:0]  addr_in,
+  input  logic [45:0] wd_in,
+  output logic [45:0] rd_out
+);
+
+  logic [45:0] memory [32];
+  logic stuck;
+  string fault;
+
+  // +mem_fault=TEXT holds bit 0 of word 0 at one in every model whose path contains TEXT
+  initial begin
+    stuck = 1'b0;
+    if ($value$plusargs("mem_fault=%s", fault)) begin
+      stuck = contains($sformatf("%m"), fault);
+    end
+  end
+
+  function automatic logic contains(string text, string part);
+    for (int i = 0; i + part.len() <= text.len(); i++) begin
+      if (text.substr(i, i + part.len() - 1) == part) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // a write is not a read, so the output keeps its last read
+  always_ff @(posedge clk) begin
+    if (ce_in === 1'b1 && we_in === 1'b1 && ^addr_in !== 1'bx) begin
+      memory[addr_in] <= wd_in;
+    end
+    if (ce_in === 1'b1 && we_in === 1'b0 && ^addr_in !== 1'bx) begin
+      rd_out <= memory[addr_in];
+      if (stuck && addr_in == 0) begin
+        rd_out[0] <= 1'b1;
+      end
+    end
+
+    // unknown controls spoil the array and the output, as in the kit's model
+    if (ce_in === 1'bx || (ce_in === 1'b1 && (we_in === 1'bx || ^addr_in === 1'bx))) begin
+      rd_out <= 'x;
+      if (we_in !== 1'b0) begin
+        for (int i = 0; i < 32; i++) begin
+          memory[i] <= 'x;
+        end
+      end
+    end
+  end
+
+endmodule

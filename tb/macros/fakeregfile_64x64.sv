@@ -1,0 +1,59 @@
+module fakeregfile_64x64 (
+  input  logic        rclk,
+  input  logic        ren_in,
+  input  logic [5:0]  raddr_in,
+  output logic [63:0] rdata_out,
+  input  logic        wclk,
+  input  logic        wen_in,
+  input  logic [5:0]  waddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in
+);
+
+  logic [63:0] memory [64];
+  logic stuck;
+  string fault;
+
+  // +mem_fault=TEXT holds bit 0 of word 0 at one in every model whose path contains TEXT
+  initial begin
+    stuck = 1'b0;
+    if ($value$plusargs("mem_fault=%s", fault)) begin
+      stuck = contains($sformatf("%m"), fault);
+    end
+  end
+
+  function automatic logic contains(string text, string part);
+    for (int i = 0; i + part.len() <= text.len(); i++) begin
+      if (text.substr(i, i + part.len() - 1) == part) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // a masked write replaces the selected bits and keeps the others
+  always_ff @(posedge wclk) begin
+    if (wen_in === 1'b1 && ^waddr_in !== 1'bx) begin
+      memory[waddr_in] <= (wdata_in & wmask_in) | (memory[waddr_in] & ~wmask_in);
+    end
+    if (wen_in === 1'bx || (wen_in === 1'b1 && ^waddr_in === 1'bx)) begin
+      for (int i = 0; i < 64; i++) begin
+        memory[i] <= 'x;
+      end
+    end
+  end
+
+  // a read in the cycle of a write to the same word returns the old word
+  always_ff @(posedge rclk) begin
+    if (ren_in === 1'b1 && ^raddr_in !== 1'bx) begin
+      rdata_out <= memory[raddr_in];
+      if (stuck && raddr_in == 0) begin
+        rdata_out[0] <= 1'b1;
+      end
+    end
+    if (ren_in === 1'bx || (ren_in === 1'b1 && ^raddr_in === 1'bx)) begin
+      rdata_out <= 'x;
+    end
+  end
+
+endmodule
