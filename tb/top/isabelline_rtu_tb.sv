@@ -1,0 +1,1076 @@
+module isabelline_rtu_tb;
+
+  // register map (Interface, Registers)
+  localparam logic [11:0] CTRL = 12'h000;
+  localparam logic [11:0] ROOT = 12'h004;
+  localparam logic [11:0] COMMAND = 12'h008;
+  localparam logic [11:0] STATUS = 12'h00c;
+  localparam logic [11:0] BIST_FAIL = 12'h010;
+  localparam logic [11:0] ERROR = 12'h014;
+  localparam logic [11:0] DROP_COUNT = 12'h018;
+  localparam logic [11:0] RAYS_DONE = 12'h020;
+  localparam logic [11:0] NODE_FETCHES = 12'h024;
+  localparam logic [11:0] L1_REQUESTS = 12'h028;
+  localparam logic [11:0] CYCLES_BUSY = 12'h02c;
+  localparam logic [11:0] UNMAPPED = 12'h0f0;
+
+  localparam logic [31:0] BIST_START = 32'h1;
+  localparam logic [31:0] INVALIDATE = 32'h2;
+  localparam logic [31:0] CLEAR_COUNTERS = 32'h4;
+  localparam logic [31:0] IDLE = 32'h01;
+  localparam logic [31:0] BIST_BUSY = 32'h02;
+  localparam logic [31:0] BIST_DONE = 32'h04;
+  localparam logic [31:0] BIST_REFUSED = 32'h08;
+  localparam logic [31:0] INVALIDATE_DONE = 32'h10;
+  localparam logic [31:0] INVALIDATE_REFUSED = 32'h20;
+  localparam logic [31:0] STICKY = 32'h3c;
+
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam int CORE_RESET_CYCLES = 32;
+  localparam int AXI_RESET_CYCLES = 8;
+
+  // ports
+  logic clk;
+  logic axi_clk;
+  logic rst_n;
+  logic axi_rst_n;
+  logic ray_valid;
+  logic ray_ready;
+  logic [263:0] ray_data;
+  logic leaf_valid;
+  logic leaf_ready;
+  logic [63:0] leaf_data;
+  logic dist_valid;
+  logic [39:0] dist_data;
+  logic l1_req_valid;
+  logic l1_req_ready;
+  logic [31:0] l1_req_addr;
+  logic l1_fill_valid;
+  logic [255:0] l1_fill_data;
+  logic s_axi_awvalid;
+  logic s_axi_awready;
+  logic [11:0] s_axi_awaddr;
+  logic s_axi_wvalid;
+  logic s_axi_wready;
+  logic [31:0] s_axi_wdata;
+  logic [3:0] s_axi_wstrb;
+  logic s_axi_bvalid;
+  logic s_axi_bready;
+  logic [1:0] s_axi_bresp;
+  logic s_axi_arvalid;
+  logic s_axi_arready;
+  logic [11:0] s_axi_araddr;
+  logic s_axi_rvalid;
+  logic s_axi_rready;
+  logic [31:0] s_axi_rdata;
+  logic [1:0] s_axi_rresp;
+  logic scan_en;
+  logic test_mode;
+  logic [65:0] scan_in;
+  logic [65:0] scan_out;
+
+  // bench wiring
+  logic axi_edge;
+  logic record_valid;
+  logic [7:0] record_tag;
+  logic [31:0] record_distance;
+  logic [255:0] tag_busy;
+  int unsigned core_reset_epoch;
+  logic reset_quiet;
+  bit junk_mode = 0;
+
+  real period_ns = 1.25;
+  string test = "directed";
+  string case_root_directory = "tests/cases";
+  int unsigned seed = 1;
+  int unsigned misses = 0;
+  longint unsigned cycle = 0;
+
+  // the case in use
+  string case_name;
+  int unsigned case_root;
+  int unsigned case_rays;
+  int unsigned case_records;
+  int unsigned case_visits;
+  int unsigned case_image_base;
+  int unsigned case_image_lines;
+
+  // counts since the counters were last cleared
+  int unsigned rays_at_clear;
+  int unsigned requests_at_clear;
+  int unsigned drops_at_clear;
+  int unsigned drops_since_error_clear;
+
+  isabelline_rtu dut (
+    .clk,
+    .axi_clk,
+    .rst_n,
+    .axi_rst_n,
+    .ray_valid,
+    .ray_ready,
+    .ray_data,
+    .leaf_valid,
+    .leaf_ready,
+    .leaf_data,
+    .dist_valid,
+    .dist_data,
+    .l1_req_valid,
+    .l1_req_ready,
+    .l1_req_addr,
+    .l1_fill_valid,
+    .l1_fill_data,
+    .s_axi_awvalid,
+    .s_axi_awready,
+    .s_axi_awaddr,
+    .s_axi_wvalid,
+    .s_axi_wready,
+    .s_axi_wdata,
+    .s_axi_wstrb,
+    .s_axi_bvalid,
+    .s_axi_bready,
+    .s_axi_bresp,
+    .s_axi_arvalid,
+    .s_axi_arready,
+    .s_axi_araddr,
+    .s_axi_rvalid,
+    .s_axi_rready,
+    .s_axi_rdata,
+    .s_axi_rresp,
+    .scan_en,
+    .test_mode,
+    .scan_in,
+    .scan_out
+  );
+
+  rtu_tb_shader u_shader (
+    .clk,
+    .rst_n,
+    .ray_valid,
+    .ray_ready,
+    .ray_data,
+    .leaf_valid,
+    .leaf_ready,
+    .leaf_data,
+    .record_valid,
+    .record_tag,
+    .record_distance,
+    .tag_busy
+  );
+
+  rtu_tb_primitive u_primitive (
+    .clk,
+    .rst_n,
+    .junk_enable(junk_mode && reset_quiet),
+    .record_valid,
+    .record_tag,
+    .record_distance,
+    .tag_busy,
+    .dist_valid,
+    .dist_data
+  );
+
+  rtu_tb_l1 u_l1 (
+    .clk,
+    .rst_n,
+    .junk_enable(junk_mode && reset_quiet),
+    .l1_req_valid,
+    .l1_req_ready,
+    .l1_req_addr,
+    .l1_fill_valid,
+    .l1_fill_data
+  );
+
+  rtu_tb_axi_master u_axi (
+    .axi_clk,
+    .axi_rst_n,
+    .core_reset_epoch,
+    .s_axi_awvalid,
+    .s_axi_awready,
+    .s_axi_awaddr,
+    .s_axi_wvalid,
+    .s_axi_wready,
+    .s_axi_wdata,
+    .s_axi_wstrb,
+    .s_axi_bvalid,
+    .s_axi_bready,
+    .s_axi_bresp,
+    .s_axi_arvalid,
+    .s_axi_arready,
+    .s_axi_araddr,
+    .s_axi_rvalid,
+    .s_axi_rready,
+    .s_axi_rdata,
+    .s_axi_rresp
+  );
+
+  rtu_tb_monitor u_monitor (
+    .clk,
+    .rst_n,
+    .axi_edge,
+    .ray_ready,
+    .leaf_valid,
+    .leaf_ready,
+    .leaf_data,
+    .l1_req_valid,
+    .l1_req_ready,
+    .l1_req_addr,
+    .s_axi_awvalid,
+    .s_axi_awready,
+    .s_axi_wvalid,
+    .s_axi_wready,
+    .s_axi_arvalid,
+    .s_axi_arready,
+    .dist_valid,
+    .core_reset_epoch,
+    .reset_quiet
+  );
+
+  // axi_clk rises with every other rising edge of clk
+  initial begin
+    clk = 0;
+    axi_clk = 0;
+    axi_edge = 1;
+    forever begin
+      #(period_ns / 2.0);
+      clk = 1;
+      axi_clk = !axi_clk;
+      #(period_ns / 2.0);
+      clk = 0;
+      axi_edge = !axi_clk;
+    end
+  end
+
+  always @(posedge clk)
+    cycle++;
+
+  // spells of ray_ready low, which time the BIST at the port
+  longint unsigned ready_fall = 0;
+  int unsigned ready_low_cycles = 0;
+  int unsigned ready_spells = 0;
+  logic ready_before = 0;
+
+  always @(posedge clk) begin
+    if (ready_before && !ray_ready)
+      ready_fall = cycle;
+    if (!ready_before && ray_ready && ready_fall != 0) begin
+      ready_low_cycles = 32'(cycle - ready_fall);
+      ready_spells++;
+    end
+    ready_before = ray_ready;
+  end
+
+  initial begin
+    rst_n = 0;
+    axi_rst_n = 0;
+    scan_en = 0;
+    test_mode = 0;
+    scan_in = 0;
+  end
+
+  function automatic void miss(input string text);
+    misses++;
+    if (misses <= 40)
+      $display("miss: %s at %0t", text, $time);
+  endfunction
+
+  int unsigned random_state = 32'h1b873593;
+
+  function automatic int unsigned random_below(input int unsigned limit);
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return (limit == 0) ? 0 : random_state % limit;
+  endfunction
+
+  function automatic int unsigned all_misses();
+    return misses + u_shader.misses + u_primitive.misses + u_l1.misses + u_axi.misses
+         + u_monitor.misses;
+  endfunction
+
+  task automatic finish();
+    int unsigned total;
+
+    repeat (4) @(posedge clk);
+    total = all_misses();
+    $display("misses %0d (bench %0d, shader %0d, primitive %0d, l1 %0d, axi %0d, ports %0d)",
+             total, misses, u_shader.misses, u_primitive.misses, u_l1.misses, u_axi.misses,
+             u_monitor.misses);
+    if (total == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  task automatic clocks(input int unsigned count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // resets
+
+  task automatic core_reset_low(input int unsigned count);
+    @(posedge clk);
+    rst_n <= 0;
+    repeat (count) @(posedge clk);
+    rst_n <= 1;
+  endtask
+
+  task automatic axi_reset_low(input int unsigned count);
+    @(posedge axi_clk);
+    axi_rst_n <= 0;
+    repeat (count) @(posedge axi_clk);
+    axi_rst_n <= 1;
+    @(posedge axi_clk);
+  endtask
+
+  task automatic both_resets_low();
+    fork
+      core_reset_low(CORE_RESET_CYCLES);
+      axi_reset_low(AXI_RESET_CYCLES);
+    join
+  endtask
+
+  // the bench models forget what the tile forgets
+  function automatic void core_reset_seen();
+    rays_at_clear = u_shader.retired;
+    requests_at_clear = u_l1.requests;
+    drops_at_clear = u_primitive.injected;
+    drops_since_error_clear = 0;
+  endfunction
+
+  // registers
+
+  task automatic register_write(input logic [11:0] address, input logic [31:0] data);
+    logic [1:0] response;
+    bit completed;
+
+    u_axi.write(address, data, response, completed);
+    if (!completed)
+      miss($sformatf("write of 0x%03h did not complete", address));
+    else if (response !== OKAY)
+      miss($sformatf("write of 0x%03h answered %0d", address, response));
+  endtask
+
+  task automatic register_read(input logic [11:0] address, output logic [31:0] data);
+    logic [1:0] response;
+    bit completed;
+
+    u_axi.read(address, data, response, completed);
+    if (!completed)
+      miss($sformatf("read of 0x%03h did not complete", address));
+    else if (response !== OKAY)
+      miss($sformatf("read of 0x%03h answered %0d", address, response));
+  endtask
+
+  task automatic register_expect(input logic [11:0] address, input logic [31:0] mask,
+                                 input logic [31:0] expected, input string name);
+    logic [31:0] data;
+
+    register_read(address, data);
+    if ((data & mask) !== (expected & mask))
+      miss($sformatf("%s reads 0x%08h, expected 0x%08h under mask 0x%08h", name, data, expected, mask));
+  endtask
+
+  task automatic expect_reset_values();
+    register_expect(CTRL, 32'h1, 0, "CTRL after reset");
+    register_expect(ROOT, 32'h03ff_ffff, 0, "ROOT after reset");
+    register_expect(STATUS, 32'h3f, IDLE, "STATUS after reset");
+    register_expect(BIST_FAIL, 32'h0fff_ffff, 0, "BIST_FAIL after reset");
+    register_expect(ERROR, 32'h1, 0, "ERROR after reset");
+    register_expect(DROP_COUNT, '1, 0, "DROP_COUNT after reset");
+    register_expect(RAYS_DONE, '1, 0, "RAYS_DONE after reset");
+    register_expect(NODE_FETCHES, '1, 0, "NODE_FETCHES after reset");
+    register_expect(L1_REQUESTS, '1, 0, "L1_REQUESTS after reset");
+  endtask
+
+  task automatic configure();
+    register_write(ROOT, case_root);
+    register_write(CTRL, 1);
+  endtask
+
+  task automatic clear_counters();
+    register_write(COMMAND, CLEAR_COUNTERS);
+    rays_at_clear = u_shader.retired;
+    requests_at_clear = u_l1.requests;
+    drops_at_clear = u_primitive.injected;
+  endtask
+
+  // counters against what the bench counted at the ports
+  task automatic check_counters(input string when);
+    longint unsigned limit;
+
+    limit = cycle + 1000;
+    while (u_l1.queue_count > 0 && cycle < limit)
+      @(posedge clk);
+    clocks(16);
+    register_expect(RAYS_DONE, '1, u_shader.retired - rays_at_clear, {"RAYS_DONE ", when});
+    register_expect(L1_REQUESTS, '1, u_l1.requests - requests_at_clear, {"L1_REQUESTS ", when});
+    register_expect(DROP_COUNT, '1, u_primitive.injected - drops_at_clear, {"DROP_COUNT ", when});
+    register_expect(ERROR, 32'h1, (drops_since_error_clear > 0) ? 1 : 0, {"ERROR ", when});
+    register_expect(STATUS, IDLE | BIST_BUSY, IDLE, {"STATUS ", when});
+  endtask
+
+  // the environment's latencies and back-pressure
+  function automatic void environment(input string kind);
+    if (kind == "fast") begin
+      u_l1.latency_min = 20;
+      u_l1.latency_max = 40;
+      u_l1.beat_gap_max = 0;
+      u_l1.ready_pct = 100;
+      u_primitive.delay_min = 4;
+      u_primitive.delay_max = 16;
+      u_shader.gap_max = 0;
+      u_shader.leaf_ready_pct = 100;
+      u_axi.delay_max = 1;
+    end else if (kind == "harsh") begin
+      u_l1.latency_min = 0;
+      u_l1.latency_max = 120;
+      u_l1.beat_gap_max = 6;
+      u_l1.ready_pct = 50;
+      u_primitive.delay_min = 0;
+      u_primitive.delay_max = 60;
+      u_shader.gap_max = 8;
+      u_shader.leaf_ready_pct = 40;
+      u_axi.delay_max = 4;
+    end else begin
+      u_l1.latency_min = 0;
+      u_l1.latency_max = 40;
+      u_l1.beat_gap_max = 2;
+      u_l1.ready_pct = 80;
+      u_primitive.delay_min = 0;
+      u_primitive.delay_max = 20;
+      u_shader.gap_max = 3;
+      u_shader.leaf_ready_pct = 80;
+      u_axi.delay_max = 2;
+    end
+  endfunction
+
+  // cases
+
+  // a case directory as the reference model writes it (Reference model)
+  task automatic load_case(input string name);
+    logic [31:0] totals [9];
+    string directory;
+
+    directory = {case_root_directory, "/", name};
+    case_name = name;
+    for (int index = 0; index < 9; index++)
+      totals[index] = 32'hd7d7_d7d7;
+    $readmemh({directory, "/totals.hex"}, totals);
+    if (totals[6] == 32'hd7d7_d7d7 || totals[3] == 0) begin
+      miss($sformatf("case %s has no totals", name));
+      return;
+    end
+    case_image_base = totals[0];
+    case_image_lines = totals[1];
+    case_root = totals[2];
+    case_rays = totals[3];
+    case_records = totals[4];
+    case_visits = totals[6];
+    u_l1.load({directory, "/nodes.hex"}, case_image_base, case_image_lines);
+    u_shader.load(directory, case_rays, case_records);
+  endtask
+
+  // rays first to first + count - 1, until every one has ended and every distance is back
+  task automatic run_rays(input int unsigned first, input int unsigned count);
+    int unsigned retired_before;
+    longint unsigned limit;
+
+    retired_before = u_shader.retired;
+    u_shader.offer(first, count);
+    limit = cycle + 4000 + 400 * longint'(count)
+          + 100 * longint'(u_shader.ray_first[first + count - 1] + u_shader.ray_records[first + count - 1]
+                           - u_shader.ray_first[first]);
+    while (!(u_shader.finished() && u_primitive.owes_nothing()) && cycle < limit)
+      @(posedge clk);
+    if (cycle >= limit)
+      miss($sformatf("%s rays %0d to %0d: %0d of %0d ended before the time limit", case_name,
+                     first, first + count - 1, u_shader.retired - retired_before, count));
+    else
+      $display("%s: rays %0d to %0d ended by cycle %0d", case_name, first, first + count - 1, cycle);
+  endtask
+
+  task automatic run_case(input string name);
+    load_case(name);
+    configure();
+    run_rays(0, case_rays);
+    check_counters({"after case ", name});
+  endtask
+
+  // the driver invalidates the node cache after it changes the tree
+  task automatic invalidate();
+    logic [31:0] status;
+    int unsigned polls;
+
+    register_write(COMMAND, INVALIDATE);
+    polls = 0;
+    do begin
+      register_read(STATUS, status);
+      polls++;
+    end while ((status & (INVALIDATE_DONE | INVALIDATE_REFUSED)) == 0 && polls < 50);
+    if ((status & (INVALIDATE_REFUSED)) != 0)
+      miss("INVALIDATE refused on an idle tile");
+    else if ((status & (INVALIDATE_DONE)) == 0)
+      miss("INVALIDATE_DONE never set");
+    register_write(STATUS, INVALIDATE_DONE);
+    register_expect(STATUS, STICKY, 0, "STATUS after INVALIDATE_DONE cleared");
+  endtask
+
+  task automatic next_case(input string name);
+    load_case(name);
+    invalidate();
+    configure();
+    run_rays(0, case_rays);
+    check_counters({"after case ", name});
+  endtask
+
+  // start after both resets
+  task automatic bring_up();
+    both_resets_low();
+    core_reset_seen();
+    expect_reset_values();
+  endtask
+
+  // tests
+
+  task automatic test_directed();
+    environment("normal");
+    bring_up();
+    run_case("directed");
+    next_case("parallel");
+    next_case("extreme");
+  endtask
+
+  task automatic test_overflow();
+    environment("normal");
+    bring_up();
+    run_case("overflow");
+    u_shader.gap_max = 0;
+    next_case("tags");
+  endtask
+
+  task automatic test_workload();
+    logic [31:0] fetches;
+    logic [31:0] busy;
+    longint unsigned clear_cycle;
+    longint unsigned window;
+    real visits_per_cycle;
+    real hit_rate;
+
+    environment("fast");
+    bring_up();
+    load_case("workload");
+    configure();
+    clear_counters();
+    clear_cycle = cycle;
+    run_rays(0, case_rays);
+    window = u_shader.last_end_cycle - u_shader.first_take_cycle;
+    check_counters("after the workload");
+    register_read(NODE_FETCHES, fetches);
+    register_read(CYCLES_BUSY, busy);
+    if (fetches < case_visits)
+      miss($sformatf("NODE_FETCHES %0d is below the case's %0d node visits", fetches, case_visits));
+    if (longint'(busy) + 4 < window || longint'(busy) > cycle - clear_cycle)
+      miss($sformatf("CYCLES_BUSY %0d outside %0d to %0d", busy, window - 4, cycle - clear_cycle));
+    visits_per_cycle = real'(case_visits) / real'(window);
+    hit_rate = 100.0 * (1.0 - real'(u_l1.requests - requests_at_clear) / real'(case_visits));
+    $display("workload: %0d rays, %0d node visits, %0d cycles, %0d L1 requests, %0d node fetches, at most %0d fills outstanding",
+             case_rays, case_visits, window, u_l1.requests - requests_at_clear, fetches,
+             u_l1.most_outstanding);
+    $display("FIGURE node_visits_per_cycle %0.3f", visits_per_cycle);
+    $display("FIGURE hit_rate_pct %0.2f", hit_rate);
+    $display("FIGURE cycles %0d", window);
+  endtask
+
+  task automatic test_random();
+    int unsigned harsh_rays;
+    int unsigned more_rays;
+
+    environment("harsh");
+    bring_up();
+    load_case("workload");
+    configure();
+    harsh_rays = case_rays < 512 ? case_rays : 512;
+    run_rays(0, harsh_rays);
+    check_counters("after harsh traffic");
+    environment("normal");
+    u_shader.gap_max = 0;
+    more_rays = case_rays - harsh_rays < 256 ? case_rays - harsh_rays : 256;
+    if (more_rays == 0)
+      more_rays = harsh_rays < 256 ? harsh_rays : 256;
+    run_rays(harsh_rays % case_rays, more_rays);
+    check_counters("after more traffic");
+  endtask
+
+  // unknown-tag distances, counted and flagged on consecutive cycles too
+  task automatic drop(input int unsigned count, input int unsigned first_phase);
+    int unsigned seen;
+    bit quiet;
+
+    seen = u_monitor.distances_seen;
+    quiet = u_shader.in_flight == 0 && u_primitive.owed_total == 0;
+    u_primitive.inject(count, first_phase);
+    while (u_primitive.injecting())
+      @(posedge clk);
+    clocks(16);
+    quiet = quiet && u_shader.in_flight == 0 && u_primitive.owed_total == 0;
+    if (quiet && u_monitor.distances_seen - seen != count)
+      miss($sformatf("%0d unknown-tag distances asked for, %0d seen at the port", count,
+                     u_monitor.distances_seen - seen));
+    drops_since_error_clear += count;
+  endtask
+
+  task automatic test_errors();
+    logic [31:0] error;
+    int first_set;
+    int last_clear;
+    int unsigned transfer_cycles;
+    longint unsigned start;
+
+    environment("normal");
+    bring_up();
+
+    // strobes and address bits 1:0 are ignored, unmapped offsets read zero
+    u_axi.random_strobes = 1;
+    register_write(ROOT, 32'h0155_aa55);
+    register_expect(ROOT, 32'h03ff_ffff, 32'h0155_aa55, "ROOT after a write with random strobes");
+    register_write(ROOT | 12'h3, 32'h02aa_55aa);
+    register_expect(ROOT | 12'h1, 32'h03ff_ffff, 32'h02aa_55aa, "ROOT written and read at offsets 7 and 5");
+    u_axi.random_strobes = 0;
+    register_write(UNMAPPED, 32'hffff_ffff);
+    register_expect(UNMAPPED, '1, 0, "an unmapped offset");
+    register_expect(ROOT, 32'h03ff_ffff, 32'h02aa_55aa, "ROOT after a write to an unmapped offset");
+    register_expect(CTRL, 32'h1, 0, "CTRL after a write to an unmapped offset");
+    register_expect(COMMAND, '1, 0, "COMMAND");
+    register_write(STATUS, 32'h3);
+    register_expect(STATUS, 32'h3f, IDLE, "STATUS after writing its read-only bits");
+
+    // pairs starting at each axi_clk phase, then three in a row
+    drop(2, 0);
+    register_expect(DROP_COUNT, '1, 2, "DROP_COUNT after 2 distances on consecutive cycles, axi_clk phase 0 first");
+    drop(2, 1);
+    register_expect(DROP_COUNT, '1, 4, "DROP_COUNT after 2 more, axi_clk phase 1 first");
+    drop(3, 0);
+    register_expect(DROP_COUNT, '1, 7, "DROP_COUNT after 3 more on consecutive cycles");
+    drop(8, 1);
+    register_expect(DROP_COUNT, '1, 15, "DROP_COUNT after 8 more on consecutive cycles");
+    register_expect(ERROR, 32'h1, 1, "ERROR after dropped distances");
+    register_write(ERROR, 1);
+    drops_since_error_clear = 0;
+    register_expect(ERROR, 32'h1, 0, "ERROR after its clear");
+    register_expect(DROP_COUNT, '1, 15, "DROP_COUNT after the ERROR clear");
+
+    // One distance is dropped in each clock cycle around an ERROR clear in turn, from 12
+    // cycles before the write starts to 4 after it ends. A drop that the clear acts on
+    // leaves ERROR clear, every later one leaves it set, and no drop after a set one may
+    // be lost.
+    u_axi.delay_max = 0;
+    @(posedge axi_clk);
+    start = cycle;
+    register_write(ERROR, 1);
+    transfer_cycles = 32'(cycle - start);
+    first_set = transfer_cycles + 5;
+    last_clear = -13;
+    for (int offset = -12; offset <= int'(transfer_cycles) + 4; offset++) begin
+      @(posedge axi_clk);
+      fork
+        begin
+          if (offset < 0)
+            clocks(-offset);
+          register_write(ERROR, 1);
+        end
+        begin
+          if (offset > 0)
+            clocks(offset);
+          drop(1, 2);
+        end
+      join
+      clocks(24);
+      register_read(ERROR, error);
+      if (error[0] && offset < first_set)
+        first_set = offset;
+      if (!error[0])
+        last_clear = offset;
+      register_write(ERROR, 1);
+    end
+    drops_since_error_clear = 0;
+    if (first_set > int'(transfer_cycles) + 4)
+      miss("no drop around an ERROR clear left ERROR set");
+    if (last_clear < -12)
+      miss("no drop before an ERROR clear was cleared");
+    if (last_clear > first_set)
+      miss($sformatf("a drop %0d cycles into an ERROR clear was lost, one %0d cycles in was kept",
+                     last_clear, first_set));
+    $display("errors: ERROR stays set for a drop from cycle %0d of a %0d-cycle clear on",
+             first_set, transfer_cycles);
+    u_axi.delay_max = 2;
+
+    // drops in traffic, with tags that have no ray in flight
+    load_case("directed");
+    configure();
+    clear_counters();
+    fork
+      run_rays(0, case_rays);
+      for (int burst = 0; burst < 8; burst++) begin
+        clocks(20 + random_below(200));
+        drop(1 + burst % 3, 32'(burst[0]));
+      end
+    join
+    check_counters("after drops in traffic");
+    register_write(ERROR, 1);
+    drops_since_error_clear = 0;
+
+    // CLEAR_COUNTERS clears every counter
+    register_write(COMMAND, CLEAR_COUNTERS);
+    register_expect(DROP_COUNT, '1, 0, "DROP_COUNT after CLEAR_COUNTERS");
+    register_expect(RAYS_DONE, '1, 0, "RAYS_DONE after CLEAR_COUNTERS");
+    register_expect(NODE_FETCHES, '1, 0, "NODE_FETCHES after CLEAR_COUNTERS");
+    register_expect(L1_REQUESTS, '1, 0, "L1_REQUESTS after CLEAR_COUNTERS");
+    register_expect(CYCLES_BUSY, '1, 0, "CYCLES_BUSY after CLEAR_COUNTERS");
+    register_expect(ERROR, 32'h1, 0, "ERROR after CLEAR_COUNTERS");
+  endtask
+
+  // ray_ready is low while the BIST runs, which times it at the port
+  task automatic bist(input logic [31:0] command, output int unsigned cycles);
+    logic [31:0] status;
+    int unsigned polls;
+    int unsigned spells;
+    longint unsigned start;
+
+    spells = ready_spells;
+    start = cycle;
+    if (!ray_ready)
+      miss("ray_ready low before BIST_START");
+    register_write(COMMAND, command);
+    register_expect(STATUS, BIST_BUSY | BIST_DONE, BIST_BUSY, "STATUS while the BIST runs");
+    while (ready_spells == spells && cycle < start + 20000)
+      @(posedge clk);
+    cycles = ready_low_cycles;
+    if (ready_spells == spells)
+      miss("ray_ready did not fall and rise again after BIST_START");
+    polls = 0;
+    do begin
+      register_read(STATUS, status);
+      polls++;
+    end while ((status & BIST_DONE) == 0 && polls < 20);
+    if ((status & (BIST_DONE)) == 0)
+      miss("BIST_DONE not set after ray_ready rose");
+    if ((status & (BIST_BUSY | BIST_REFUSED)) != 0)
+      miss($sformatf("STATUS 0x%02h after the BIST", status));
+  endtask
+
+  // an idle tile can start the BIST, a busy one refuses it and carries on
+  task automatic refused_with_rays(input logic [31:0] command, input logic [31:0] refused_bit,
+                                   input string name, input int unsigned first,
+                                   input int unsigned count);
+    logic [31:0] status;
+    logic [31:0] fail_before;
+
+    register_read(BIST_FAIL, fail_before);
+    u_shader.leaf_hold = 1;
+    u_shader.offer(first, count);
+    while (u_shader.in_flight < 4 && u_shader.next_ray < first + count)
+      @(posedge clk);
+    clocks(8);
+    if (u_shader.in_flight == 0)
+      miss({name, ": no ray in flight"});
+    register_write(COMMAND, command);
+    register_read(STATUS, status);
+    if ((status & (refused_bit)) == 0)
+      miss($sformatf("%s with rays in flight: STATUS 0x%02h", name, status));
+    if ((status & (BIST_BUSY | BIST_DONE | INVALIDATE_DONE | IDLE)) != 0)
+      miss($sformatf("%s with rays in flight: STATUS 0x%02h", name, status));
+    register_expect(BIST_FAIL, '1, fail_before, {"BIST_FAIL after a refused ", name});
+    u_shader.leaf_hold = 0;
+    while (!(u_shader.finished() && u_primitive.owes_nothing()))
+      @(posedge clk);
+    register_write(STATUS, refused_bit);
+    register_expect(STATUS, STICKY, 0, {"STATUS after the refusal of ", name, " was cleared"});
+  endtask
+
+  task automatic test_bist();
+    int unsigned cycles;
+
+    environment("normal");
+    bring_up();
+    register_write(CTRL, 1);
+    clocks(8);
+    bist(BIST_START, cycles);
+    $display("FIGURE bist_cycles %0d", cycles);
+    register_expect(BIST_FAIL, 32'h0fff_ffff, 0, "BIST_FAIL after the BIST");
+    register_write(STATUS, BIST_DONE);
+    register_expect(STATUS, STICKY, 0, "STATUS after BIST_DONE cleared");
+
+    load_case("directed");
+    configure();
+    run_rays(0, case_rays);
+    refused_with_rays(BIST_START, BIST_REFUSED, "BIST_START", 0, case_rays);
+    refused_with_rays(INVALIDATE, INVALIDATE_REFUSED, "INVALIDATE", 0, case_rays);
+
+    // both bits start the BIST alone
+    clocks(8);
+    bist(BIST_START | INVALIDATE, cycles);
+    register_expect(STATUS, STICKY, BIST_DONE, "STATUS after BIST_START and INVALIDATE together");
+    register_write(STATUS, BIST_DONE);
+
+    // traffic after the BIST, then a reset in the middle of one
+    run_rays(0, case_rays);
+    check_counters("after traffic that followed the BIST");
+    fork
+      register_write(COMMAND, BIST_START);
+      begin
+        clocks(300);
+        core_reset_low(CORE_RESET_CYCLES);
+      end
+    join
+    core_reset_seen();
+    clocks(8);
+    expect_reset_values();
+    configure();
+    run_rays(0, case_rays);
+    check_counters("after a reset in the middle of the BIST");
+  endtask
+
+  // +mem_fault=TEXT makes the macro models whose names hold TEXT keep one bit stuck
+  task automatic test_bist_fault();
+    logic [31:0] expected;
+    string fault;
+    int unsigned cycles;
+
+    if (!$value$plusargs("mem_fault=%s", fault))
+      miss("bist_fault needs +mem_fault");
+    if (!$value$plusargs("bist_expect=%h", expected))
+      miss("bist_fault needs +bist_expect");
+    environment("normal");
+    bring_up();
+    register_write(CTRL, 1);
+    clocks(8);
+    for (int run = 0; run < 2; run++) begin
+      bist(BIST_START, cycles);
+      register_expect(BIST_FAIL, 32'h0fff_ffff, expected, {"BIST_FAIL with a fault in ", fault});
+      register_write(STATUS, BIST_DONE);
+    end
+  endtask
+
+  // the refit case, two images of one tree with rays for each
+  task automatic test_invalidate();
+    environment("normal");
+    bring_up();
+    load_case("refit/first");
+    configure();
+    refused_with_rays(INVALIDATE, INVALIDATE_REFUSED, "INVALIDATE", 0, case_rays);
+    check_counters("after the first image");
+    load_case("refit/second");
+    invalidate();
+    run_rays(0, case_rays);
+    check_counters("after the second image");
+  endtask
+
+  // a core reset with fills and distances owed, a ray offered through it and a register
+  // read waiting on it
+  task automatic core_reset_in_traffic(input int unsigned start_delay, input int unsigned rays);
+    invalidate();
+    u_shader.offer(0, rays);
+    clocks(start_delay);
+    while (!(u_l1.queue_count > 0 && u_primitive.owed_total > 0) && !u_shader.finished())
+      @(posedge clk);
+    if (u_shader.finished())
+      miss("the rays ended before a fill and a distance were owed together");
+    $display("resets: core reset at cycle %0d with %0d rays in flight, %0d fills and %0d distances owed",
+             cycle, u_shader.in_flight, u_l1.queue_count, u_primitive.owed_total);
+    junk_mode = 1;
+    fork
+      core_reset_low(CORE_RESET_CYCLES);
+      begin
+        clocks(12);
+        u_shader.offer(0, rays);
+        register_expect(ROOT, '1, 0, "ROOT read across a core reset");
+      end
+    join
+    junk_mode = 0;
+    core_reset_seen();
+    register_expect(RAYS_DONE, '1, 0, "RAYS_DONE after a core reset");
+    register_expect(DROP_COUNT, '1, 0, "DROP_COUNT after a core reset with distances on the port");
+    configure();
+    while (!(u_shader.finished() && u_primitive.owes_nothing()))
+      @(posedge clk);
+    check_counters("after a core reset in traffic");
+  endtask
+
+  // an AXI reset in a transfer while rays flow, which the core and the registers ride out
+  task automatic axi_reset_in_transfer(input int unsigned offset);
+    logic [31:0] data;
+    logic [1:0] response;
+    bit completed;
+
+    fork
+      if (offset[0])
+        u_axi.write(CTRL, 1, response, completed);
+      else
+        u_axi.read(ROOT, data, response, completed);
+      begin
+        clocks(offset);
+        axi_reset_low(AXI_RESET_CYCLES);
+      end
+    join
+    $display("resets: AXI reset %0d cycles into a %0s at cycle %0d, %0d rays in flight, transfer %0s",
+             offset, offset[0] ? "write" : "read", cycle, u_shader.in_flight,
+             completed ? "completed" : "lost");
+    register_expect(ROOT, '1, case_root, "ROOT after an AXI reset");
+    register_expect(CTRL, '1, 1, "CTRL after an AXI reset");
+  endtask
+
+  task automatic test_resets();
+    int unsigned rays;
+
+    environment("normal");
+    u_l1.latency_min = 40;
+    u_l1.latency_max = 120;
+    bring_up();
+    load_case("workload");
+    rays = case_rays < 192 ? case_rays : 192;
+    configure();
+    for (int round = 0; round < 3; round++)
+      core_reset_in_traffic(20 + random_below(200), rays);
+    u_shader.offer(0, rays);
+    for (int round = 0; round < 6; round++) begin
+      clocks(random_below(100));
+      if (u_shader.finished())
+        u_shader.offer(0, rays);
+      clocks(8);
+      axi_reset_in_transfer(random_below(24));
+    end
+    while (!(u_shader.finished() && u_primitive.owes_nothing()))
+      @(posedge clk);
+    check_counters("after AXI resets in traffic");
+  endtask
+
+  // Resets at their minimum length, alone and together, starting in each cycle of a
+  // register transfer, with a transfer in the first cycle after. An interrupted write
+  // stores the value that the register holds after the reset whether it acts or not,
+  // which is CTRL = 1 for an AXI reset alone and CTRL = 0 when the core is reset.
+  task automatic reset_in_transfer(input int unsigned which, input int unsigned offset,
+                                   input bit write);
+    logic [31:0] data;
+    logic [1:0] response;
+    bit completed;
+
+    @(posedge axi_clk);
+    fork
+      if (write)
+        u_axi.write(CTRL, (which == 1) ? 1 : 0, response, completed);
+      else
+        u_axi.read(ROOT, data, response, completed);
+      begin
+        clocks(offset);
+        case (which)
+          0: core_reset_low(CORE_RESET_CYCLES);
+          1: axi_reset_low(AXI_RESET_CYCLES);
+          2: both_resets_low();
+          default: fork
+            core_reset_low(CORE_RESET_CYCLES);
+            axi_reset_low(CORE_RESET_CYCLES / 2 + 4);
+          join
+        endcase
+      end
+    join
+    if (which == 1) begin
+      register_expect(ROOT, '1, case_root, "ROOT after an AXI reset");
+      register_expect(CTRL, '1, 1, "CTRL after an AXI reset");
+    end else begin
+      core_reset_seen();
+      register_expect(ROOT, '1, 0, "ROOT after a core reset");
+      register_expect(CTRL, '1, 0, "CTRL after a core reset");
+      register_expect(RAYS_DONE, '1, 0, "RAYS_DONE after a core reset");
+      configure();
+    end
+  endtask
+
+  task automatic test_reset_sweep();
+    logic [31:0] data;
+    int unsigned transfer_cycles;
+    longint unsigned start;
+    int unsigned rays;
+
+    environment("normal");
+    u_axi.delay_max = 0;
+    bring_up();
+    load_case("directed");
+    configure();
+    rays = case_rays < 8 ? case_rays : 8;
+    start = cycle;
+    register_read(ROOT, data);
+    transfer_cycles = 32'(cycle - start);
+    $display("reset sweep: a register read takes %0d cycles", transfer_cycles);
+    for (int unsigned which = 0; which < 4; which++) begin
+      $display("reset sweep: %s from cycle %0d", which == 0 ? "core reset" : which == 1 ? "AXI reset" :
+               which == 2 ? "both resets, AXI released first" : "both resets, core released first", cycle);
+      for (int unsigned offset = 0; offset <= transfer_cycles + 2; offset++) begin
+        u_shader.offer(0, rays);
+        clocks(random_below(40));
+        reset_in_transfer(which, offset, offset[0]);
+        if (offset % 4 == 0 || which == 1)
+          run_rays(0, rays);
+        else
+          u_shader.offer(0, 0);
+        while (!(u_shader.finished() && u_primitive.owes_nothing()))
+          @(posedge clk);
+      end
+    end
+
+    // a read waits through the end of a core reset, released in each of its cycles
+    for (int unsigned offset = 0; offset <= transfer_cycles + 2; offset++) begin
+      fork
+        core_reset_low(CORE_RESET_CYCLES);
+        begin
+          clocks(CORE_RESET_CYCLES - offset > 10 ? CORE_RESET_CYCLES - offset : 10);
+          register_expect(ROOT, '1, 0, "ROOT read across the end of a core reset");
+        end
+      join
+      core_reset_seen();
+    end
+    configure();
+    run_rays(0, case_rays);
+    check_counters("after the reset sweep");
+  endtask
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.25;
+    if (!$value$plusargs("test=%s", test))
+      test = "directed";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("cases=%s", case_root_directory))
+      case_root_directory = "tests/cases";
+    u_shader.seed(seed);
+    u_primitive.seed(seed);
+    u_l1.seed(seed);
+    u_axi.seed(seed);
+    random_state ^= seed;
+    $display("test %s, seed %0d, clk period %0.3f ns", test, seed, period_ns);
+
+    case (test)
+      "directed": test_directed();
+      "overflow": test_overflow();
+      "workload": test_workload();
+      "random": test_random();
+      "errors": test_errors();
+      "bist": test_bist();
+      "bist_fault": test_bist_fault();
+      "invalidate": test_invalidate();
+      "resets": test_resets();
+      "reset_sweep": test_reset_sweep();
+      default: miss($sformatf("no test named %s", test));
+    endcase
+    finish();
+  end
+
+  // watchdog
+  initial begin
+    #(period_ns * 500000.0);
+    miss("watchdog: the run did not end within 500,000 cycles");
+    finish();
+  end
+
+endmodule

@@ -1,0 +1,287 @@
+module rtu_tb_shader (
+  input  logic         clk,
+  input  logic         rst_n,
+  output logic         ray_valid,
+  input  logic         ray_ready,
+  output logic [263:0] ray_data,
+  input  logic         leaf_valid,
+  output logic         leaf_ready,
+  input  logic [63:0]  leaf_data,
+  output logic         record_valid,
+  output logic [7:0]   record_tag,
+  output logic [31:0]  record_distance,
+  output logic [255:0] tag_busy
+);
+
+  localparam int MAX_RAYS = 8192;
+  localparam int MAX_RECORDS = 131072;
+  localparam int TAG_QUEUE = 4;
+  localparam logic [31:0] NO_HIT = 32'h7f800000;
+
+  // a value no case holds, to find lines that a file did not give
+  localparam logic [7:0] UNREAD = 8'hd7;
+
+  // the case
+  logic [263:0] rays [MAX_RAYS];
+  logic [31:0] ray_first [MAX_RAYS];
+  logic [31:0] ray_records [MAX_RAYS];
+  logic [63:0] records [MAX_RECORDS];
+  logic [31:0] distances [MAX_RECORDS];
+  int unsigned ray_total = 0;
+
+  // settings
+  int unsigned gap_max = 3;
+  int unsigned leaf_ready_pct = 80;
+  bit leaf_hold = 0;
+
+  int unsigned misses = 0;
+  int unsigned taken = 0;
+  int unsigned retired = 0;
+  int unsigned leaf_records = 0;
+  int unsigned lost = 0;
+  longint unsigned cycle = 0;
+  longint unsigned first_take_cycle = 0;
+  longint unsigned last_end_cycle = 0;
+  int unsigned random_state = 32'h85ebca6b;
+
+  // offering
+  int unsigned next_ray = 0;
+  int unsigned end_ray = 0;
+  int unsigned port_ray = 0;
+  int unsigned gap_left = 0;
+
+  // rays taken, queued by tag in the order taken
+  int unsigned tag_ray [256][TAG_QUEUE];
+  int unsigned tag_head [256];
+  int unsigned tag_depth [256];
+  int unsigned tag_position [256];
+  int unsigned in_flight = 0;
+
+  initial begin
+    ray_valid = 0;
+    ray_data = 0;
+    leaf_ready = 0;
+    for (int tag = 0; tag < 256; tag++) begin
+      tag_head[tag] = 0;
+      tag_depth[tag] = 0;
+      tag_position[tag] = 0;
+    end
+  end
+
+  function automatic void miss(input string text);
+    misses++;
+    if (misses <= 20)
+      $display("miss: shader: %s at %0t", text, $time);
+  endfunction
+
+  function automatic int unsigned random_below(input int unsigned limit);
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return (limit == 0) ? 0 : random_state % limit;
+  endfunction
+
+  function automatic void seed(input int unsigned value);
+    random_state = value ^ 32'h85ebca6b;
+    if (random_state == 0)
+      random_state = 1;
+  endfunction
+
+  // offsets.hex gives the first record of each ray and, last, the record total; a leaf
+  // record's distance is on the same line of distances.hex
+  task automatic load(input string directory, input int unsigned ray_count,
+                      input int unsigned record_count);
+    logic [31:0] offsets [MAX_RAYS + 1];
+
+    if (ray_count > MAX_RAYS || record_count > MAX_RECORDS) begin
+      miss($sformatf("case of %0d rays and %0d records exceeds the model", ray_count, record_count));
+      return;
+    end
+    for (int unsigned ray = 0; ray <= ray_count; ray++)
+      offsets[ray] = {4{UNREAD}};
+    for (int unsigned ray = 0; ray < ray_count; ray++)
+      rays[ray] = {33{UNREAD}};
+    for (int unsigned record = 0; record < record_count; record++) begin
+      records[record] = {8{UNREAD}};
+      distances[record] = {4{UNREAD}};
+    end
+    $readmemh({directory, "/rays.hex"}, rays, 0, ray_count - 1);
+    $readmemh({directory, "/offsets.hex"}, offsets, 0, ray_count);
+    $readmemh({directory, "/records.hex"}, records, 0, record_count - 1);
+    $readmemh({directory, "/distances.hex"}, distances, 0, record_count - 1);
+    if (offsets[ray_count] != record_count)
+      miss($sformatf("case %s: offsets end at %0d, not at %0d records", directory,
+                     offsets[ray_count], record_count));
+    for (int unsigned ray = 0; ray < ray_count; ray++) begin
+      ray_first[ray] = offsets[ray];
+      ray_records[ray] = offsets[ray + 1] - offsets[ray];
+      if (rays[ray] == {33{UNREAD}} || offsets[ray + 1] <= offsets[ray]) begin
+        miss($sformatf("case %s: ray %0d unreadable", directory, ray));
+        break;
+      end
+    end
+    for (int unsigned record = 0; record < record_count; record++)
+      if (records[record] == {8{UNREAD}} || distances[record] == {4{UNREAD}}) begin
+        miss($sformatf("case %s: record %0d unreadable", directory, record));
+        break;
+      end
+    ray_total = ray_count;
+  endtask
+
+  // offer rays first to first + count - 1 in order
+  function automatic void offer(input int unsigned first, input int unsigned count);
+    next_ray = first;
+    end_ray = first + count;
+    gap_left = 0;
+    first_take_cycle = 0;
+    last_end_cycle = 0;
+  endfunction
+
+  function automatic bit finished();
+    return next_ray >= end_ray && !ray_valid && in_flight == 0;
+  endfunction
+
+  function automatic int unsigned head_ray(input int unsigned tag);
+    return tag_ray[tag][tag_head[tag]];
+  endfunction
+
+  // the record on the leaf port, as the case expects it
+  always_comb begin
+    int unsigned tag;
+    int unsigned ray;
+    int unsigned position;
+
+    tag = 32'(leaf_data[7:0]);
+    ray = 0;
+    position = 0;
+    record_tag = leaf_data[7:0];
+    record_valid = 0;
+    record_distance = NO_HIT;
+    if (rst_n && leaf_valid && leaf_ready && !leaf_data[8] && tag_depth[tag] > 0) begin
+      ray = head_ray(tag);
+      position = tag_position[tag];
+      record_valid = 1;
+      if (position < ray_records[ray])
+        record_distance = distances[ray_first[ray] + position];
+    end
+  end
+
+  always @(posedge clk) begin
+    int unsigned tag;
+    int unsigned ray;
+    int unsigned position;
+    logic [63:0] expected;
+    bit pop;
+    bit push;
+    int unsigned push_tag;
+
+    cycle++;
+    pop = 0;
+    push = 0;
+    push_tag = 0;
+
+    if (!rst_n) begin
+      // the tile forgets every ray; a ray taken in the cycles before the reset reached
+      // the port is lost with the others
+      if (ray_valid && ray_ready)
+        lost++;
+      for (int index = 0; index < 256; index++) begin
+        tag_depth[index] <= 0;
+        tag_position[index] <= 0;
+      end
+      lost += in_flight;
+      in_flight <= 0;
+      leaf_ready <= 0;
+      if (ray_valid && ray_ready)
+        ray_valid <= 0;
+    end else begin
+
+      // ray taken
+      if (ray_valid && ray_ready) begin
+        push = 1;
+        push_tag = 32'(ray_data[263:256]);
+        if (first_take_cycle == 0)
+          first_take_cycle = cycle;
+        taken++;
+      end
+
+      // record taken
+      if (leaf_valid && leaf_ready) begin
+        tag = 32'(leaf_data[7:0]);
+        if (tag_depth[tag] == 0) begin
+          miss($sformatf("record 0x%016h for tag %0d, which has no ray in flight", leaf_data, tag));
+        end else begin
+          ray = head_ray(tag);
+          position = tag_position[tag];
+          expected = (position < ray_records[ray]) ? records[ray_first[ray] + position] : 'x;
+          if (position >= ray_records[ray])
+            miss($sformatf("ray %0d (tag %0d) sent record 0x%016h after its last", ray, tag, leaf_data));
+          else if (leaf_data !== expected)
+            miss($sformatf("ray %0d (tag %0d) record %0d is 0x%016h, expected 0x%016h",
+                           ray, tag, position, leaf_data, expected));
+          if (leaf_data[8]) begin
+            if (position + 1 < ray_records[ray])
+              miss($sformatf("ray %0d (tag %0d) ended after %0d of %0d records",
+                             ray, tag, position + 1, ray_records[ray]));
+            pop = 1;
+            retired++;
+            last_end_cycle = cycle;
+            tag_position[tag] <= 0;
+          end else begin
+            leaf_records++;
+            tag_position[tag] <= position + 1;
+          end
+        end
+      end
+
+      // tag queues
+      if (pop) begin
+        tag = 32'(leaf_data[7:0]);
+        tag_head[tag] <= (tag_head[tag] + 1) % TAG_QUEUE;
+      end
+      if (push) begin
+        if (tag_depth[push_tag] + (pop && tag == push_tag ? 0 : 1) > TAG_QUEUE)
+          miss($sformatf("more than %0d rays taken with tag %0d", TAG_QUEUE, push_tag));
+        else
+          tag_ray[push_tag][(tag_head[push_tag] + tag_depth[push_tag]) % TAG_QUEUE] <= port_ray;
+      end
+      if (pop && push && tag == push_tag) begin
+        tag_depth[tag] <= tag_depth[tag];
+      end else begin
+        if (pop)
+          tag_depth[tag] <= tag_depth[tag] - 1;
+        if (push)
+          tag_depth[push_tag] <= tag_depth[push_tag] + 1;
+      end
+      in_flight <= in_flight + (push ? 1 : 0) - (pop ? 1 : 0);
+
+      // next ray after a random gap
+      if (ray_valid && ray_ready)
+        ray_valid <= 0;
+      if (!ray_valid || ray_ready) begin
+        if (gap_left > 0) begin
+          gap_left--;
+        end else if (next_ray < end_ray) begin
+          if (next_ray >= ray_total)
+            miss($sformatf("ray %0d offered, the case holds %0d", next_ray, ray_total));
+          ray_valid <= 1;
+          ray_data <= rays[next_ray];
+          port_ray = next_ray;
+          next_ray++;
+          gap_left = random_below(gap_max + 1);
+        end
+      end
+
+      leaf_ready <= !leaf_hold && random_below(100) < leaf_ready_pct;
+    end
+  end
+
+  // tags in flight or on the ray port, which the bench's own distances avoid
+  always_comb begin
+    for (int tag = 0; tag < 256; tag++)
+      tag_busy[tag] = tag_depth[tag] > 0;
+    if (ray_valid)
+      tag_busy[ray_data[263:256]] = 1;
+  end
+
+endmodule
