@@ -10,6 +10,7 @@ Isabelline-RTU
    node_test
    lane
    node_cache
+   node_cache_rtl
    top
    test
    floorplan
