@@ -74,7 +74,9 @@
       "+test=invalidate",
       "+test=reset",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=bist",
+      "+test=bist_fault +mem_fault=u_bank2.u_data_lo_mem"
     ]
   }
 }

@@ -7,11 +7,8 @@ Each bank holds 32 sets of two ways. The tags of both ways of a set share one wo
 the bank's tag macro, and the two halves of a line sit in the bank's two data macros at
 address ``{set, way}``. The valid bits are flops. Each bank has four miss-holding
 registers (MSHRs), numbered ``{bank, entry}``, and the four banks share the L1 request
-port, the fill port and the wake output.
-
-This chapter gives the rules of the protocol between the lanes, the banks and the L1,
-the bank pipeline that carries them out, and what the two Murphi models of the protocol
-check. The ports are given in Interface, Partition ports.
+port, the fill port and the wake output. The ports are given in Interface, Partition
+ports.
 
 Responses
 ---------
@@ -50,7 +47,7 @@ Miss, fill, wake and pin
 ------------------------
 
 A request that misses in the tags and finds an MSHR of its bank holding the same line
-joins that MSHR: the MSHR's join count rises by one and the request gets a miss notice
+joins that MSHR. The MSHR's join count rises by one, and the request gets a miss notice
 with that MSHR. Otherwise the request takes a free MSHR and reserves a victim way of its
 set, with a join count of one, and gets a miss notice. The victim must be a way that no
 held MSHR names, so it is neither reserved by a miss in flight nor pinned. The choice
@@ -80,7 +77,7 @@ join the MSHR is in the tag slot before the fill's read slot, and its miss notic
 its lane two cycles before the wake. A request in any later slot hits. A lane therefore
 never receives a miss notice after the wake for its MSHR. The node cache never sends a
 miss notice and the wake for one MSHR in the same cycle, but a lane that received both
-would make the ray ready (Lane, Ray states). Wakes of different banks never meet, because
+would make the ray ready (Lane, Ray slots). Wakes of different banks never meet, because
 their last beats are at least two cycles apart.
 
 A pinned line stays in its way, and its MSHR stays held, until the join count reaches
@@ -93,7 +90,37 @@ wake always leads to a hit.
 
 ``invalidate`` clears every valid bit. It is taken only while ``busy`` is low and no
 request is in flight, which the top ensures by issuing it on an idle tile (Interface,
-Registers). A core reset and the end of a BIST run clear every valid bit, MSHR and pin.
+Registers). A request launched at the edge that launches the pulse, or later, sees the
+valid bits cleared. A core reset and the end of a BIST run clear every valid bit, MSHR
+and pin.
+
+Seen at the ports
+-----------------
+
+The node cache's fill input register captures each beat at the edge after the L1 drives
+it. Let the L1 drive the high beat of a fill from edge ``h``, so that the node cache
+captures it at edge ``h+1``. A lane request launched at edge ``e`` reaches its bank's
+tag slot at edge ``e+2``. For a request to the fill's bank, the outcome therefore
+depends on its launch edge as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - launch edge
+     - tag slot
+     - outcome
+   * - ``h-1``
+     - the last request slot before the fill's slots
+     - a request for the filled line joins its MSHR, and its miss notice reaches the lane
+       at ``h+6``, two cycles before the wake
+   * - ``h`` and ``h+1``
+     - the fill's tag read and write slots
+     - a retry
+   * - ``h+2`` or later
+     - after the write
+     - a request for the filled line hits
+
+The lanes see the wake at edge ``h+8``, and ``wake_valid`` is high in the cycle before.
 
 Bank pipeline
 -------------
@@ -115,7 +142,7 @@ edge, by one request or by the fill path.
      - cache input register. Crossbar allocation picks one request per bank, round robin
        among the lanes, and sends every other request, and every request of a bank whose
        next tag slot is a fill slot, to the retry path
-     - ``c``: the line buffer is complete
+     - ``c``: the fill input register captures the last beat
    * - 2
      - the tag macro latches the winner's set (tag slot)
      - ``c+1``: tag read slot. ``c+2``: write slot, with the tag word, the valid bit, both
@@ -149,7 +176,7 @@ before the write.
 Decisions
 ---------
 
-The models fixed these points, which the plan left open.
+The models fixed these points.
 
 .. list-table::
    :header-rows: 1
@@ -190,7 +217,7 @@ with ``cc -O2 -mcx16``, and fails if either reports an error or runs past five m
 bank, one set of two ways and three lines, which are the fewest at which two ways can be
 held while a third line misses. They use three MSHRs. In one set, at most two MSHRs can
 hold a way at a time, so the third is free whenever a miss finds both ways held, which is
-the case of design review DR5. A fourth MSHR would never be used.
+the case of finding DR5 (Design review). A fourth MSHR would never be used.
 
 The message model has two lanes of two rays. A lane's request and the bank's lookup are
 one step, and each lane has one ordered channel that carries its responses and the wakes,
@@ -264,8 +291,8 @@ beats carry its delay.
 Counterexamples
 ---------------
 
-Each seeded fault gave the shortest trace below, and each is a case of the node-cache
-testbench. Lines are A, B and C, ways 0 and 1.
+Each seeded fault gave the trace below. Lines are A, B and C, ways 0 and 1. The
+testbench case that repeats each trace on the RTL is named in the next section.
 
 Messages, wake on fill completion
    A ray of lane 1 misses line B and takes an MSHR for way 1. The L1 returns both beats,
@@ -309,3 +336,95 @@ Pipeline, request in a fill slot dropped
    at edge 6, so its tag slot would be the fill's read slot at edge 7. The faulty bank
    drops it, and the check ``request has no response seven cycles after launch`` fails
    at edge 13.
+
+Testbench
+---------
+
+The testbench ``rtu_node_cache_tb`` (``tb/node_cache/``) drives the four lane request
+ports as the lanes do and models the L1, which takes requests with a random ready,
+returns fills in request order after a random delay, low beat first, with random gaps
+between the beats, and drops what it owes at a reset. It was written from this chapter
+and Interface, Partition ports. It checks every response at the lane's capture edge
+against these rules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - check
+   * - exactly one response, seven cycles after the launch
+     - a response must appear at the seventh edge after each launch, and at no other
+   * - a hit returns the L1's line
+     - the data equals the current image's line, and a fill of the line has arrived since
+       the last reset or invalidation
+   * - miss notices
+     - never for a woken read, always an MSHR of the line's bank, the same MSHR for every
+       miss of a line until its last woken read, never after or with the wake for it
+   * - wakes
+     - one for each allocated MSHR, after its fill arrived and its first notice
+   * - pins
+     - a woken read hits the line of its MSHR, and the MSHR is held until every ray that
+       received a notice has read it
+   * - L1 port
+     - line-aligned addresses, at most 16 requests outstanding, no line twice, one L1
+       request for each allocated MSHR, and ``busy`` high while a fill is owed
+   * - progress
+     - every case ends with every ray served, every MSHR released and ``busy`` low
+
+The cases are chosen by ``+test=NAME`` (and ``+seed=N`` for ``random``). Launch edges
+are given relative to the edge ``h`` at which the L1 drives a fill's high beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - what it does
+     - covers
+   * - ``latency``
+     - times an uncontended hit on each lane from the launch edge to the capture edge
+       and prints ``FIGURE hit_latency_cycles``
+     - the seven-cycle hit
+   * - ``collide``
+     - two lanes, then four lanes four times, on one bank in one cycle (one hit each
+       time, each lane winning once), four lanes on four banks, a request to a fill's
+       bank launched at each edge from ``h-3`` to ``h+5`` (retries at ``h`` and ``h+1``
+       alone), and a collision followed by a request in the fill's read slot
+     - DR1; pipeline trace, request in a fill slot dropped
+   * - ``join``
+     - a second request for a line launched at each edge from ``h-4`` to ``h+3`` (joins up
+       to ``h-1`` with the notice two cycles before the wake, retries at ``h`` and
+       ``h+1``, hits after), then two requests of one lane for a line at every spacing up
+       to the fill against a fast L1
+     - DR2; both traces of the wake on fill completion
+   * - ``hot_set``
+     - two lines of one set pinned by unread wakes, a third line retried, a plain read of
+       a pinned line, the third line taking the first released way while the other line
+       stays, then all lanes on the three lines
+     - DR5; both traces of a victim among pinned ways
+   * - ``woken_retry``
+     - three woken reads of one line and a miss to its set collide on the bank while the
+       set's other way is pinned, so retried woken reads must keep the pin and the miss
+       is retried until all three have read
+     - message trace, retry drops the pin
+   * - ``mshr_pressure``
+     - four held misses in each bank, 16 L1 requests outstanding, and a fifth miss in
+       each bank retried
+     - no free MSHR
+   * - ``invalidate``
+     - a new image in the L1 and an ``invalidate`` pulse on an idle cache, with a read
+       launched at the pulse's edge that must miss
+     - the invalidate input
+   * - ``reset``
+     - core reset in random traffic, once with fills owed, and a read launched at the first
+       edge with ``rst_n`` high, which must miss
+     - reset in traffic
+   * - ``random``
+     - eight rays a lane over 48 lines, with three lines of one set drawn for 30% of the
+       nodes, and random L1 delays, run with two seeds
+     - random traffic
+
+Every case passes on the RTL at the time of writing. Each case was also run on copies of
+the RTL with one fault seeded. A victim choice that ignores pins failed ``hot_set``,
+``woken_retry`` and ``random``. Requests let into the fill's write slot failed
+``collide``, ``join`` and ``random``. A wake one stage early failed ``join`` alone, on
+the two-cycle gap, and a wake two stages early failed ``join`` and ``random``.

@@ -287,3 +287,85 @@ simulation together.
 In the workload run the L1 took 519 requests for 7,555 node visits, and
 ``NODE_FETCHES`` read 9,936, so about one node request in four was a retry or a woken
 ray's second request.
+
+Node-cache testbench
+--------------------
+
+The node-cache testbench (Node cache, Testbench) also drives the partition's BIST and
+test ports, and it checks the crossbar's grant order and the victim choice in every
+bank. Its runs are the plusargs entries of the node cache's design description. The
+cases below are added to those of the node-cache chapter or extend them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - case
+     - what it adds
+   * - ``collide``
+     - Each bank grants the first requesting lane after the lane that it granted last
+       (Node-cache RTL, Crossbar). One lone request on each bank sets where each bank
+       starts. Then lanes launch on random banks for 400 cycles, every other cycle on
+       banks 0 and 1 alone, all for cached lines. In each bank exactly the lane that
+       this order names must hit, and every other lane on the bank must get a retry.
+   * - ``hot_set``
+     - The sequence of two pinned lines and a third line in one set runs in every bank.
+       The second line must get a miss notice and not a retry, because the first line
+       reserves only one way.
+   * - ``bist``
+     - A March C- through the ``bist_*`` ports with the timing of Test, Memory BIST, on
+       a cache that holds lines and one pinned MSHR. ``bist_fail`` must be clear after
+       ``bist_clear`` and eight cycles after the last operation, and ``busy`` must be
+       low. Requests launched during the BIST must get retries. A read launched at the
+       edge that first samples ``bist_mode`` low must miss, and so must every line that
+       was cached or pinned before, and 1,500 cycles of random traffic follow. Then
+       ``test_mode`` is held high for 300 cycles with traffic stopped, ``scan_en`` low
+       and random values on ``bist_clear`` and every command input, and every line
+       cached before must still hit with its data.
+   * - ``bist_fault``
+     - ``+mem_fault=TEXT`` holds bit 0 of word 0 at one in every macro model whose
+       instance path contains TEXT. Two BIST runs follow. After each, ``bist_fail``
+       must hold exactly the bits of those macros (bank ``b``: tags ``3b``, low data
+       ``3b + 1``, high data ``3b + 2``), also after ``bist_mode`` falls, and the second
+       run's ``bist_clear`` must clear them first. A TEXT that names no macro of the
+       node cache fails the run.
+
+The cycle between two March elements carries no operation. Its other fields ask for a
+write of the inverse of what every word holds, at a random address, so that a collar
+or wrapper that acts on a command without ``bist_cmd_valid`` fails the next element.
+The top's controllers send no such cycle, but the partition's port allows it.
+
+The fault run in the design description is
+``+test=bist_fault +mem_fault=u_bank2.u_data_lo_mem``, whose bit is 7.
+
+The mutants and coverage checks were run with ``signoff run --only mutants,coverage``
+on the RTL as it stands, with the testbench before and after these cases, and with the
+twelve runs of the design description, which take 0.3 s of simulation together. With
+the ten runs that came before ``bist`` and ``bist_fault``, the new ``collide`` and
+``hot_set`` alone raise the first figure to 26 of 30.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - mutants caught, all
+     - 23 of 30
+     - 29 of 30
+   * - mutants caught, control logic
+     - 15 of 20
+     - 20 of 20
+   * - lines covered
+     - 98.9%
+     - 100%
+   * - branches covered
+     - 93.0%
+     - 100%
+
+The one survivor holds the test enable of the clock gate of the fill buffer's low half
+at zero. It shows only when ``scan_en`` is high between the two beats of a fill and the
+fill port's data changes meanwhile, because the RTL then reloads the low half and the
+mutant does not. Scan shift overwrites that state in any case, so no case tests it.
+Sign-off sets such a mutant aside when the configuration holds ``scan_en`` at zero under
+``[[inserted]]``, and a run with that setting caught 30 of 30.

@@ -1,6 +1,3 @@
--- Messages of one node-cache bank: two lanes of two rays, one set of two ways,
--- three lines, three MSHRs. Every step is atomic, and channels keep their order.
-
 const
   lane_count: 2;
   rays_per_lane: 2;
@@ -9,7 +6,7 @@ const
   mshr_count: 3;
   response_depth: rays_per_lane + mshr_count;
 
-  -- 0 is the design; the others are the faults that make check-faults must see fail
+  -- 0 is the design, and each other value seeds a fault that make model-faults must see caught
   seeded_fault: 0;
   fault_wake_on_completion: 1;
   fault_retry_drops_pin: 2;

@@ -1,7 +1,3 @@
--- The pipeline of one node-cache bank, one rule firing per clock edge. Two lanes with
--- three rays between them, one set of two ways, three lines, three MSHRs. Register names
--- carry the edge at which a request launched at edge 0 reaches them.
-
 const
   lane_count: 2;
   ray_count: 3;
@@ -9,7 +5,7 @@ const
   way_count: 2;
   mshr_count: 3;
 
-  -- 0 is the design; the others are the faults that make check-faults must see fail
+  -- 0 is the design, and each other value seeds a fault that make model-faults must see caught
   seeded_fault: 0;
   fault_wake_on_completion: 1;
   fault_victim_ignores_pin: 2;
@@ -95,6 +91,7 @@ var
   ray: array [ray_t] of ray_state_t;
   woke: array [lane_t] of array [mshr_t] of boolean;
 
+  -- each register is named after the edge at which a request launched at edge 0 reaches it
   request0: array [lane_t] of request_t;
   input1: array [lane_t] of request_t;
   slot2: slot_t;

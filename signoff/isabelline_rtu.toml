@@ -6,6 +6,12 @@ synth = "build/isabelline_rtu/1_synth.v"
 odb = "build/isabelline_rtu/final.odb"
 gds = "build/isabelline_rtu/final.gds"
 
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched on the placed database, so the RTL's scan outputs are tied low and the enable is held low for functional comparison"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/isabelline_rtu.sdc"]

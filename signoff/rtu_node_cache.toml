@@ -6,6 +6,12 @@ synth = "build/rtu_node_cache/1_synth.v"
 odb = "build/rtu_node_cache/final.odb"
 gds = "build/rtu_node_cache/final.gds"
 
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched on the placed database, so the RTL's scan outputs are tied low and the enable is held low for functional comparison"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rtu_node_cache.sdc"]

@@ -39,6 +39,16 @@ module rtu_node_cache_tb;
   logic busy;
   int unsigned image_version = 0;
 
+  // bist and test ports, driven between edges as from the controller's flops
+  logic bist_mode = 1'b0;
+  logic bist_cmd_valid = 1'b0;
+  logic bist_cmd_write = 1'b0;
+  logic [6:0] bist_cmd_addr = '0;
+  logic bist_cmd_data = 1'b0;
+  logic bist_clear = 1'b0;
+  logic [11:0] bist_fail;
+  logic test_mode = 1'b0;
+
   always #(period_ns / 2.0) clk = ~clk;
 
   rtu_node_cache dut (
@@ -81,15 +91,15 @@ module rtu_node_cache_tb;
     .l1_fill_data    (l1_fill_data),
     .invalidate      (invalidate),
     .busy            (busy),
-    .bist_mode       (1'b0),
-    .bist_cmd_valid  (1'b0),
-    .bist_cmd_write  (1'b0),
-    .bist_cmd_addr   ('0),
-    .bist_cmd_data   (1'b0),
-    .bist_clear      (1'b0),
-    .bist_fail       (),
+    .bist_mode       (bist_mode),
+    .bist_cmd_valid  (bist_cmd_valid),
+    .bist_cmd_write  (bist_cmd_write),
+    .bist_cmd_addr   (bist_cmd_addr),
+    .bist_cmd_data   (bist_cmd_data),
+    .bist_clear      (bist_clear),
+    .bist_fail       (bist_fail),
     .scan_en         (1'b0),
-    .test_mode       (1'b0),
+    .test_mode       (test_mode),
     .scan_in         ('0),
     .scan_out        ()
   );
@@ -148,6 +158,7 @@ module rtu_node_cache_tb;
   logic [1:0] rec_kind [RECORDS];
   logic [3:0] rec_mshr [RECORDS];
   bit rec_done [RECORDS];
+  logic [1:0] rec_expect [RECORDS];
 
   // launches of the last seven edges, newest first
   int history [LANES][7];
@@ -229,6 +240,11 @@ module rtu_node_cache_tb;
     rec_cycle[slot] = cycle;
     rec_done[slot] = 1;
     in_flight[lane]--;
+
+    // a case that knows the outcome in advance names it
+    if (rec_expect[slot] != 2'd0 && kind !== rec_expect[slot]) begin
+      error($sformatf("lane %0d request for line %0h: response kind %0d, expected %0d", lane, index, kind, rec_expect[slot]));
+    end
 
     case (kind)
       2'd1: begin
@@ -432,6 +448,7 @@ module rtu_node_cache_tb;
     rec_woken_mshr[slot] = mshr;
     rec_ray[slot] = ray;
     rec_done[slot] = 0;
+    rec_expect[slot] = 2'd0;
     return id;
   endfunction
 
@@ -733,6 +750,10 @@ module rtu_node_cache_tb;
     logic [25:0] cached [LANES];
     logic [25:0] line;
     logic [3:0] m;
+    int after [4];
+    logic [3:0] asking [4];
+    int chosen [LANES];
+    int winner [4];
 
     // one cached line in every bank
     set_l1(100, 2, 2, 0, 0);
@@ -792,6 +813,64 @@ module rtu_node_cache_tb;
     for (int lane = 0; lane < LANES; lane++) begin
       wait_response(id[lane]);
       expect_kind(id[lane], 2'd1, "four lanes on four banks");
+    end
+    quiesce();
+
+    // grant order: each bank grants the first requesting lane after the lane it granted
+    // last, so a lane alone on every bank sets where each bank starts
+    for (int lane = 0; lane < LANES; lane++) begin
+      request(lane, cached[lane], 0, 0, id[lane]);
+      after[lane] = (lane + 1) % 4;
+    end
+    step();
+    for (int lane = 0; lane < LANES; lane++) begin
+      wait_response(id[lane]);
+      expect_kind(id[lane], 2'd1, "lane alone on a bank");
+    end
+
+    // then random lanes on random banks, every request a hit if granted; every other
+    // cycle uses banks 0 and 1 alone, so that more lanes meet
+    for (int lane = 0; lane < LANES; lane++) begin
+      wins[lane] = 0;
+    end
+    for (int round = 0; round < 400; round++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        asking[bank] = '0;
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        chosen[lane] = -1;
+        if (random_below(100) < 85) begin
+          chosen[lane] = int'(random_below(round % 2 == 0 ? 4 : 2));
+          asking[chosen[lane]][lane] = 1'b1;
+          request(lane, cached[chosen[lane]], 0, 0, id[lane]);
+        end
+      end
+      for (int bank = 0; bank < 4; bank++) begin
+        winner[bank] = -1;
+        for (int offset = 0; offset < 4 && winner[bank] < 0; offset++) begin
+          if (asking[bank][(after[bank] + offset) % 4]) begin
+            winner[bank] = (after[bank] + offset) % 4;
+          end
+        end
+        if (winner[bank] >= 0) begin
+          after[bank] = (winner[bank] + 1) % 4;
+          wins[winner[bank]]++;
+        end
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (chosen[lane] >= 0) begin
+          rec_expect[id[lane] % RECORDS] = winner[chosen[lane]] == lane ? 2'd1 : 2'd3;
+        end
+      end
+      step();
+    end
+    step(8);
+
+    // no lane starves
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (wins[lane] < 40) begin
+        error($sformatf("random lanes on random banks: lane %0d won %0d times", lane, wins[lane]));
+      end
     end
     quiesce();
 
@@ -939,48 +1018,56 @@ module rtu_node_cache_tb;
     logic [3:0] my;
     logic [3:0] mz;
 
-    // two lines pinned by rays that have not read them yet
     set_l1(100, 2, 2, 0, 0);
-    x = line_index(1, 7, 0);
-    y = line_index(2, 7, 0);
-    z = line_index(3, 7, 0);
-    first_miss(0, x, mx);
-    first_miss(1, y, my);
-    wait_wake(mx);
-    wait_wake(my);
+    for (int bank = 0; bank < BANKS; bank++) begin
+      x = line_index(1, 7, bank);
+      y = line_index(2, 7, bank);
+      z = line_index(3, 7, bank);
 
-    // a third line finds no way that is neither reserved nor pinned
-    for (int i = 0; i < 3; i++) begin
+      // two lines pinned by rays that have not read them yet; the second takes the way
+      // that the first left free, so it must not be retried
+      first_miss(0, x, mx);
+      request(1, y, 0, 0, id);
+      step();
+      wait_response(id);
+      expect_kind(id, 2'd2, "second line of a set while the first is reserved");
+      my = mshr_of(id);
+      wait_wake(mx);
+      wait_wake(my);
+
+      // a third line finds no way that is neither reserved nor pinned
+      for (int i = 0; i < 3; i++) begin
+        request(2, z, 0, 0, id);
+        step();
+        wait_response(id);
+        expect_kind(id, 2'd3, "third line while both ways are pinned");
+        step(2);
+      end
+
+      // a read that was not woken hits a pinned line and leaves its pin
+      request(3, x, 0, 0, id);
+      step();
+      wait_response(id);
+      expect_kind(id, 2'd1, "plain read of a pinned line");
+
+      // x's ray reads it, so its way can be the victim, and y stays
+      read_pinned(0, x, mx);
       request(2, z, 0, 0, id);
       step();
       wait_response(id);
-      expect_kind(id, 2'd3, "third line while both ways are pinned");
-      step(2);
+      expect_kind(id, 2'd2, "third line once a way is free");
+      mz = mshr_of(id);
+      read_pinned(1, y, my);
+      wait_wake(mz);
+      read_pinned(2, z, mz);
+      request(3, x, 0, 0, id);
+      step();
+      wait_response(id);
+      expect_kind(id, 2'd2, "x after z replaced it");
+      wait_wake(mshr_of(id));
+      read_pinned(3, x, mshr_of(id));
+      quiesce();
     end
-
-    // a read that was not woken hits a pinned line and leaves its pin
-    request(3, x, 0, 0, id);
-    step();
-    wait_response(id);
-    expect_kind(id, 2'd1, "plain read of a pinned line");
-
-    // x's ray reads it, so its way can be the victim, and y stays
-    read_pinned(0, x, mx);
-    request(2, z, 0, 0, id);
-    step();
-    wait_response(id);
-    expect_kind(id, 2'd2, "third line once a way is free");
-    mz = mshr_of(id);
-    read_pinned(1, y, my);
-    wait_wake(mz);
-    read_pinned(2, z, mz);
-    request(3, x, 0, 0, id);
-    step();
-    wait_response(id);
-    expect_kind(id, 2'd2, "x after z replaced it");
-    wait_wake(mshr_of(id));
-    read_pinned(3, x, mshr_of(id));
-    quiesce();
 
     // all lanes on three lines of one set
     set_l1(80, 2, 20, 2, 0);
@@ -1213,6 +1300,255 @@ module rtu_node_cache_tb;
     quiesce();
   endtask
 
+  // march c- through the bist ports, one operation a cycle and ten a word, on the depth
+  // of the deepest macro
+  localparam int BIST_DEPTH = 64;
+
+  task automatic bist_operation(input bit write, input int address, input bit data);
+    bist_cmd_valid = 1'b1;
+    bist_cmd_write = write;
+    bist_cmd_addr = 7'(address);
+    bist_cmd_data = data;
+    step();
+  endtask
+
+  // A cycle between two elements carries no operation. Its other fields would write the
+  // opposite of what every word holds, so a macro that acts on them fails the next read.
+  task automatic bist_gap(input bit held);
+    bist_cmd_valid = 1'b0;
+    bist_cmd_write = 1'b1;
+    bist_cmd_addr = 7'(random_below(32));
+    bist_cmd_data = ~held;
+    step();
+  endtask
+
+  task automatic run_bist(output logic [11:0] result);
+    // every valid bit, MSHR and pin is cleared while bist_mode is high
+    filled.delete();
+    for (int m = 0; m < MSHRS; m++) begin
+      mshr_held[m] = 0;
+      mshr_woke[m] = 0;
+      mshr_count[m] = 0;
+    end
+
+    bist_mode = 1'b1;
+    bist_clear = 1'b1;
+    step();
+    bist_clear = 1'b0;
+
+    // up w0
+    for (int address = 0; address < BIST_DEPTH; address++) begin
+      bist_operation(1, address, 0);
+      if (address == 4 && bist_fail !== '0) begin
+        error($sformatf("bist_fail %h after bist_clear", bist_fail));
+      end
+    end
+    bist_gap(0);
+
+    // up r0 w1, with lane requests in the middle, which the banks must not take
+    for (int address = 0; address < BIST_DEPTH; address++) begin
+      if (address == 20) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          int id;
+          request(lane, line_index(1, 6, lane), 0, 0, id);
+          rec_expect[id % RECORDS] = 2'd3;
+        end
+      end
+      bist_operation(0, address, 0);
+      bist_operation(1, address, 1);
+    end
+    bist_gap(1);
+
+    // up r1 w0
+    for (int address = 0; address < BIST_DEPTH; address++) begin
+      bist_operation(0, address, 1);
+      bist_operation(1, address, 0);
+    end
+    bist_gap(0);
+
+    // down r0 w1
+    for (int address = BIST_DEPTH - 1; address >= 0; address--) begin
+      bist_operation(0, address, 0);
+      bist_operation(1, address, 1);
+    end
+    bist_gap(1);
+
+    // down r1 w0
+    for (int address = BIST_DEPTH - 1; address >= 0; address--) begin
+      bist_operation(0, address, 1);
+      bist_operation(1, address, 0);
+    end
+    bist_gap(0);
+
+    // up r0
+    for (int address = 0; address < BIST_DEPTH; address++) begin
+      bist_operation(0, address, 0);
+    end
+    bist_cmd_valid = 1'b0;
+    bist_cmd_write = 1'b0;
+    bist_cmd_addr = '0;
+    bist_cmd_data = 1'b0;
+
+    // the controller samples the flags eight cycles after the last operation
+    step(8);
+    result = bist_fail;
+    if (busy !== 1'b0) begin
+      error("busy is high at the end of the BIST");
+    end
+    bist_mode = 1'b0;
+  endtask
+
+  // lines in both ways of set 6 of every bank
+  task automatic fill_set_six();
+    for (int bank = 0; bank < BANKS; bank++) begin
+      fetch(bank, line_index(1, 6, bank));
+      fetch(bank, line_index(2, 6, bank));
+    end
+    quiesce();
+  endtask
+
+  task automatic test_bist();
+    int id;
+    logic [11:0] result;
+    logic [25:0] pinned_line;
+    logic [3:0] pinned_mshr;
+    logic [3:0] m;
+
+    // cached lines, and one line pinned for a ray that has not read it
+    set_l1(100, 2, 2, 0, 0);
+    fill_set_six();
+    pinned_line = line_index(3, 8, 1);
+    first_miss(0, pinned_line, pinned_mshr);
+    wait_wake(pinned_mshr);
+    step(4);
+
+    run_bist(result);
+    if (result !== '0) begin
+      error($sformatf("BIST of fault-free macros: bist_fail %h", result));
+    end
+
+    // a read launched at the edge that first samples bist_mode low misses, and so does
+    // every line that was cached or pinned before
+    request(0, line_index(1, 6, 0), 0, 0, id);
+    step();
+    wait_response(id);
+    expect_kind(id, 2'd2, "read launched as bist_mode falls");
+    wait_wake(mshr_of(id));
+    read_pinned(0, line_index(1, 6, 0), mshr_of(id));
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int tag = 1; tag <= 2; tag++) begin
+        if (bank != 0 || tag != 1) begin
+          first_miss(bank, line_index(tag, 6, bank), m);
+          wait_wake(m);
+          read_pinned(bank, line_index(tag, 6, bank), m);
+        end
+      end
+    end
+    first_miss(2, pinned_line, m);
+    wait_wake(m);
+    read_pinned(2, pinned_line, m);
+    quiesce();
+
+    // traffic after the BIST
+    set_l1(80, 2, 20, 2, 0);
+    hot_pct = 0;
+    auto_lanes = 1;
+    generating = 1;
+    step(1500);
+    quiesce();
+
+    // test_mode with traffic stopped: the collars' commands, whatever they are, write no
+    // macro, so every cached line survives. scan_en stays low, because once the chains
+    // are stitched it would shift every flop.
+    set_l1(100, 2, 2, 0, 0);
+    fill_set_six();
+    test_mode = 1'b1;
+    for (int i = 0; i < 300; i++) begin
+      bist_cmd_valid = 1'(random_below(2));
+      bist_cmd_write = 1'(random_below(2));
+      bist_cmd_addr = 7'(random_below(BIST_DEPTH));
+      bist_cmd_data = 1'(random_below(2));
+      bist_clear = 1'(random_below(2));
+      step();
+    end
+    test_mode = 1'b0;
+    bist_cmd_valid = 1'b0;
+    bist_cmd_write = 1'b0;
+    bist_cmd_addr = '0;
+    bist_cmd_data = 1'b0;
+    bist_clear = 1'b0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int tag = 1; tag <= 2; tag++) begin
+        request(bank, line_index(tag, 6, bank), 0, 0, id);
+        step();
+        wait_response(id);
+        expect_kind(id, 2'd1, "line cached before test_mode");
+      end
+    end
+  endtask
+
+  function automatic bit contains(input string text, input string part);
+    for (int i = 0; i + part.len() <= text.len(); i++) begin
+      if (text.substr(i, i + part.len() - 1) == part) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // +mem_fault=TEXT sticks bit 0 of word 0 at one in every macro whose instance path
+  // contains TEXT, and only their flags may rise
+  task automatic test_bist_fault();
+    string fault;
+    string names [3];
+    logic [11:0] expected;
+    logic [11:0] result;
+
+    names[0] = "u_tag_mem";
+    names[1] = "u_data_lo_mem";
+    names[2] = "u_data_hi_mem";
+    expected = '0;
+    if (!$value$plusargs("mem_fault=%s", fault)) begin
+      error("the bist_fault case needs +mem_fault");
+      return;
+    end
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int macro = 0; macro < 3; macro++) begin
+        if (contains($sformatf("rtu_node_cache_tb.dut.u_bank%0d.%s.u_macro", bank, names[macro]), fault)) begin
+          expected[3 * bank + macro] = 1'b1;
+        end
+      end
+    end
+    if (expected == '0) begin
+      error($sformatf("+mem_fault=%s names no macro of the node cache", fault));
+      return;
+    end
+
+    // the second run must clear the first run's flags before it fails again
+    set_l1(100, 2, 2, 0, 0);
+    fill_set_six();
+    for (int run = 0; run < 2; run++) begin
+      run_bist(result);
+      if (result !== expected) begin
+        error($sformatf("BIST with +mem_fault=%s: bist_fail %h, expected %h", fault, result, expected));
+      end
+      step(4);
+      if (bist_fail !== expected) begin
+        error($sformatf("bist_fail %h after bist_mode fell, expected %h held", bist_fail, expected));
+      end
+    end
+
+    // the stuck bit lies in set 0, so set 6 works as before
+    fill_set_six();
+    for (int bank = 0; bank < BANKS; bank++) begin
+      int id;
+      request(bank, line_index(1, 6, bank), 0, 0, id);
+      step();
+      wait_response(id);
+      expect_kind(id, 2'd1, "line of set 6 after a BIST with a fault");
+    end
+  endtask
+
   function automatic void final_checks();
     foreach (allocated_lines[index]) begin
       if (!requested_lines.exists(index) || requested_lines[index] != allocated_lines[index]) begin
@@ -1260,6 +1596,8 @@ module rtu_node_cache_tb;
       "invalidate": test_invalidate();
       "reset": test_reset();
       "random": test_random();
+      "bist": test_bist();
+      "bist_fault": test_bist_fault();
       default: error($sformatf("unknown test %s", test_name));
     endcase
     quiesce();
