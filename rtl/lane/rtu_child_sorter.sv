@@ -72,10 +72,14 @@ module rtu_child_sorter #(
 
   logic [7:0] order;
 
-  always_comb begin
-    order = '0;
-    for (int slot = 0; slot < 4; slot++) begin
-      order[2*rank[slot] +: 2] = order[2*rank[slot] +: 2] | slot[1:0];
+  for (genvar position = 0; position < 4; position++) begin : g_order
+    always_comb begin
+      order[2*position +: 2] = 2'd0;
+      for (int slot = 0; slot < 4; slot++) begin
+        if (rank[slot] == position) begin
+          order[2*position +: 2] = order[2*position +: 2] | 2'(slot);
+        end
+      end
     end
   end
 
