@@ -1,15 +1,38 @@
 PYTHON ?= python3
 LEVELS := rtu_lane rtu_node_cache isabelline_rtu
 
-.PHONY: all cases model bench early ci signoff clean-signoff
+.PHONY: all cases selftest bench early ci ci-bench ci-flow
 
 all: cases
 
 cases:
 	$(PYTHON) -m model.gen_cases tests/cases
 
-bench:
-	for level in $(LEVELS); do signoff run signoff/$$level.toml --only lock,design,bench || exit 1; done
+selftest:
+	$(PYTHON) -m model.selftest
+
+# sign-off's source checks at every level, each level in its own folder
+CI_ONLY := lock,design,bench,mutants
+ci-bench-%:
+	signoff run signoff/$*.toml --only $(CI_ONLY) -j 4 --out build/signoff/ci_$* > build/ci_bench_$*.log 2>&1 \
+		|| { tail -40 build/ci_bench_$*.log; exit 1; }
+	tail -3 build/ci_bench_$*.log
+
+ci-bench: $(foreach level,$(LEVELS),ci-bench-$(level))
+
+# the lane through placement, then the early checks and the floorplan check
+ci-flow: rtu_lane-gpl-check rtu_lane-place rtu_node_cache-synth isabelline_rtu-synth
+	signoff run signoff/rtu_lane.toml --early build/rtu_lane/7_place.odb --out build/signoff/early_rtu_lane
+	signoff run signoff/rtu_node_cache.toml --early build/rtu_node_cache/1_synth.v --out build/signoff/early_rtu_node_cache
+	signoff run signoff/isabelline_rtu.toml --early build/isabelline_rtu/1_synth.v --out build/signoff/early_isabelline_rtu
+	LEVEL=rtu_lane $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > build/rtu_lane/check_floorplan.log 2>&1; \
+		status=$$?; grep "^CHECK" build/rtu_lane/check_floorplan.log; \
+		grep -q "^CHECK PASS" build/rtu_lane/check_floorplan.log && [ $$status -eq 0 ]
+
+ci:
+	mkdir -p build
+	$(PYTHON) -m model.selftest
+	$(MAKE) -j 4 ci-bench ci-flow
 
 -include murphi/model.mk
 -include flow/flow.mk

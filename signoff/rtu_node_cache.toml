@@ -6,6 +6,31 @@ synth = "build/rtu_node_cache/1_synth.v"
 odb = "build/rtu_node_cache/final.odb"
 gds = "build/rtu_node_cache/final.gds"
 
+# partition budgets, derived in Floorplan, Port budgets
+[[timing.port]]
+name = "l1_*"
+modes = ["func"]
+input_ns = [0.0, 0.74]
+output_ns = [0.0, 0.74]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.96]
+output_ns = [0.0, 0.96]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
