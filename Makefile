@@ -20,7 +20,7 @@ ci-bench-%:
 
 ci-bench: $(foreach level,$(LEVELS),ci-bench-$(level))
 
-# the lane through placement, then the early checks and the floorplan check
+# the lane through placement (global placement checked on its own), then the early checks and the floorplan check
 ci-flow: rtu_lane-gpl-check rtu_lane-place rtu_node_cache-synth isabelline_rtu-synth
 	signoff run signoff/rtu_lane.toml --early build/rtu_lane/7_place.odb --out build/signoff/early_rtu_lane
 	signoff run signoff/rtu_node_cache.toml --early build/rtu_node_cache/1_synth.v --out build/signoff/early_rtu_node_cache

@@ -1,0 +1,85 @@
+# sign-off names the mode, and the flow times the functional one
+set mode func
+if {[info exists ::SIGNOFF_MODE]} {
+    set mode $::SIGNOFF_MODE
+}
+
+# clocks
+# axi_clk comes from the same source as clk, rising with every other clk edge, and is timed with it
+set core_period 1250
+set axi_period 2500
+if {$mode eq "shift"} {
+    set core_period 10000
+    set axi_period 10000
+}
+create_clock -name clk -period $core_period -waveform [list 0 [expr {$core_period / 2}]] [get_ports clk]
+create_clock -name axi_clk -period $axi_period -waveform [list 0 [expr {$axi_period / 2}]] [get_ports axi_clk]
+set_clock_uncertainty -setup 40 [get_clocks {clk axi_clk}]
+set_clock_uncertainty -hold 8 [get_clocks {clk axi_clk}]
+
+# test inputs
+# both are held per mode: low for functional timing, high for shift, where test_mode also keeps the macros idle
+if {$mode eq "func"} {
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
+if {$mode eq "shift"} {
+    set_case_analysis 1 [get_ports {scan_en test_mode}]
+}
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# port budgets, outside the tile, against the mean clock arrival at the port registers
+# in shift mode every port has a quarter of the 10,000 ps period outside
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set axi [at_mean_arrival axi_clk]
+set near 500
+set l1 680
+set register 1100
+set test 500
+if {$mode eq "shift"} {
+    set near 2500
+    set l1 2500
+    set register 2500
+    set test 2500
+}
+
+# ray, leaf and distance ports, to the adjacent shader core
+set_input_delay {*}$core -max $near [get_ports {ray_valid ray_data* leaf_ready dist_valid dist_data*}]
+set_input_delay {*}$core -min 0 [get_ports {ray_valid ray_data* leaf_ready dist_valid dist_data*}]
+set_output_delay {*}$core -max $near [get_ports {ray_ready leaf_valid leaf_data*}]
+set_output_delay {*}$core -min 0 [get_ports {ray_ready leaf_valid leaf_data*}]
+
+# L1 ports, across the shader core
+set_input_delay {*}$core -max $l1 [get_ports {l1_req_ready l1_fill_*}]
+set_input_delay {*}$core -min 0 [get_ports {l1_req_ready l1_fill_*}]
+set_output_delay {*}$core -max $l1 [get_ports {l1_req_valid l1_req_addr*}]
+set_output_delay {*}$core -min 0 [get_ports {l1_req_valid l1_req_addr*}]
+
+# AXI4-Lite port
+set axi_inputs [get_ports {s_axi_awvalid s_axi_awaddr* s_axi_wvalid s_axi_wdata* s_axi_wstrb* s_axi_bready s_axi_arvalid s_axi_araddr* s_axi_rready}]
+set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp* s_axi_arready s_axi_rvalid s_axi_rdata* s_axi_rresp*}]
+set_input_delay {*}$axi -max $register $axi_inputs
+set_input_delay {*}$axi -min 0 $axi_inputs
+set_output_delay {*}$axi -max $register $axi_outputs
+set_output_delay {*}$axi -min 0 $axi_outputs
+
+# resets
+set_input_delay {*}$core -max $near [get_ports rst_n]
+set_input_delay {*}$core -min 0 [get_ports rst_n]
+set_input_delay {*}$axi -max $near [get_ports axi_rst_n]
+set_input_delay {*}$axi -min 0 [get_ports axi_rst_n]
+
+# test ports
+set_input_delay {*}$core -max $test [get_ports {scan_en test_mode scan_in*}]
+set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode scan_in*}]
+set_output_delay {*}$core -max $test [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]

@@ -1,0 +1,416 @@
+Floorplan
+=========
+
+The tile is placed as three levels. The lane partition ``rtu_lane`` is placed once and
+instantiated four times, the node-cache partition ``rtu_node_cache`` once, and the top
+``isabelline_rtu`` places both as blocks with the placed abstracts of the partitions: a
+LEF written from each placed database and a Liberty timing model written in a session
+of its own for each corner. The flow is in ``flow/``, the constraints in
+``constraints/``, and ``make place`` runs every level through detailed placement.
+
+Flow
+----
+
+Each level runs the same stages, and each stage saves its database under
+``build/LEVEL/``, so that a run restarts from the stage whose script or input changed.
+The per-level settings are in ``flow/LEVEL/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+     - work
+   * - synthesis
+     - ``1_synth.v``
+     - Yosys with ``read_slang``, flattened, mapped to the LVT, RVT and SLVT cells at SS
+   * - floorplan
+     - ``2_floorplan.odb``
+     - outline, rows, tracks, macros or partitions, keep-outs and tap cells
+   * - power grid
+     - ``3_pdn.odb``
+     - rails, straps and the macros' connections
+   * - pins
+     - ``4_pins.odb``
+     - ports on their edges
+   * - global placement
+     - ``5_global.odb``
+     - routability-driven placement
+   * - resizing
+     - ``6_resize.odb``
+     - port buffers, slew, capacitance and fanout repair, setup repair with ideal clocks
+   * - detailed placement
+     - ``7_place.odb``
+     - legal placement, the placed database
+   * - views
+     - ``views/``
+     - a partition's abstract LEF and one Liberty model for each of SS, TT and FF
+
+Synthesis follows the kit's notes for this clock. The adders stay generic with a
+Kogge-Stone carry chain in place of the kit's full-adder map. ``DFFHQx4_ASAP7_75t`` is
+not used because it has no scan twin, so every flop is a ``DFFHQN`` that scan insertion
+can swap for an ``SDFH``. Clock gates stay as instantiated, and flops are named after
+their registers. FSM extraction is left out, because on the lane's scheduler it ran for
+over 20 minutes without an end. Global placement is driven by routability alone. In its
+timing-driven mode it spent over 30 minutes on the lane taking out and putting back
+buffers, and the resizing stage repairs timing instead.
+
+``make lane-gpl-check`` runs the lane to global placement and fails on an unconstrained
+endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply
+pin. ``make check-floorplan`` holds each placed level to the targets of this chapter:
+starting utilization, keep-outs, pin edges and layers, macro orientation and the side
+that macro pins face, the 3:2 outline and channel widths of the top, supply layers, and
+scan chains once they are stitched. ``make lane-floorplan-check`` runs the same check on
+the lane's global placement, which is as far as CI places it.
+
+Placement grid
+--------------
+
+The top places a partition exactly, without snapping, at a multiple of 1.728 um in x
+and 4.32 um in y. These are the least common multiples of the site width (0.054 um)
+and the M5 and M7 track pitches (0.048 um and 0.064 um) in x, and of the row height
+(0.27 um) and the M4 and M6 track pitches in y. Every partition pin then lies on a
+track of the top. The partitions' die sizes are multiples of the same grid, so that a
+stack of lanes stays on it.
+
+Every level keeps a core margin of 1.08 um (four rows) inside its die, and its rows
+use the site ``asap7sc7p5t``.
+
+Outline
+-------
+
+The die is a 3:2 rectangle. The lane column sets its height:
+
+.. math::
+
+   H = 4 \cdot h_{lane} + c_y + 2 \cdot 4.32
+
+where :math:`c_y` is the middle channel. The width is :math:`1.5 H`, rounded up to the
+grid. Across the die lie the west strip, a lane, the central channel and the node
+cache, so the partitions fit when
+
+.. math::
+
+   w_{lane} + w_{cache} + 2 c_x + 2.16 \le 1.5 H.
+
+Each plain channel is the widest multiple of the grid that is at most 12 um wide:
+:math:`c_x` = 10.368 um across and :math:`c_y` = 8.64 um between lanes 1 and 2. The west
+strip is the space from the core edge to the lanes, 11.016 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - place
+   * - west strip
+     - ray dispatch, leaf arbiter, distance broadcast, and the ray, leaf and distance
+       pins
+   * - lane column
+     - ``u_lane0`` at the north to ``u_lane3`` at the south, each touching the west
+       strip, unmirrored
+   * - middle channel
+     - between lanes 1 and 2, 8.64 um
+   * - central channel
+     - between the lane column and the node cache, 10.368 um, with the clock trunk and
+       each lane's clock, reset, BIST and scan nets
+   * - node cache
+     - east of the central channel, its north edge 4.32 um below the lane column's top
+       and under the L1 pins
+   * - southeast region
+     - below the node cache: registers, BIST controllers, reset pipeline, and the
+       clock, reset, AXI4-Lite and test pins
+
+The flow stops with the width it needs when the partitions do not fit. A die width can
+be forced for a trial run (``TOP_WIDTH``), and the floorplan check then fails on the
+aspect.
+
+The plan's estimate of 24,000 cells a lane gave a lane of about 174 by 58 um and a die
+of about 368 by 245 um. The first synthesis of the lane gave 84,654 cells, 14,032 of them
+flops, and 12,053 um2 of cells counted at the scan flop's area. With the 2,352 um2 of
+macros at 54%, a lane needs 26,700 um2 of core, which at 58 um high is a lane 500 um long
+and no 3:2 die. The lane height is therefore the least on the grid at which the die is
+3:2 again. With :math:`A` the lane's core area, :math:`w_{cache}` = 200.4 um and
+:math:`x = h_{lane} - 2.16\ \mu m`, the condition above becomes
+
+.. math::
+
+   6 x^2 - 186.6 x - A \ge 0,
+
+so :math:`x \ge 84.0` um and :math:`h_{lane} \ge 86.2` um. The lane is 90.72 um high (21
+grid steps), one step above the least, which leaves room for the node cache to grow. The
+die is then 570.2 by 380.2 um, 2.4 times the plan's area. The figures follow the first
+synthesis and are derived again when the lane's cell count changes.
+
+Lane
+----
+
+The lane is 90.72 um high, as derived above. Its width follows from the starting
+utilization of 54%:
+
+.. math::
+
+   w_{lane} = \frac{A_{cells} + A_{macros}}{0.54 \cdot (h_{lane} - 2.16\ \mu m)} + 2.16\ \mu m
+
+rounded up to 1.728 um. :math:`A_{cells}` counts every flop at the area of the scan flop
+``SDFHx1`` that replaces it (0.29 um2 becomes 0.36 um2), because scan insertion comes
+after the floorplan. The four macros take 2,352 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - place
+     - orientation
+   * - ray records (``fakeram7_64x256``)
+     - west end, on the south edge, 8 um from the core edge
+     - MY, pins east
+   * - traversal state (``fakeregfile_64x64``)
+     - north edge, at 40% of the core width
+     - MY, pins east
+   * - ring stack 0 (``fakeregfile_128x64``)
+     - north edge, at 55% of the core width
+     - R0, pins west
+   * - ring stack 1 (``fakeregfile_128x64``)
+     - north edge, 0.5 um east of stack 0
+     - MY, pins east
+
+All macro pins are on one edge on M4, and the macros block M1 to M4. The 8 um column
+west of the ray-record macro holds the buffers of the west pins, and there those pins
+climb from M4 to M5 and M6. Without it, the detailed placement found no row for the
+buffers of the pins in front of the macro. The two stacks stand back to back with their
+pins outward, and the 0.5 um between them keeps the snap of their pins to the tracks from
+making them overlap. Rows are cut 2 um around every macro, and no cell is placed there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+   * - west
+     - ``disp_valid``, ``disp_data``, ``slot_release``, ``leaf_*``, ``dist_*``, ``busy``
+   * - east
+     - ``node_*``, ``disp_root``, ``clk`` (at the middle, on M6), ``rst_n``, ``bist_*``,
+       ``scan_*``, ``test_mode``
+
+``disp_root`` comes from the ``ROOT`` register in the southeast region, so it enters
+beside the central channel. On the west edge it crossed the lane on M7 and missed by up
+to 242 ps at the top.
+
+Pins are on M4 and M6, at least two tracks apart. Buses keep their bit order along the
+edge, so that the top's wires to them do not cross.
+
+Node cache
+----------
+
+The node cache is four bank rows of 49.14 um (182 rows), 198.72 um in all (46 grid
+steps). A row holds a 46.8 um data macro with 1 um keep-outs above and below, which
+needs 48.8 um. Bank 0 is the northmost row and faces lane 0, and so on. The width
+follows from the starting utilization of 48%, as for the lane, and the twelve macros
+take 12,721 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - place in the bank row
+     - orientation
+   * - low half of the line (``fakeram7_64x256``)
+     - west column, at a quarter of the core width, east of the crossbar
+     - R0, pins west to the crossbar
+   * - tags (``fakeram_32x46``)
+     - centred between the two data macros
+     - R0, pins west
+   * - high half of the line (``fakeram7_64x256``)
+     - east column, 1 um from the core edge
+     - R0, pins west into the bank logic
+
+A macro's bank is the number after ``bank`` in its instance name, and the data macro
+named ``hi`` or ``high`` is the east one. The west macro's half is captured on the
+crossbar side, so only the east half of the line and the request and status bits cross
+the west macro on M5 and M6 (design review, DR8).
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+   * - west
+     - ``laneI_*`` beside bank row I, with ``wake_*`` and ``clk`` (on M6) at the middle
+   * - north
+     - ``l1_*``
+   * - south
+     - ``rst_n``, ``invalidate``, ``busy``, ``bist_*``, ``scan_*``, ``test_mode``
+
+A lane's response keeps its bit order in groups of 64 bits, because a single ordered
+group of 512 pins would need more tracks of one layer than the bank row has. The scan
+inputs drive nothing until the chains are stitched, and the pin placer holds such ports
+to their edge only as a group, so they form one.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+   * - west
+     - ``ray_*``, ``leaf_*``, ``dist_*``
+   * - north, over the node cache
+     - ``l1_*``
+   * - south, within 100 um of the east edge
+     - ``clk`` and ``axi_clk`` (on M5, 20 um and 22 um from the east edge), ``rst_n``,
+       ``axi_rst_n``, ``s_axi_*``, ``scan_*``, ``test_mode``
+
+The L1 fill data keeps its bit order in groups of 64 bits, because the pin placer put a
+single group of 256 outside its region. The top routes signals on M2 to M7 and crosses a
+partition only on M7. Rows are cut 1 um around each partition.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - layer
+     - width
+     - pitch
+     - use
+   * - partitions and top
+     - M1, M2
+     - 0.018 um
+     - 0.54 um
+     - cell rails
+   * - partitions and top
+     - M5
+     - 0.12 um
+     - 5.4 um
+     - straps, joined to the macros' M4 supply pins
+   * - partitions and top
+     - M6
+     - 0.288 um
+     - 5.4 um
+     - straps, and the partitions' supply pins
+   * - top
+     - M7
+     - 0.544 um
+     - 10.8 um
+     - over the whole die, joined to the partitions' M6 pins
+   * - top
+     - M8, M9
+     - 1.6 um
+     - 25 um
+     - mesh, with the tile's supply pins on M9
+
+The bumps stand 50 um apart for each rail on M9, and each rail has a strap every 25 um
+on M8 and M9. The via arrays from M6 to M7 use a cut pitch of 0.34 um by 0.08 um, and
+those from M8 to M9 a pitch of 0.114 um, to keep the cut spacing of the kit. The drop
+limit of 3% is shared: 1% inside a partition and 2% at the top.
+
+Clocking
+--------
+
+``clk`` and ``axi_clk`` enter at the southeast corner. The top's trunk runs from the pin
+to the middle of the central channel and splits north and south, to the clock pins of
+the lanes at the middle of their east edges and to the node cache's at the middle of its
+west edge, so that the four lanes and the node cache see one arrival. The budget is
+about 300 ps of trunk and 200 ps inside a partition, under the 595 ps limit, and the
+skew limit of 100 ps holds across both levels. The clock tree itself is not built by the
+flow yet.
+
+Port budgets
+------------
+
+Every port budget counts from the mean clock arrival at the port registers
+(``at_mean_arrival``), so insertion delay does not consume it. Uncertainty is 40 ps for
+setup and 8 ps for hold, derates are 5% on cells and nets and 10% on the macros, which
+have a typical view only. Drivers are ``BUFx4_ASAP7_75t_R`` and loads 10 fF.
+
+The tile's own budgets are the requirements'.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - outside the tile, func
+     - outside the tile, shift
+   * - ``ray_*``, ``leaf_*``, ``dist_*``, ``rst_n``
+     - ``clk``
+     - 500 ps
+     - 2,500 ps
+   * - ``l1_*``
+     - ``clk``
+     - 680 ps
+     - 2,500 ps
+   * - ``s_axi_*``
+     - ``axi_clk``
+     - 1,100 ps
+     - 2,500 ps
+   * - ``axi_rst_n``
+     - ``axi_clk``
+     - 500 ps
+     - 2,500 ps
+   * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - ``clk``
+     - 500 ps
+     - 2,500 ps
+
+Every partition port goes straight to or from a flop, so a path between partitions is
+a flop, the partition's wire to its edge, the top's wires and buffers, the other
+partition's wire from its edge, and a flop. Of the 1,250 ps period, 40 ps go to
+uncertainty. Each partition keeps 250 ps on its side, which covers a clock-to-output or
+a setup time and about 100 um of buffered wire to the edge, and the top's wires take the
+other 710 ps, enough for the longest top net, the wake from the node cache to lane 0 or
+lane 3, about 250 um. The partition's budget outside is then 1,250 - 40 - 250 = 960 ps.
+
+The node cache's L1 ports are the tile's, so their budget outside is the tile's 680 ps
+and 60 ps for the top's port buffers in the north strip, 740 ps in all. In shift mode
+every partition port has 3,000 ps outside: the tile's 2,500 ps and 500 ps of top wiring.
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition
+     - ports
+     - input delay (max)
+     - output delay (max)
+   * - lane
+     - ``disp_*``, ``leaf_credit``, ``dist_valid``, ``dist_data``, ``node_rsp_*``,
+       ``node_wake_*``, ``rst_n``, ``bist_*``, ``scan_*``, ``test_mode``
+     - 960 ps
+     -
+   * - lane
+     - ``slot_release``, ``leaf_valid``, ``leaf_data``, ``dist_match``, ``node_req_*``,
+       ``busy``, ``bist_fail``, ``scan_out``
+     -
+     - 960 ps
+   * - node cache
+     - ``laneI_req_*``, ``rst_n``, ``invalidate``, ``bist_*``, ``scan_*``, ``test_mode``
+     - 960 ps
+     -
+   * - node cache
+     - ``laneI_rsp_*``, ``wake_*``, ``busy``, ``bist_fail``, ``scan_out``
+     -
+     - 960 ps
+   * - node cache
+     - ``l1_req_ready``, ``l1_fill_*``
+     - 740 ps
+     -
+   * - node cache
+     - ``l1_req_valid``, ``l1_req_addr``
+     -
+     - 740 ps
+
+Every minimum delay is 0 ps. The partitions' timing views are written from the same
+constraints without drivers, because a timing model counts the clock port's driver into
+every arc.
+
+Modes and exceptions
+--------------------
+
+The constraints of each level hold ``scan_en`` and ``test_mode`` low by case analysis in
+``func`` and high in ``shift``, where both clocks run at 10,000 ps. Sign-off names the
+mode, and the flow through placement times ``func``, since no chain is stitched before
+then. There is no false path, multicycle path or clock group.

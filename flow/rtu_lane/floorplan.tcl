@@ -1,0 +1,47 @@
+# outline
+# the height is the least, on the top's grid, at which four lanes, the node cache and the channels fit
+# a 3:2 die, with one grid step to spare (Floorplan, Outline). the width follows from the starting
+# utilization. both are multiples of the top's placement grid of 1.728 um by 4.32 um
+set utilization 0.54
+set height 90.72
+if {[info exists ::env(LANE_HEIGHT)]} {
+    set height $::env(LANE_HEIGHT)
+}
+set margin 1.08
+set keep_out 2.0
+set core_height [expr {$height - 2 * $margin}]
+set needed [expr {([standard_cell_area] + [macro_area]) / $utilization}]
+set width [snap [expr {$needed / $core_height + 2 * $margin}] 1.728]
+if {[info exists ::env(LANE_WIDTH)]} {
+    set width $::env(LANE_WIDTH)
+}
+initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 $width $height] \
+    -core_area [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]
+source $platform/openRoad/make_tracks.tcl
+set west $margin
+set east [expr {$width - $margin}]
+set south $margin
+set north [expr {$height - $margin}]
+
+# ray records
+# the macro sits at the west end on the south edge, mirrored so that its pins face east into the lane
+# the 8 um column in front of it holds the buffers of the west ports, and there the M4 pins climb to
+# M5 and M6 before the macro's M4 blockage
+set ray_record [instances_of fakeram7_64x256]
+place_block $ray_record [expr {$west + 8.0}] $south MY
+
+# traversal state and ring stacks
+# all three stand on the north edge. the stacks are back to back, 0.5 um apart so that snapping their pins
+# to the tracks cannot make them overlap, with their pins on the outer sides. the traversal state faces
+# east towards them
+set state [instances_of fakeregfile_64x64]
+set stacks [instances_of fakeregfile_128x64]
+set stack_width [width_of [lindex $stacks 0]]
+set state_top [expr {$north - [height_of $state]}]
+set stack_top [expr {$north - [height_of [lindex $stacks 0]]}]
+set column [expr {$west + 0.40 * ($east - $west)}]
+place_block $state $column $state_top MY
+set column [expr {$west + 0.55 * ($east - $west)}]
+place_block [lindex $stacks 0] $column $stack_top R0
+place_block [lindex $stacks 1] [expr {$column + $stack_width + 0.5}] $stack_top MY
