@@ -119,8 +119,9 @@ Pipeline
 --------
 
 The node and ray fields are captured at the transfer. The five node records take the
-returned fields and the ray interval, and the setup register takes the node origin,
-exponents, planes and the ray's origin and inverse direction.
+returned fields and the ray interval. The current-axis register takes the x fields of
+the node origin, exponents and planes and of the ray's origin and inverse direction,
+and a second register holds the y and z fields until their turn.
 
 .. list-table::
    :header-rows: 1

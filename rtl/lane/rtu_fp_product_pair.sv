@@ -201,10 +201,11 @@ module rtu_fp_product_pair (
   logic [24:0] stage2_low_product;
   logic [24:0] stage2_high_product;
   logic        stage2_high_sticky;
-  logic [9:0]  stage2_power;
-  logic [9:0]  stage2_power_plus_one;
-  logic [9:0]  stage2_power_plus_two;
-  logic [2:0]  stage2_below;
+  logic [1:0]  stage2_high_ones;
+  logic [7:0]  stage2_power;
+  logic [7:0]  stage2_power_plus_one;
+  logic [7:0]  stage2_power_plus_two;
+  logic [1:0]  stage2_below;
   logic [2:0]  stage2_above;
   logic [30:0] stage2_difference_away;
   logic        stage2_truncated_zero;
@@ -227,6 +228,7 @@ module rtu_fp_product_pair (
       stage2_low_product <= '0;
       stage2_high_product <= '0;
       stage2_high_sticky <= 1'b0;
+      stage2_high_ones <= '0;
       stage2_power <= '0;
       stage2_power_plus_one <= '0;
       stage2_power_plus_two <= '0;
@@ -251,10 +253,12 @@ module rtu_fp_product_pair (
       stage2_low_product <= product_low;
       stage2_high_product <= product_high;
       stage2_high_sticky <= high_sticky;
-      stage2_power <= stage1_power;
-      stage2_power_plus_one <= power_plus_one;
-      stage2_power_plus_two <= power_plus_two;
-      stage2_below <= {$signed(power_plus_two) < 10'sd1, $signed(power_plus_one) < 10'sd1, $signed(stage1_power) < 10'sd1};
+      // a fraction of all ones carries into the exponent when rounded up
+      stage2_high_ones <= {&product_high[23:1], &product_high[22:0]};
+      stage2_power <= stage1_power[7:0];
+      stage2_power_plus_one <= power_plus_one[7:0];
+      stage2_power_plus_two <= power_plus_two[7:0];
+      stage2_below <= {$signed(power_plus_one) < 10'sd1, $signed(stage1_power) < 10'sd1};
       stage2_above <= {$signed(power_plus_two) > 10'sd254, $signed(power_plus_one) > 10'sd254, $signed(stage1_power) > 10'sd254};
       stage2_difference_away <= difference_away;
       stage2_truncated_zero <= stage1_truncated_zero;
@@ -284,10 +288,10 @@ module rtu_fp_product_pair (
   logic        high_shift;
   logic [22:0] high_fraction;
   logic        high_inexact;
-  logic [9:0]  low_exponent;
-  logic [23:0] high_rounded;
-  logic        high_carry;
-  logic [9:0]  high_final_exponent;
+  logic [7:0]  low_exponent;
+  logic [22:0] high_rounded;
+  logic        rounding_carry;
+  logic [7:0]  high_final_exponent;
   logic        low_below;
   logic        low_above;
   logic        high_below;
@@ -312,19 +316,19 @@ module rtu_fp_product_pair (
   assign low_below = low_shift ? stage2_below[1] : stage2_below[0];
   assign low_above = low_shift ? stage2_above[1] : stage2_above[0];
   assign high_below = high_shift ? stage2_below[1] : stage2_below[0];
-  assign high_carry = high_inexact & (&high_fraction);
+  assign rounding_carry = high_inexact & (high_shift ? stage2_high_ones[1] : stage2_high_ones[0]);
 
   rtu_prefix_adder #(
-    .WIDTH(24)
+    .WIDTH(23)
   ) u_round (
-    .a       ({1'b0, high_fraction}),
-    .b       (24'd0),
+    .a       (high_fraction),
+    .b       (23'd0),
     .carry_in(high_inexact),
     .sum     (high_rounded)
   );
 
   always_comb begin
-    case ({high_shift, high_carry})
+    case ({high_shift, rounding_carry})
       2'b00: begin
         high_final_exponent = stage2_power;
         high_above = stage2_above[0];
@@ -346,7 +350,7 @@ module rtu_fp_product_pair (
     end else if (low_above) begin
       toward_zero = LARGEST;
     end else begin
-      toward_zero = {low_exponent[7:0], low_fraction};
+      toward_zero = {low_exponent, low_fraction};
     end
   end
 
@@ -358,7 +362,7 @@ module rtu_fp_product_pair (
     end else if (high_above) begin
       away_from_zero = INFINITY;
     end else begin
-      away_from_zero = {high_final_exponent[7:0], high_rounded[22:0]};
+      away_from_zero = {high_final_exponent, high_rounded};
     end
   end
 

@@ -10,23 +10,22 @@ module rtu_lane_round_robin #(
   output logic [INDEX_WIDTH-1:0] grant_index
 );
 
-  logic [INDEX_WIDTH-1:0] last_q;
+  logic [WIDTH-1:0]       above_q;
   logic [WIDTH-1:0]       above;
   logic [WIDTH-1:0]       masked;
   logic [WIDTH-1:0]       chosen;
   logic [WIDTH-1:0]       chosen_prefix;
   logic [WIDTH-1:0]       grant;
 
-  // requests above the last grant first, then from the bottom; the mask comes from the
-  // registered index, to keep the pick and its update out of one path, and the index
-  // starts at the top so that the first pick is the lowest request
+  // requests above the last grant first, then from the bottom; the mask is registered,
+  // formed from the encoded grant so that the pick and its update stay short
   always_comb begin
     for (int position = 0; position < WIDTH; position++) begin
-      above[position] = (INDEX_WIDTH'(position) > last_q);
+      above[position] = (INDEX_WIDTH'(position) > grant_index);
     end
   end
 
-  assign masked = request & above;
+  assign masked = request & above_q;
   assign chosen = (|masked) ? masked : request;
 
   // bit i is the or of bits i and below, in log depth
@@ -51,9 +50,9 @@ module rtu_lane_round_robin #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      last_q <= '1;
+      above_q <= '0;
     end else if (advance && grant_valid) begin
-      last_q <= grant_index;
+      above_q <= above;
     end
   end
 

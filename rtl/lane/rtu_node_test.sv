@@ -464,6 +464,44 @@ module rtu_node_test #(
     );
   end
 
+  // the head record's slot offsets are taken in the cycle of the node's last
+  // test result, one cycle ahead of the sort
+  logic [3:0]       finish_leaf;
+  logic [15:0]      finish_count;
+  logic [3:0][5:0]  offset;
+  logic [3:0]       finish_present;
+  logic [3:0][5:0]  finish_offset;
+  logic [3:0]       head_leaf;
+  logic [15:0]      head_count;
+
+  // the node before may still hold the head of the records in this cycle
+  assign finish_leaf = ring_leaf[issue[RESULT_STAGE].index];
+  assign finish_count = ring_count[issue[RESULT_STAGE].index];
+  assign head_leaf = ring_leaf[read_index];
+  assign head_count = ring_count[read_index];
+
+  // inner children are contiguous, leaf primitives likewise
+  always_comb begin
+    for (int slot = 0; slot < 4; slot++) begin
+      offset[slot] = 6'd0;
+      for (int lower = 0; lower < slot; lower++) begin
+        if (ring_present[issue[RESULT_STAGE].index][lower] && (finish_leaf[lower] == finish_leaf[slot])) begin
+          offset[slot] = offset[slot] + (finish_leaf[slot] ? {2'b00, finish_count[4*lower +: 4]} : 6'd1);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      finish_present <= '0;
+      finish_offset <= '0;
+    end else if (issue[RESULT_STAGE].last) begin
+      finish_present <= ring_present[issue[RESULT_STAGE].index];
+      finish_offset <= offset;
+    end
+  end
+
   // order the children and return the node
   logic         complete;
   logic [127:0] sorted_entry;
@@ -481,7 +519,7 @@ module rtu_node_test #(
     .result_hit  (tested_hit),
     .result_last (issue[RESULT_STAGE].last),
     .complete    (complete),
-    .present     (ring_present[read_index]),
+    .present     (finish_present),
     .sorted_entry(sorted_entry),
     .sorted_hit  (sorted_hit),
     .sorted_order(sorted_order)
@@ -489,40 +527,27 @@ module rtu_node_test #(
 
   assign release_node = complete;
 
-  // child indices: inner children are contiguous, leaf primitives likewise
-  logic [3:0]       head_present;
-  logic [3:0]       head_leaf;
-  logic [15:0]      head_count;
   logic [3:0][31:0] child;
   logic [15:0]      count;
 
-  assign head_present = ring_present[read_index];
-  assign head_leaf = ring_leaf[read_index];
-  assign head_count = ring_count[read_index];
+  for (genvar slot = 0; slot < 4; slot++) begin : g_child
+    logic [31:0] base;
+    logic [31:0] index;
 
-  always_comb begin
-    for (int slot = 0; slot < 4; slot++) begin
-      logic [1:0] inner_below;
-      logic [5:0] primitives_below;
-      inner_below = 2'd0;
-      primitives_below = 6'd0;
-      for (int lower = 0; lower < slot; lower++) begin
-        if (head_present[lower] && !head_leaf[lower]) begin
-          inner_below = inner_below + 2'd1;
-        end
-        if (head_present[lower] && head_leaf[lower]) begin
-          primitives_below = primitives_below + {2'b00, head_count[4*lower +: 4]};
-        end
-      end
-      if (!head_present[slot]) begin
-        child[slot] = '0;
-      end else if (head_leaf[slot]) begin
-        child[slot] = ring_leaf_base[read_index] + {26'd0, primitives_below};
-      end else begin
-        child[slot] = {6'd0, ring_inner_base[read_index] + {24'd0, inner_below}};
-      end
-      count[4*slot +: 4] = (head_present[slot] && head_leaf[slot]) ? head_count[4*slot +: 4] : 4'd0;
-    end
+    assign base = head_leaf[slot] ? ring_leaf_base[read_index] : {6'd0, ring_inner_base[read_index]};
+
+    rtu_prefix_adder #(
+      .WIDTH(32)
+    ) u_index (
+      .a       (base),
+      .b       ({26'd0, finish_offset[slot]}),
+      .carry_in(1'b0),
+      .sum     (index)
+    );
+
+    // an inner index wraps within its 26 bits
+    assign child[slot] = !finish_present[slot] ? 32'd0 : head_leaf[slot] ? index : {6'd0, index[25:0]};
+    assign count[4*slot +: 4] = (finish_present[slot] && head_leaf[slot]) ? head_count[4*slot +: 4] : 4'd0;
   end
 
   always_ff @(posedge clk) begin
@@ -540,7 +565,7 @@ module rtu_node_test #(
       out_valid <= complete;
       if (complete) begin
         out_context <= ring_context[read_index];
-        out_present <= head_present;
+        out_present <= finish_present;
         out_leaf <= head_leaf;
         out_child <= child;
         out_count <= count;

@@ -12,8 +12,8 @@ module rtu_slab_frame (
 
   // the box tester adds a plane product p (an integer in units of
   // 2^(scale_exponent - 23)) to the base b. With both in one window the sum
-  // is exact; when b is at least 2^10 units of p above p's scale, p is
-  // shifted down to b's last place instead (the base frame), and the sum
+  // is exact. When b's last place lies ten or more places above p's unit, p
+  // is shifted down to b's last place instead (the base frame), and the sum
   // needs at most one bit of normalization. Either way the window keeps one
   // guard bit and a sticky bit below the last place that can matter.
   logic       base_zero;
