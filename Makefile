@@ -1,7 +1,7 @@
 PYTHON ?= python3
 LEVELS := rtu_lane rtu_node_cache isabelline_rtu
 
-.PHONY: all cases selftest bench early ci ci-bench ci-flow
+.PHONY: all cases selftest ci ci-bench ci-flow pictures
 
 all: cases
 
@@ -36,3 +36,10 @@ ci:
 
 -include murphi/model.mk
 -include flow/flow.mk
+
+# layout pictures of the placed levels, committed in runs/
+pictures: $(foreach level,$(LEVELS),runs/$(level)_place.png)
+
+runs/%_place.png: build/%/7_place.odb scripts/layout_png.tcl scripts/layout_png.py
+	LEVEL=$* $(OPENROAD) -no_init -exit scripts/layout_png.tcl > build/$*/layout_png.log 2>&1
+	$(PYTHON_EXE) scripts/layout_png.py $* $@

@@ -61,7 +61,8 @@ pin. ``make check-floorplan`` holds each placed level to the targets of this cha
 starting utilization, keep-outs, pin edges and layers, macro orientation and the side
 that macro pins face, the 3:2 outline and channel widths of the top, supply layers, and
 scan chains once they are stitched. ``make lane-floorplan-check`` runs the same check on
-the lane's global placement, which is as far as CI places it.
+the lane's global placement, which is as far as CI places it, and leaves out the keep-outs,
+which only detailed placement clears.
 
 Placement grid
 --------------

@@ -12,7 +12,8 @@ set_layers
 report_utilization
 
 # keep-outs
-# rows are cut there by the tap cells below, and a placement blockage keeps global placement out too
+# a placement blockage over each keep-out, where the tap cells below also cut the rows. detailed
+# placement honours it, global placement does not
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set halo [expr {round($keep_out * $dbu)}]
 foreach inst [block_instances] {

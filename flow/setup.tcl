@@ -9,14 +9,13 @@ if {[info exists ::env(FLOW_HOME)]} {
 set platform $flow_home/platforms/asap7
 
 # kit views
+# the first threshold flavour gives the flops, tie cells and clock buffers
+set flavours {L R SL}
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef
 set cell_lefs {}
-foreach flavour {L R SL} {
+foreach flavour $flavours {
     lappend cell_lefs $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
-
-# the first flavour gives the flops, tie cells and clock buffers
-set flavours {L R SL}
 
 proc kit_libs {corner} {
     global platform flavours

@@ -38,6 +38,7 @@ hierarchy -check -top $top
 synth -top $top -flatten -noabc -nofsm -extra-map $flow_home/platforms/common/lcu_kogge_stone.v
 
 # flops named after their registers
+# the command goes through yosys, because Tcl has a rename of its own
 yosys rename -wire
 opt -purge
 
@@ -45,6 +46,7 @@ opt -purge
 dfflibmap -liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib {*}$dont_use_args
 opt
 setundef -zero
+# abc sizes for a load of four BUFx2 inputs, as the stock ASAP7 flow does
 set constraints [open $build/abc.constr w]
 puts $constraints "set_driving_cell BUFx2_ASAP7_75t_L"
 puts $constraints "set_load 3.898"

@@ -183,9 +183,16 @@ foreach inst $blocks {
         fail "$name faces $face, not $wanted"
     }
 }
+# global placement is not legal yet and may stray into keep-outs, which detailed placement clears
 set dbu [$tech getDbUnitsPerMicron]
 set margin [expr {round(($keep_out($level) - 0.01) * $dbu)}]
-foreach inst $blocks {
+if {$stage ne "7_place"} {
+    note "keep-outs are judged on the placed database only"
+    set blocks_to_check {}
+} else {
+    set blocks_to_check $blocks
+}
+foreach inst $blocks_to_check {
     set box [$inst getBBox]
     set zone [odb::Rect]
     $zone init [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]

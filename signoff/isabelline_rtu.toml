@@ -35,3 +35,10 @@ model = ["tb/macros/fakeregfile_128x64.sv"]
 [[macro]]
 name = "fakeram_32x46"
 model = ["tb/macros/fakeram_32x46.sv"]
+
+# the hardened partitions; their views join once each partition has its own whole run
+[[macro]]
+name = "rtu_lane"
+
+[[macro]]
+name = "rtu_node_cache"

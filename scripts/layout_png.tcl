@@ -1,0 +1,3 @@
+set level $::env(LEVEL)
+read_db build/$level/7_place.odb
+write_def build/$level/7_place.def
