@@ -23,8 +23,8 @@ nothing was run.
      - high
      - Every launched request gets exactly one response, seven cycles later: the node,
        a miss notice or a retry notice.
-     - node-cache bench (two and four lanes on one bank, a request in a fill slot);
-       message and pipeline models
+     - node-cache bench run ``collide`` (every lane pattern on each bank, grant order,
+       requests in fill slots); message and pipeline models
    * - DR2
      - A ray reads the tag word one slot before the fill of its line is written and joins
        the MSHR. The wake went out on completion and overtook the ray's miss notice, so
@@ -32,20 +32,22 @@ nothing was run.
      - high
      - The wake leaves in the fill's write slot and passes through response stages 5 to
        7. A miss notice and the wake for one MSHR in the same cycle make the ray ready.
-     - pipeline model; node-cache bench (join one slot before the fill write)
+     - pipeline model; node-cache bench run ``join``
    * - DR3
      - Valid bits kept in the tag macro are unknown after power-up, and a reset during
        BIST left all-ones tags marked valid.
      - high
      - Valid bits are flops, cleared by reset and at the end of BIST.
-     - four-state simulation; top bench (traffic straight after reset, reset in mid-BIST)
+     - top bench runs ``resets`` and ``reset_sweep``; node-cache bench run ``bist`` (every
+       line misses after BIST); the four-state simulation is not written yet
    * - DR4
      - A BIST start with rays parked on L1 misses overwrote ray records and stacks, and
        the fills still owed either broke the March pattern or were lost.
      - high
      - BIST starts only on an idle tile and is refused otherwise, with a status bit.
        After BIST every valid bit, MSHR and pin is clear.
-     - top bench (refused start with rays in flight, BIST on an idle tile, traffic after)
+     - top bench run ``bist`` (refused start with rays in flight, BIST on an idle tile,
+       traffic after)
    * - DR5
      - Two lines of a set are pinned for woken rays. A miss to a third line reserved a
        pinned way and its fill overwrote a line before its woken ray read it, so that
@@ -53,35 +55,36 @@ nothing was run.
      - high
      - A miss reserves only a way that is neither reserved nor pinned, and gets a retry
        when there is none.
-     - pipeline model (one set, three lines); node-cache bench (three hot lines in one set)
+     - pipeline model (one set, three lines); node-cache bench run ``hot_set``
    * - DR6
      - A dropped distance at a ``clk`` edge between two ``axi_clk`` edges never set a
        sticky bit held on ``axi_clk``, and per-cycle counters read about half.
      - medium
      - Counters and sticky bits are ``clk`` flops sampled by the read path.
        Write-one-to-clear acts in the ``clk`` domain, and a set in the same cycle wins.
-     - top bench (unknown-tag distances on consecutive cycles at both ``axi_clk`` phases)
+     - top bench run ``errors``
    * - DR7
      - The plan's widths added up to more than its die, and the node cache's registers
        alone exceeded its cell estimate.
      - high
      - Flops are counted at the scan flop's area and the outline is derived again from
        the first synthesis.
-     - first synthesis cell counts; first floorplan of each level
+     - first synthesis and placement records in runs/; Floorplan, Outline
    * - DR8
      - About 547 east-west wires of a bank row had to cross a 64x256 macro on M6 with
        about 477 tracks.
      - high
      - The west data macro's half is captured on the crossbar side, so only the east half
        and the request and status bits cross it, about 300 wires.
-     - node cache global-route congestion at the first placement
+     - node cache global-route congestion, not run yet (no level has reached global
+       routing)
    * - DR9
      - The L1 output budget was counted against the clock insertion delay.
      - not accepted
      - Port budgets count from the mean clock arrival at the port registers, so the
        insertion delay does not consume them. The trunk uses M6 and M7 and the strongest
        clock buffers, for the 595 ps insertion limit.
-     - sign-off timing of the L1 ports; flat insertion and skew
+     - sign-off timing of the L1 ports and the flat insertion and skew, not run yet
    * - DR10
      - The driver refits the BVH in the L1 between frames. Nothing cleared the valid bits
        but reset and BIST, so a ray of the next frame hit the old line and tested old
@@ -89,7 +92,8 @@ nothing was run.
      - high
      - ``COMMAND.INVALIDATE`` clears every valid bit on an idle tile and sets
        ``INVALIDATE_DONE``, or is refused with ``INVALIDATE_REFUSED``.
-     - top bench (two L1 images of one BVH, invalidate between the batches)
+     - top bench run ``invalidate`` (two L1 images of one BVH); node-cache bench run
+       ``invalidate``
    * - DR11
      - A ray parallel to the x axis has an infinite inverse direction in y. Node setup
        formed ``(origin - o) * inf`` and ``2^e * inf``, and every plane distance became
@@ -97,7 +101,8 @@ nothing was run.
      - high
      - A parallel axis uses ``2^e`` in place of ``2^e * d`` and tests the origin against
        the slab in space (Traversal, Box-test arithmetic).
-     - reference model self-test; datapath unit test; top bench ``parallel`` case
+     - reference model self-test; node-test unit bench vectors; the ``parallel`` case in
+       the top bench run ``directed``
    * - DR12
      - Reset during traffic clears the MSHRs while the L1 still owes fills, which carry no
        identifier. The first new miss took an old fill as its line, and every later fill
@@ -106,7 +111,7 @@ nothing was run.
      - The L1 and the primitive unit discard what they owe the tile while ``rst_n`` is
        low, and ``rst_n`` lasts at least 32 cycles to give them time (Interface, Clocks
        and resets).
-     - top bench (core reset with fills and distances outstanding)
+     - top bench run ``resets`` (core reset with fills and distances outstanding)
    * - DR13
      - With four node-buffer entries a lane, each held for at least the seven-cycle
        request and the node test, four lanes could not reach one visit per cycle once
@@ -114,7 +119,8 @@ nothing was run.
      - high
      - The node buffer is sized from request latency, test time, misses and retries (Lane,
        Node buffer) and counted in the lane's area before the outline is fixed.
-     - top bench ``workload`` (``node_visits_per_cycle``)
+     - top bench run ``workload``; six entries, 0.948 visits per cycle measured, so the
+       goal is still open
    * - DR14
      - A woken ray joined the round robin behind up to 60 ready rays while its MSHR and
        pin were held, so MSHRs were held about 190 cycles and the tile fell below one visit
@@ -122,4 +128,5 @@ nothing was run.
      - high
      - Woken rays are scheduled ahead of all other ready rays, round robin among
        themselves, until each has read its pinned line.
-     - top bench ``workload``; node-cache bench
+     - top bench run ``workload``; node-cache bench run ``woken_retry``; no directed test
+       of the scheduling order yet
