@@ -76,7 +76,9 @@
     "fakeram7_64x256",
     "fakeregfile_64x64",
     "fakeregfile_128x64",
-    "fakeram_32x46"
+    "fakeram_32x46",
+    "rtu_lane",
+    "rtu_node_cache"
   ],
   "platform": "asap7",
   "flow": {

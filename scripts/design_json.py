@@ -10,7 +10,8 @@ RTL = {
 MACROS = {
     "rtu_lane": ["fakeram7_64x256", "fakeregfile_64x64", "fakeregfile_128x64"],
     "rtu_node_cache": ["fakeram7_64x256", "fakeram_32x46"],
-    "isabelline_rtu": ["fakeram7_64x256", "fakeregfile_64x64", "fakeregfile_128x64", "fakeram_32x46"],
+    "isabelline_rtu": ["fakeram7_64x256", "fakeregfile_64x64", "fakeregfile_128x64", "fakeram_32x46",
+                       "rtu_lane", "rtu_node_cache"],
 }
 TOP_BENCH = ["tb/top/isabelline_rtu_tb.sv"]
 TOP_PLUSARGS = [
