@@ -55,7 +55,7 @@ Debian's packages.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench and mutant checks at every level, the lane through global placement with its checks, `signoff run --early` on every level and the floorplan check |
+| `make ci` | the test command (34 minutes on a clean checkout of this landing, mostly the top's mutant run): sign-off's lock, design, bench and mutant checks at every level, the lane through global placement with its checks, `signoff run --early` on every level and the floorplan check |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make model` | runs the Murphi models (outside CI) |
 | `make place` | synthesis, floorplan, power grid, pins and placement of every level |
