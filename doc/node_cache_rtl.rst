@@ -264,7 +264,9 @@ on ``l1_req_valid`` from edge 5.
 Test logic
 ----------
 
-Each macro has its own ``rtu_bist_collar``, fed from the partition's BIST ports.
+Each macro has its own ``rtu_bist_collar``, fed from the partition's BIST ports. The
+collars' fail flags leave the partition through one register, so that the wire from the east
+macros to the south edge is not on a path to the port; the flags change only at the end of a run.
 
 .. list-table::
    :header-rows: 1

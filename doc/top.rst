@@ -48,8 +48,9 @@ Reset pipeline
 --------------
 
 ``rst_n`` is registered at its pin. A second stage holds one copy for each lane, one
-for the node cache, one for the west strip and one for the southeast region, each
-placed near its loads. Every partition registers its ``rst_n`` input once more, so the
+for the node cache, one for the west strip, one for the southeast region, one for the
+counter register by the L1 ports at the north edge and one for the status registers along
+the central channel, each placed near its loads. Every partition registers its ``rst_n`` input once more, so the
 reset reaches the last partition flop three edges after the pin. The top's own logic
 leaves reset one cycle before the partitions. This is safe because ``ray_ready`` waits
 for ``CTRL.ENABLE``, which is cleared by the reset, and a distance taken in that cycle is
@@ -67,7 +68,9 @@ A ray enters the dispatch register when ``ray_valid`` and ``ray_ready`` are both
 ``ray_ready`` is a flop. It is set at an edge after which the register is empty,
 ``CTRL.ENABLE`` is set and the command unit does not hold the port, so the port takes at
 most one ray every two cycles. ``CTRL.ENABLE`` and the hold
-are registered on arrival in the west strip.
+are registered on arrival in the west strip. The register is empty whenever ``ray_ready``
+is high, so it takes ``ray_data`` at every such edge, and its enable comes from the
+``ray_ready`` flop, not from ``ray_valid``.
 
 The ray leaves the register when the command unit does not hold the port, its tag is not
 in flight, and a lane has a free slot. The lane is chosen round robin, starting after
@@ -83,6 +86,10 @@ it sends that slot's end-of-ray record on ``leaf_valid``, because the idle check
 the record in the leaf buffer from the edge at which the credit returns.
 
 A tag's bit is cleared one cycle after its end-of-ray record is taken on the leaf port.
+Whether the register's tag is free is itself a flop: at each edge it takes the in-flight
+bit of the tag that the register holds after that edge, set free by a retire of that tag
+in the same cycle, so that the lookup in the 256-bit map is not on the path to
+``disp_valid``. A ray therefore leaves at the same edge as before.
 A ray whose tag is still in flight waits in the dispatch register, so two rays with one
 tag are served in order.
 
@@ -217,7 +224,9 @@ partition's command from flops. ``bist_mode`` and ``bist_clear`` rise at the sta
 ``bist_clear`` for one cycle. The operations follow from the next edge. After the last
 operation the controller waits eight cycles, then loads its result from the registered
 ``bist_fail`` inputs and ends. A read sets a collar's fail flag four edges after its
-command leaves the controller, and the flag crosses back through up to two registers.
+command leaves the controller, and it reaches the controller through the top's input
+register and, from the node cache, that partition's output register too: six edges at most,
+inside the wait.
 
 .. list-table::
    :header-rows: 1

@@ -323,7 +323,16 @@ module rtu_node_cache (
     .bist_fail      (bank_bist_fail[3])
   );
 
-  assign bist_fail = bank_bist_fail;
+  // bist fail register
+  // the flags change only at the end of a run, and a register here takes the wire from the east macros'
+  // collars to the south edge off the paths to the port
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      bist_fail <= '0;
+    end else begin
+      bist_fail <= bank_bist_fail;
+    end
+  end
 
   // a request that no bank granted gets a retry from its lane's output
   always_comb begin

@@ -56,6 +56,8 @@ module isabelline_rtu (
   logic node_cache_rst_n;
   logic west_rst_n;
   logic east_rst_n;
+  logic north_rst_n;
+  logic channel_rst_n;
   logic core_ready;
   logic axi_reset_n;
 
@@ -148,6 +150,8 @@ module isabelline_rtu (
     .node_cache_rst_n (node_cache_rst_n),
     .west_rst_n       (west_rst_n),
     .east_rst_n       (east_rst_n),
+    .north_rst_n      (north_rst_n),
+    .channel_rst_n    (channel_rst_n),
     .core_ready       (core_ready),
     .axi_reset_n      (axi_reset_n)
   );
@@ -395,17 +399,23 @@ module isabelline_rtu (
 
   // counter events, registered near their source and again in the register region
   always_ff @(posedge clk) begin
-    if (!east_rst_n) begin
+    if (!channel_rst_n) begin
       node_fetch_near <= '0;
-      l1_request_near <= 1'b0;
     end else begin
       node_fetch_near <= node_req_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!north_rst_n) begin
+      l1_request_near <= 1'b0;
+    end else begin
       l1_request_near <= l1_req_valid && l1_req_ready;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!east_rst_n) begin
+    if (!channel_rst_n) begin
       dispatch_idle_q <= 1'b1;
       leaf_idle_q <= 1'b1;
       ray_done_q <= 1'b0;

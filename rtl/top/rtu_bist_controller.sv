@@ -101,7 +101,7 @@ module rtu_bist_controller #(
         end
         SETTLE: begin
           // the last read sets a collar's flag four edges after its command,
-          // and the flag comes back through up to two registers
+          // and the flag comes back through up to two registers (the node cache's output and the top's input)
           if (settle_count == 4'(SETTLE_CYCLES)) begin
             state <= IDLE;
                   done <= 1'b1;

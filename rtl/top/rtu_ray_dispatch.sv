@@ -36,6 +36,8 @@ module rtu_ray_dispatch (
   logic [1:0] offset;
   logic [1:0] chosen;
   logic tag_free;
+  logic [7:0] tag_next;
+  logic free_next;
   logic dispatch;
   logic accept;
   logic full_next;
@@ -80,10 +82,11 @@ module rtu_ray_dispatch (
   end
 
   assign chosen = last_lane + 2'd1 + offset;
-  assign tag_free = !in_flight[disp_data[263:256]];
   assign dispatch = full && !hold_q && tag_free && (has_credit != '0);
 
   // input register, which also drives the lanes
+  // ray_ready is high only while the register is empty, so the register takes ray_data in every such
+  // cycle, and its enable comes from the ray_ready flop rather than from the port
   assign accept = ray_valid && ray_ready;
   assign full_next = accept || (full && !dispatch);
 
@@ -95,9 +98,23 @@ module rtu_ray_dispatch (
     end else begin
       full <= full_next;
       ray_ready <= !full_next && enable_q && !hold_q;
-      if (accept) begin
+      if (ray_ready) begin
         disp_data <= ray_data;
       end
+    end
+  end
+
+  // whether the tag in the register is free, registered: the tag that the register holds in the next
+  // cycle, looked up in the tags in flight and corrected for this cycle's retire. a dispatch in this
+  // cycle empties the register, so its own tag needs no correction
+  assign tag_next = ray_ready ? ray_data[263:256] : disp_data[263:256];
+  assign free_next = !in_flight[tag_next] || (retire_valid && retire_tag == tag_next);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tag_free <= 1'b0;
+    end else begin
+      tag_free <= free_next;
     end
   end
 

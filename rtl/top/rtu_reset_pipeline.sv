@@ -7,6 +7,8 @@ module rtu_reset_pipeline (
   output logic       node_cache_rst_n,
   output logic       west_rst_n,
   output logic       east_rst_n,
+  output logic       north_rst_n,
+  output logic       channel_rst_n,
   output logic       core_ready,
   output logic       axi_reset_n
 );
@@ -61,6 +63,26 @@ module rtu_reset_pipeline (
       east_rst_n <= 1'b0;
     end else begin
       east_rst_n <= 1'b1;
+    end
+  end
+
+  // the copy for the registers by the L1 ports, at the north edge, far from the southeast region
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!core_pin_rst_n) begin
+      north_rst_n <= 1'b0;
+    end else begin
+      north_rst_n <= 1'b1;
+    end
+  end
+
+  // the copy for the status registers along the central channel, beside the partitions' pins
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!core_pin_rst_n) begin
+      channel_rst_n <= 1'b0;
+    end else begin
+      channel_rst_n <= 1'b1;
     end
   end
 
