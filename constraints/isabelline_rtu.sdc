@@ -85,3 +85,14 @@ set_input_delay {*}$core -max $test [get_ports {scan_en test_mode scan_in*}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode scan_in*}]
 set_output_delay {*}$core -max $test [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
+
+# scan data in the functional mode
+# each scan_in port reaches only the SI pin of one chain's first flop, in the top or at a partition's
+# scan_in pin, and each scan_out port comes only from one chain's last flop (the scan shift check flushes
+# every chain so). sign-off holds scan_en low in this mode, so no functional data passes these ports, and
+# the shift mode times them. the false path is for setup only, so hold stays checked, and the flow, which
+# leaves scan_en free, still repairs hold on them
+if {$mode eq "func"} {
+    set_false_path -setup -from [get_ports scan_in*]
+    set_false_path -setup -to [get_ports scan_out*]
+}

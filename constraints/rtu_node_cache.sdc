@@ -69,3 +69,13 @@ set_input_delay {*}$outside -max $budget [get_ports {rst_n invalidate bist_mode 
 set_input_delay {*}$outside -min 0 [get_ports {rst_n invalidate bist_mode bist_cmd_* bist_clear scan_en test_mode scan_in*}]
 set_output_delay {*}$outside -max $budget [get_ports {busy bist_fail* scan_out*}]
 set_output_delay {*}$outside -min 0 [get_ports {busy bist_fail* scan_out*}]
+
+# scan data in the functional mode
+# scan_in reaches only the SI pin of its chain's first flop, and scan_out comes only from its chain's last
+# flop (the scan shift check flushes every chain so). scan_en is held low in this mode, so no functional
+# data passes either port, and the shift mode times both. the false path is for setup only, so hold stays
+# checked
+if {$mode eq "func"} {
+    set_false_path -setup -from [get_ports scan_in*]
+    set_false_path -setup -to [get_ports scan_out*]
+}
