@@ -235,13 +235,15 @@ bits 263:256 of the ray and bits 7:0 of each of its records. The distance for th
      - rays that repeat a tag, in adjacent transfers and after other tags, with every
        tag sent twice in a row
    * - ``boxes``
-     - 6,824
-     - 32,520
-     - nodes built one by one, in 24 groups with roots of their own: rays whose ``t_min``
+     - 13,304
+     - 64,392
+     - nodes built one by one, in 28 groups with roots of their own: rays whose ``t_min``
        or ``t_max`` lies on a child's entry or exit or one step beside it, rays on
        coarse grids where the arithmetic is exact, rays parallel to two axes, rays from
-       far away, and special values in one ray field. Every ray is sent four times in a
-       row, so that each lane tests it
+       far away, special values in one ray field, two more rays a node aimed at exact
+       cancellations, large exact sums and long carry runs, and four groups that need the
+       longest normalization. Every ray is sent four times in a row, so that each lane
+       tests it
    * - ``nearest``
      - 576
      - 1,108
@@ -252,7 +254,14 @@ bits 263:256 of the ray and bits 7:0 of each of its records. The distance for th
      - 320
      - 7,360
      - rays that each overflow the stack and backtrack, one for every ray slot of every
-       lane
+       lane. The side nodes each carry a leaf child, so a node visited twice or skipped
+       changes the records
+   * - ``spread``
+     - 320
+     - 1,216
+     - a tree of four levels of disjoint boxes (85 nodes) with rays along z, in two
+       groups. The bench sends the second while the L1 is stalled, so that every MSHR
+       fills and most requests are answered with a retry
    * - ``refit/first``, ``refit/second``
      - 64 each
      - 348, 402

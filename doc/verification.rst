@@ -41,7 +41,7 @@ in for the kit's macros.
 Hand-made cases
 ---------------
 
-Three cases are not built from a scene. Their nodes are written directly by
+Four cases are not built from a scene. Their nodes are written directly by
 ``model/gen_cases.py``, with the node test vector generators of the reference model
 (ordinary, axis-parallel, tied, extreme, scaled and random nodes) and one more kind on
 coarse grids, whose origins are multiples of 1/8 or 1/16 and whose inverse directions
@@ -56,10 +56,10 @@ next to the wrap.
 The rays of these cases come in groups, and each group starts at its own root.
 ``groups.hex`` gives each group's root index in bits 63:32 and its number of rays in
 bits 31:0, and word 9 of ``totals.hex`` gives the number of groups (zero in the other
-cases). The bench writes ``ROOT`` before each group on an idle tile. Every ray is
-offered four times in a row with different tags, because the dispatch hands
-consecutive rays to the lanes in turn when every lane has a free slot, so each lane
-tests every ray.
+cases). The bench writes ``ROOT`` before each group on an idle tile. Every ray of
+``boxes``, ``nearest`` and ``climb`` is offered four times in a row with different tags,
+because the dispatch hands consecutive rays to the lanes in turn when every lane has a
+free slot, so each lane tests every ray.
 
 Many rays are boundary rays. For a ray and a child that it hits, the reference model
 gives the entry and the exit, and the boundary rays repeat the ray with ``t_max`` set to
@@ -76,8 +76,8 @@ the exit changes a record.
      - rays
      - contents
    * - ``boxes``
-     - 24
-     - 6,824
+     - 28
+     - 13,304
      - A root whose four child boxes reach from the most negative binary32 number to
        infinity, with four nodes below it whose present children are all leaves and whose
        empty slots hold planes too. Every ray with a finite origin visits the root and
@@ -88,7 +88,21 @@ the exit changes a record.
        third axis alone. Half of these start 16 to 2^24 box widths away on that axis,
        where the plane product is small beside the difference of the origins. Three
        more rays repeat a hitting ray with a NaN, an infinity or a zero in ``t_min``,
-       ``t_max``, one inverse direction component or one origin component.
+       ``t_max``, one inverse direction component or one origin component. Last come
+       two more such parallel rays for each node, each with all its boundary rays. Two
+       in five start on the node's origin or on a child's plane on the third axis,
+       exactly or up to 2^22 places beside it, so that a difference or a sum cancels to
+       zero or nearly. The others start far away on that axis, half of them with an
+       origin and an inverse direction whose significands are dense in ones, so that
+       carries run far, and half with an inverse direction of one or two significant
+       bits, so that the sum of the large base and the small plane product is exact.
+       Four more groups hold nodes at the origin in which the low plane of one child
+       lies one to three plane steps above zero on every axis, and rays parallel to two
+       axes that start up to eight places below that plane on the third, with an inverse
+       direction that is a power of two. The near bound then cancels exactly to a few
+       units of the plane product and takes the longest normalization. These rays and
+       groups come from a random generator of their own, so that the first 24 groups
+       begin with the rays of the earlier bench.
    * - ``nearest``
      - 24
      - 576
@@ -103,10 +117,22 @@ the exit changes a record.
      - 1
      - 320
      - A chain of four nodes whose four inner children are all hit, under a root. The
-       chain continues in slot 0, and the other children have no children of their own.
-       Every ray pushes twelve entries on the way down, loses four and backtracks from
-       every slot of the root and of the first chain node, in 23 node visits. The 320
-       rays give every slot of every lane a backtracking ray.
+       chain continues in slot 0, and the other children have one leaf child each and no
+       inner child, so that a node visited twice or skipped changes the records. Every
+       ray pushes twelve entries on the way down, loses four and backtracks from every
+       slot of the root and of the first chain node, in 23 node visits and 13 leaf
+       records. The 320 rays give every slot of every lane a backtracking ray.
+   * - ``spread``
+     - 2
+     - 320
+     - A tree of four levels of disjoint boxes along x, four children a node, 85 nodes
+       in all, whose last level has four leaf children each. Every ray runs along z, with
+       an infinite inverse direction on x and y, and hits one box a level. The 64 rays of the first group pass above the
+       boxes of the last level and end after three visits, which brings the other 21
+       nodes into the node cache. Each of the 256 rays of the second group hits its own
+       leaf child, so that every four consecutive rays share a node of the last level and
+       go to the four lanes. These 64 nodes are 16 for each bank, four times the MSHRs of
+       a bank. Both groups start at the root.
 
 ``nearest`` runs with the distance delay at zero or one cycle and ``leaf_ready`` always
 high, so that the three distances of a ray often arrive on consecutive cycles, before
@@ -222,14 +248,39 @@ Checks
      - testbench
    * - ``BIST_FAIL`` reads zero while a BIST runs, and holds the expected word after it
      - testbench
+   * - with the L1 stalled and most node requests retried, ``NODE_FETCHES`` rises by at
+       least 95% of 2.4 a cycle, every ray stays in flight, and every ray ends once the
+       L1 takes requests again
+     - testbench (``random``)
 
 The L1 and the primitive unit models drop every fill and distance that they owe when
 they see ``rst_n`` low, as the specification requires of the real ones. In the
 ``resets`` run they also put random fill beats and distances on the ports while the
 core is in reset, which the tile must ignore.
 
-Runs
-----
+Stalled L1
+~~~~~~~~~~
+
+The ``random`` run ends with the ``spread`` case. Its first group runs with the L1 as in
+the fast setting and leaves the 21 upper nodes in the node cache. Then ``l1_req_ready``
+is held low, and the 256 rays of the second group are offered. The first 16 nodes of the
+last level to miss take every MSHR and are never filled, the rays on them park, and the
+rays on the other 48 nodes get a retry at every request, 48 in each lane. The bench
+waits until the last ray is taken and 1,000 cycles more, while the last rays test their
+three upper nodes, and reads ``NODE_FETCHES`` twice, 800 cycles apart.
+
+A retried request holds its node-buffer entry for eight cycles (Lane, Sizing). The
+scheduler picks a ray in the cycle after the entry is freed, and the launch reserves the
+entry again at the second edge after it was freed (Lane, Scheduler and request launch).
+Each of the six entries of a lane then takes a request every ten cycles, so the four lanes
+launch 2.4 requests a cycle. The bench takes the count over the 800 cycles between the two
+reads, which is the most that the rate can be, because the counter is sampled inside each
+read, and requires at least 95% of 2.4. With seeds 1 to 7 the lanes launched 1,949 to
+1,956 requests, 2.44 a cycle over the 800 cycles and 2.35 over the 830 from the start of
+the first read to the end of the second. Four lanes that have each lost one entry for
+good launch at most 2.0 a cycle. The L1 then takes requests again, and every ray must end
+with its records.
+
 
 The runs are the plusargs entries of the bench in the design description. ``+seed``
 sets the models' random draws (1 unless given).
@@ -257,7 +308,8 @@ sets the models' random draws (1 unless given).
    * - ``+test=random +seed=7``
      - workload
      - 512 rays in the harsh setting, then 256 more in the normal setting with no gap
-       between rays.
+       between rays. Then, after an ``INVALIDATE``, the ``spread`` case in the fast
+       setting with the L1 stalled (Stalled L1).
    * - ``+test=errors``
      - directed
      - The register access rules, then unknown-tag distances on idle ports in bursts of
@@ -349,9 +401,14 @@ What is not checked
   start of a BIST is seen only in the read while the second BIST runs.
 * The round-robin order among lanes, among a lane's ready rays and among its finished
   rays is free at the ports, so a pick that is unfair but never starves is not seen.
-* A fault that only slows the tile, such as a lost read-ahead in the node test feed or
-  a node-buffer entry held too long, shows in ``node_visits_per_cycle`` alone, which
-  sign-off judges as a goal and the bench does not fail on.
+* A fault that only slows the tile, such as a lost read-ahead in the node test feed,
+  shows in ``node_visits_per_cycle`` alone, which sign-off judges as a goal and the
+  bench does not fail on. The request rate of the lanes is checked only while every
+  request is retried (Stalled L1), where a node-buffer entry held too long or lost for
+  good lowers it.
+* A macro access that changes no data, such as a read while the BIST or ``test_mode``
+  owns the macro, is not seen. The bench holds ``test_mode`` low, and the models of the
+  macros cannot see it.
 * The sign of a zero entry cannot be seen at the ports, because ``-0`` and ``+0`` are
   equal in the hit test and in the order.
 * The reserved bits of the registers are not checked, because the specification does
@@ -363,9 +420,10 @@ Results
 -------
 
 The twelve runs pass on the RTL of all three levels, built with Verilator 5.046 (``--binary
---timing``) and run through ``signoff run --only design,bench``. The runs take 22.4 s of
-simulation together at the top. ``directed`` takes 6.5 s, ``overflow`` 5.9 s and
-``reset_sweep`` 2.0 s, and no other run takes more than 1.7 s.
+--timing``) and run through ``signoff run --only design,bench``. The runs take 28.1 s of
+simulation together at the top, on a machine busy with other jobs. ``directed`` takes
+12.9 s, ``overflow`` 5.1 s and ``reset_sweep`` 3.2 s, and no other run takes more than
+1.9 s.
 
 .. list-table::
    :header-rows: 1
@@ -395,9 +453,10 @@ Mutants
 
 The mutant check was run with ``signoff run CONFIG --only design,bench,mutants`` at the
 top and at the lane, whose mutants are drawn from the lane's RTL alone and tested
-through this bench. Before the hand-made cases, the fault run over every macro, the
-response check and the dispatch check were added, both levels caught 18 of 30 drawn
-mutants. The RTL changed between the runs below, which moves a few mutants of the draw.
+through this bench in all four lanes at once. Before the hand-made cases, the fault run
+over every macro, the response check and the dispatch check were added, both levels
+caught 18 of 30 drawn mutants. The lane's RTL is the same in every run below, and the
+bench is at the stage given.
 
 .. list-table::
    :header-rows: 1
@@ -409,14 +468,19 @@ mutants. The RTL changed between the runs below, which moves a few mutants of th
      - control logic (at least 14 of 20)
    * - ``isabelline_rtu``
      - default
-     - as described here
+     - before Stalled L1
      - 27 of 30
      - 17 of 20
    * - ``rtu_lane``
      - default
-     - as described here
+     - before Stalled L1
      - 25 of 30
      - 18 of 20
+   * - ``rtu_lane``
+     - default
+     - with Stalled L1, the leaves of ``climb`` and one plane ray a node in ``boxes``
+     - 26 of 30
+     - 19 of 20
    * - ``isabelline_rtu``
      - 2
      - without ``climb`` and the special rays of ``boxes``
@@ -424,32 +488,61 @@ mutants. The RTL changed between the runs below, which moves a few mutants of th
      - 17 of 20
    * - ``rtu_lane``
      - 2
-     - without ``climb`` and the special rays of ``boxes``
+     - with Stalled L1
      - 21 of 30
      - 18 of 20
+   * - ``rtu_lane``
+     - 2
+     - with Stalled L1, the leaves of ``climb`` and two plane rays a node in ``boxes``
+     - 24 of 30
+     - 19 of 20
 
-Of the seed-2 survivors, a mutant that let a NaN ``t_min`` through the box tester was
-then caught by the special rays of ``boxes``, and one that lost the slot that a
-backtracking fetch of ray slot 3 came from was caught by ``climb``, each in the mutant
-simulation of that run. The survivors are of five kinds.
+The four groups of cancelling rays in ``boxes`` came after the last of these runs. In
+the mutant simulation of its draw they catch a fault in the normalization of a near
+bound, so that the seed-2 draw stands at 25 of 30 with the bench as described here. At
+the top, the rays added to ``boxes`` catch the carry fault in the node setup's product
+that survived there, in the mutant simulation of the top's draw, and the mutants that the
+``overflow`` run caught before are still caught with the new ``climb``, so that the top's
+draw stands at 28 of 30 and 17 of 20. Stalled
+L1 caught the node-buffer entry that was never freed after a hit and a woken ray whose
+request lost its woken flag, which left a line pinned and the tile busy. The survivors
+of the lane's two draws are these.
 
-* Faults that only slow the tile (What is not checked): the node test feed's
-  read-ahead and its leaf group wait, the leaf unit's turn between end-of-ray and leaf
-  records, a node-buffer entry freed late, and a woken ray's priority. In the workload
-  run these move ``node_visits_per_cycle`` by up to 8%, and the bench does not fail on
-  that figure.
-* An unfair round-robin pick among a lane's ready rays, whose order is free at the
-  ports.
-* Faults that cannot be seen at the ports: the sign of an exact zero difference, which
-  only gives a zero entry the other sign; a NaN test of the lane's nearest distance,
-  which never holds a NaN (the ``nearest`` case returns a NaN first in 124 rays); and a
-  read enable of the traversal-state macro held high under BIST, which reads the word
-  that the collar reads anyway.
-* Carry-lookahead and exponent terms of the node setup and the slab bounds whose error
-  needs a rare run of propagating bits and a boundary ray on that very bound. One of
-  them was caught with one draw of the ``boxes`` rays and missed with another.
-* A slot table's reset and woken-flag values that its next transitions overwrite
-  before any port can see them.
+* The round-robin pick among a lane's ready rays (the default draw's comparison of the
+  last grant's group and its update, and the seed-2 draw's test of the same group).
+  Each still picks a ready ray whenever one is ready and an entry is free, so the
+  request rate under Stalled L1 does not change. The order among the rays of a lane is
+  free at the ports, because the records of different rays may interleave in any order
+  and the node cache answers a request alike whichever ray sends it. A bench would need
+  a model of the lane cycle by cycle to see the order in the L1 requests.
+* The NaN test of the right operand in the comparison of a returned distance with the
+  ray's nearest one. That operand is the nearest distance written so far, or ``+inf``
+  when there is none, and a distance is written only when the comparison finds it
+  smaller, which it never does for a NaN. The operand is therefore never a NaN, and the
+  ``nearest`` case returns a NaN first in 124 rays.
+* The sign of an exact zero difference in the node setup, rounded down. It changes only
+  the sign of a zero near or far bound and so of a zero entry or exit, and the hit test
+  and the order treat ``-0`` and ``+0`` as equal (Traversal, Box-test arithmetic).
+* The read enable of the traversal-state macro held high while the BIST owns it. The
+  macro then reads the BIST address in every cycle, also in the cycles of its writes,
+  but the collar compares only the words of its own reads, and after the BIST no logic
+  uses the macro's output before its own next read. Under ``test_mode`` the collar's
+  enables are held low (Test, Macro wrappers), and the mutant reads there too, but the
+  bench holds ``test_mode`` low and the scan chains that would capture the macro's output
+  exist only on the placed database.
+* The seed-2 draw's write enable of the backtrack flag of node-buffer entry 2 held to a
+  launch. It writes the entry only in cycles in which the entry is the lowest free one,
+  and a free entry's fields are written again at its own launch before they are read.
+* The seed-2 draw's exponent bit of the product's rounded-up bound that carries into a
+  second power of two. That case needs the top 24 bits of the product ``(t + 1) * d`` of
+  two 24-bit significands to be ones with a bit set below them. The largest such product,
+  ``2^24 * (2^24 - 1)``, has zeros below, so the case never arises.
+
+The seed-2 draw's control survivor wakes ray slot 33 on any wake. The ray then asks for
+its line before the fill, and the runs pass, so its records and the tile's idle state
+do not change, only the number of requests. The top's survivors are the feed's
+read-ahead and its leaf group wait, the leaf unit's turn between end-of-ray and leaf
+records (What is not checked), and the round-robin pick.
 
 Node-cache testbench
 --------------------

@@ -341,12 +341,12 @@ class Crafted:
         self.image.lines.append(node_format.encode(node))
         return self.next_index() - 1
 
-    def group(self, root, rays):
+    def group(self, root, rays, copies=LANES):
         """rays holds (origin, inverse, t_min, t_max, answers), where answers are the
         primitive unit's distances for the ray's leaf records in order."""
         count = 0
         for origin, inverse, t_min, t_max, answers in rays:
-            for _ in range(LANES):
+            for _ in range(copies):
                 ray = traverse.ray_data(origin, inverse, t_min, t_max, len(self.rays) & 0xFF)
                 queue = list(answers)
 
@@ -488,11 +488,119 @@ def single_axis_ray(rng, node):
     return origin, inverse, rng.choice([0, 0x80000000, arith.NEGATIVE_INFINITY]), INFINITY, []
 
 
-def boxes(groups=24, fans=4, single_axis_rays=2, boundary_rays=24, special_rays=3, seed=11):
+DENSE_SIGNIFICANDS = [0x7FFFFF, 0x7FFFFE, 0x7FFF00, 0x555555, 0x2AAAAA, 0x7F7F7F, 0x0FFFFF, 0x000001]
+
+
+def beside(word, steps):
+    """The binary32 number steps places above word in magnitude, or word when that leaves
+    the finite numbers of its sign."""
+    moved = (word & 0x7FFFFFFF) + steps
+    if moved <= 0 or moved >= 0x7F800000:
+        return word
+    return (word & 0x80000000) | moved
+
+
+def plane_ray(rng, node):
+    """A ray parallel to two axes inside one child's slabs whose origin on the third axis
+    lies on the node's origin or on one of the child's planes, exactly or some places
+    beside, so that the difference or the sum of the slab test cancels to zero or nearly.
+    The others start far away, with an origin and inverse direction dense in ones, so
+    that carries run far, or with an inverse direction of one or two significant bits, so
+    that the sum of a large base and a small plane product is exact."""
+    ray = single_axis_ray(rng, node)
+    if ray is None:
+        return None
+    origin, inverse, t_min, t_max, answers = ray
+    along = [axis for axis in range(3) if arith.decode(inverse[axis])[0] == 'num'][0]
+    slot = rng.choice([slot for slot in range(4) if (node.present >> slot) & 1])
+    corner = arith.decode(node.origin[along])[2]
+    step = arith.power_of_two(node.exponent[along])
+    place = rng.random()
+    if place < 0.4:
+        position = rng.choice([node.origin[along],
+                               arith.round_nearest(corner + step * node.lo[slot][along]),
+                               arith.round_nearest(corner + step * node.hi[slot][along])])
+        if rng.random() < 0.5:
+            position = beside(position, rng.choice([-1, 1]) * rng.randint(1, 1 << rng.randint(0, 22)))
+        origin[along] = position
+        choice = rng.random()
+        if choice < 0.5:
+            inverse[along] = simple_inverse(rng, value_of(inverse[along]) or 1.0)
+        elif choice < 0.75:
+            inverse[along] = dense(rng, inverse[along])
+    else:
+        span = 256 * step
+        side = rng.choice([-1, 1])
+        position = arith.round_nearest(corner + span / 2 + side * span * arith.power_of_two(rng.randint(4, 24)))
+        inverse[along] = (inverse[along] & 0x7FFFFFFF) | (0x80000000 if side > 0 else 0)
+        if place < 0.7:
+            position = (position & ~0x7FFFFF) | rng.choice(DENSE_SIGNIFICANDS[:3])
+            inverse[along] = dense(rng, inverse[along])
+        else:
+            inverse[along] = simple_inverse(rng, value_of(inverse[along]) or 1.0)
+        origin[along] = position
+    return origin, inverse, t_min, t_max, answers
+
+
+def dense(rng, word):
+    """A number of the sign of word whose significand is dense in ones."""
+    return (word & 0x80000000) | (rng.randint(120, 134) << 23) | rng.choice(DENSE_SIGNIFICANDS)
+
+
+def cancelling_rays(rng, case, count):
+    """A group of nodes at the origin, in which the low plane of one child lies one to three
+    steps above zero on every axis. Each ray is parallel to two axes inside that child's
+    slabs and starts up to eight places below the low plane on the third, with an inverse
+    direction that is a power of two, so that the near bound of that axis cancels exactly
+    to a few units of the plane product and needs a long normalization."""
+    root_index = case.node(spanning_root(rng, case.next_index() + 1))
+    nodes = []
+    for slot in range(4):
+        node = leaf_fan(rng, exact(rng)[4])
+        node.is_root = False
+        node.parent = root_index
+        node.parent_slot = slot
+        chosen = rng.choice([child for child in range(4) if (node.present >> child) & 1])
+        for axis in range(3):
+            node.origin[axis] = rng.choice([0x00000000, 0x80000000])
+            node.lo[chosen][axis] = rng.randint(1, 3)
+            node.hi[chosen][axis] = max(node.hi[chosen][axis], node.lo[chosen][axis] + 1)
+        node = node_format.decode(node_format.encode(node))
+        case.node(node)
+        nodes.append((node, chosen))
+    rays = []
+    for _ in range(count):
+        node, chosen = rng.choice(nodes)
+        along = rng.randrange(3)
+        origin = [0, 0, 0]
+        inverse = [0, 0, 0]
+        for axis in range(3):
+            corner = arith.decode(node.origin[axis])[2]
+            step = arith.power_of_two(node.exponent[axis])
+            low = corner + step * node.lo[chosen][axis]
+            if axis == along:
+                plane = arith.round_nearest(low)
+                below = arith.decode(plane)[2] > 0
+                origin[axis] = beside(plane, (-1 if below else 1) * rng.randint(1, 8))
+                inverse[axis] = float_bits(2.0 ** rng.randint(-6, 6))
+            else:
+                high = corner + step * node.hi[chosen][axis]
+                origin[axis] = arith.round_nearest((low + high) / 2)
+                inverse[axis] = rng.choice([INFINITY, arith.NEGATIVE_INFINITY])
+        t_min = rng.choice([0, 0x80000000])
+        rays.append((origin, inverse, t_min, INFINITY, []))
+        rays += [(origin, inverse, low, high, [])
+                 for low, high in boundary_limits(origin, inverse, t_min, node)]
+    case.group(root_index, rays)
+
+
+def boxes(groups=24, fans=4, single_axis_rays=2, boundary_rays=24, special_rays=3, plane_rays=2,
+          cancelling_groups=4, cancelling_count=16, seed=11):
     """Each group's root leads to four nodes of leaf children, so that consecutive node tests
     in a lane differ."""
     case = Crafted('boxes')
     rng = random.Random(seed)
+    plane_rng = random.Random(seed + 1000)
     kinds = ray_kinds(['ordinary', 'parallel', 'ties', 'extreme', 'scaled', 'garbage'])
     kinds += [exact] * len(kinds)
     for _ in range(groups):
@@ -546,7 +654,20 @@ def boxes(groups=24, fans=4, single_axis_rays=2, boundary_rays=24, special_rays=
                 rays.append(ray)
                 rays += [(ray_origin, ray_inverse, low, high, [])
                          for low, high in boundary_limits(ray_origin, ray_inverse, ray_t_min, node)]
+
+        # rays on the planes, from a generator of their own so that the rays above stay
+        for node in nodes:
+            for _ in range(plane_rays):
+                ray = plane_ray(plane_rng, node)
+                if ray is None:
+                    continue
+                ray_origin, ray_inverse, ray_t_min, _, _ = ray
+                rays.append(ray)
+                rays += [(ray_origin, ray_inverse, low, high, [])
+                         for low, high in boundary_limits(ray_origin, ray_inverse, ray_t_min, node)]
         case.group(root_index, rays)
+    for _ in range(cancelling_groups):
+        cancelling_rays(plane_rng, case, cancelling_count)
     return case
 
 
@@ -599,9 +720,10 @@ def nearest(groups=24, rays_per_group=6, seed=12):
 
 def climb(levels=4, rays=80, seed=13):
     """A chain of nodes with four inner children each, all hit, so that the stack overflows
-    on the way down. The other children have no children of their own, so every pop ends at
-    once and the ray backtracks to the root, leaving each slot in turn. Enough rays are run
-    for every slot of every lane to backtrack."""
+    on the way down. The other children have one leaf child each and no inner child, so
+    every pop ends at once and the ray backtracks to the root, leaving each slot in turn,
+    and a node visited twice or skipped changes the leaf records. Enough rays are run for
+    every slot of every lane to backtrack."""
     case = Crafted('climb', CRAFTED_BASE_INDEX + 0x2000)
     rng = random.Random(seed)
     base = case.next_index()
@@ -612,8 +734,11 @@ def climb(levels=4, rays=80, seed=13):
         node.is_root = level == 0
         nodes[chain[level]] = node
         for slot in range(4):
-            child = node_format.Node() if slot or level + 1 == levels else None
-            if child is not None:
+            if slot or level + 1 == levels:
+                child = spanning_root(rng, 0, inner=0, leaf_counts=[rng.randint(1, 15)])
+                child.present = 1
+                child.leaf = 1
+                child.is_root = False
                 nodes[chain[level + 1] + slot] = child
     for level in range(levels):
         for slot in range(4):
@@ -629,6 +754,52 @@ def climb(levels=4, rays=80, seed=13):
         rays_made.append((origin, inverse, 0, INFINITY, []))
     case.group(base, rays_made)
     return case
+
+def spread(levels=4, warm_rays=64):
+    """A tree of disjoint boxes along x, four children a node, with one leaf child hit by
+    each ray of the second group and a different node above it for every four such rays.
+    The first group's rays pass above the boxes of the last inner level, so that they bring
+    every node but that level into the node cache. With the L1 stalled, the second group's
+    rays then miss on more lines than there are MSHRs, and most of them are retried."""
+    case = Crafted('spread', CRAFTED_BASE_INDEX + 0x3000)
+    base = case.next_index()
+    first = [base]
+    for level in range(1, levels):
+        first.append(first[-1] + 4 ** (level - 1))
+    z_range = (0, 16)
+    for level in range(levels):
+        width = 4 ** (levels - level)
+        for number in range(4 ** level):
+            node = node_format.Node()
+            node.origin = [bits(float(width * number)), 0, 0]
+            node.exponent = [max(0, levels - level - 3) * 2, 0, 0]
+            step = 2 ** node.exponent[0]
+            node.present = 0xF
+            node.is_root = level == 0
+            if level:
+                node.parent = first[level - 1] + number // 4
+                node.parent_slot = number % 4
+            top = 4 if level + 1 >= levels - 1 else 8
+            for slot in range(4):
+                node.lo[slot] = [slot * width // 4 // step, 0, z_range[0]]
+                node.hi[slot] = [(slot + 1) * width // 4 // step, top, z_range[1]]
+            if level + 1 < levels:
+                node.inner_base = first[level + 1] + 4 * number
+            else:
+                node.leaf = 0xF
+                node.leaf_base = 0x40000000 + 16 * number
+                node.count = [1, 1, 1, 1]
+            case.node(node)
+    along_z = [INFINITY, INFINITY, bits(1.0)]
+    span = 4 ** levels
+    warm = [([bits(span * (number + 0.5) / warm_rays), bits(6.0), bits(-10.0)], along_z, 0, INFINITY, [])
+            for number in range(warm_rays)]
+    case.group(base, warm, copies=1)
+    stalled = [([bits(number + 0.5), bits(2.0), bits(-10.0)], along_z, 0, INFINITY, [])
+               for number in range(span)]
+    case.group(base, stalled, copies=1)
+    return case
+
 
 def main(arguments):
     if len(arguments) != 1:
@@ -646,7 +817,7 @@ def main(arguments):
         sys.stderr.write('workload: estimated hit rate %.3f to %.3f is not inside 90.5%% to 94.5%%\n' % (low, high))
         return 1
 
-    for build in (directed, parallel, extreme, overflow, tags, boxes, nearest, climb):
+    for build in (directed, parallel, extreme, overflow, tags, boxes, nearest, climb, spread):
         case = build()
         summary.append((case.name, write_case(root, case), ''))
 

@@ -639,6 +639,65 @@ module isabelline_rtu_tb;
     $display("FIGURE cycles %0d", window);
   endtask
 
+  // With the L1 stalled, more lines miss than there are MSHRs, and the rays on the other
+  // lines are retried. Each entry of a lane's node buffer then takes a request every ten
+  // cycles, eight held and two for the pick and the launch (Lane, Sizing and Scheduler and
+  // request launch), so the four lanes launch 2.4 requests a cycle.
+  task automatic stalled_requests();
+    logic [31:0] fetches_before;
+    logic [31:0] fetches_after;
+    longint unsigned read_start;
+    longint unsigned window_start;
+    longint unsigned window_end;
+    longint unsigned read_end;
+    longint unsigned limit;
+    int unsigned warm_rays;
+    real rate_low;
+    real rate_high;
+
+    load_case("spread");
+    invalidate();
+    configure();
+    environment("fast");
+    warm_rays = group_line[0][31:0];
+    run_rays(0, warm_rays);
+    u_l1.ready_pct = 0;
+    clocks(4);
+    u_shader.offer(warm_rays, case_rays - warm_rays);
+    limit = cycle + 4000;
+    while ((u_shader.next_ray < u_shader.end_ray || ray_valid) && cycle < limit)
+      @(posedge clk);
+
+    // the last rays taken still test three nodes each before their first retry
+    clocks(1000);
+
+    // the counter is sampled somewhere inside each read, so the window lies between these
+    read_start = cycle;
+    register_read(NODE_FETCHES, fetches_before);
+    window_start = cycle;
+    clocks(800);
+    window_end = cycle;
+    register_read(NODE_FETCHES, fetches_after);
+    read_end = cycle;
+    rate_low = real'(fetches_after - fetches_before) / real'(read_end - read_start);
+    rate_high = real'(fetches_after - fetches_before) / real'(window_end - window_start);
+    $display("stall: %0d node requests in %0d to %0d cycles, %0.3f to %0.3f a cycle, with %0d rays in flight",
+             fetches_after - fetches_before, window_end - window_start, read_end - read_start,
+             rate_low, rate_high, u_shader.in_flight);
+    if (u_shader.in_flight != case_rays - warm_rays)
+      miss($sformatf("stall: %0d of %0d rays in flight", u_shader.in_flight, case_rays - warm_rays));
+    if (rate_high < 0.95 * 2.4)
+      miss($sformatf("stall: the lanes launched at most %0.3f node requests a cycle, fewer than 95%% of 2.4",
+                     rate_high));
+    u_l1.ready_pct = 100;
+    limit = cycle + 20000;
+    while (!(u_shader.finished() && u_primitive.owes_nothing()) && cycle < limit)
+      @(posedge clk);
+    if (cycle >= limit)
+      miss("stall: the rays did not end after the L1 took requests again");
+    check_counters("after the stall");
+  endtask
+
   task automatic test_random();
     int unsigned harsh_rays;
     int unsigned more_rays;
@@ -657,6 +716,7 @@ module isabelline_rtu_tb;
       more_rays = harsh_rays < 256 ? harsh_rays : 256;
     run_rays(harsh_rays % case_rays, more_rays);
     check_counters("after more traffic");
+    stalled_requests();
   endtask
 
   // unknown-tag distances, counted and flagged on consecutive cycles too

@@ -13,7 +13,7 @@ module rtu_tb_shader (
   output logic [255:0] tag_busy
 );
 
-  localparam int MAX_RAYS = 8192;
+  localparam int MAX_RAYS = 16384;
   localparam int MAX_RECORDS = 131072;
   localparam int TAG_QUEUE = 4;
   localparam logic [31:0] NO_HIT = 32'h7f800000;
