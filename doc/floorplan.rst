@@ -180,7 +180,7 @@ after the floorplan. The four macros take 2,352 um2.
      - place
      - orientation
    * - ray records (``fakeram7_64x256``)
-     - west end, on the south edge, 8 um from the core edge
+     - west end, on the south edge, 16 um from the core edge
      - MY, pins east
    * - traversal state (``fakeregfile_64x64``)
      - north edge, at 40% of the core width
@@ -192,10 +192,11 @@ after the floorplan. The four macros take 2,352 um2.
      - north edge, 0.5 um east of stack 0
      - MY, pins east
 
-All macro pins are on one edge on M4, and the macros block M1 to M4. The 8 um column
-west of the ray-record macro holds the buffers of the west pins, and there those pins
-climb from M4 to M5 and M6. Without it, the detailed placement found no row for the
-buffers of the pins in front of the macro. The two stacks stand back to back with their
+All macro pins are on one edge on M4, and the macros block M1 to M4. The 16 um column
+west of the ray-record macro holds the registers and buffers of the west pins, and there
+those pins climb from M4 to M5 and M6. Without it, the detailed placement found no row for
+the buffers of the pins in front of the macro, and at 8 um the clock tree's hold buffers
+for the 290 dispatch registers did not fit. The two stacks stand back to back with their
 pins outward, and the 0.5 um between them keeps the snap of their pins to the tracks from
 making them overlap. Rows are cut 2 um around every macro, and no cell is placed there.
 

@@ -90,7 +90,8 @@ foreach iterm $macro_clocks {
             set nearest $distance
         }
     }
-    set name [string map {. _} [[$iterm getInst] getName]]
+    # a two-port macro has two clock pins, so the pin's name is part of the buffer's
+    set name [string map {. _} [[$iterm getInst] getName]]_[[$iterm getMTerm] getName]
     set buffer [odb::dbInst_create $block [$best getMaster] clkbuf_macro_$name]
     set net [odb::dbNet_create $block clknet_macro_$name]
     $net setSigType CLOCK

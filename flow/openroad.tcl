@@ -1,5 +1,10 @@
 source flow/setup.tcl
-set_thread_count 8
+# eight threads unless FLOW_THREADS says otherwise; a run repeats exactly only at the same count
+if {[info exists ::env(FLOW_THREADS)]} {
+    set_thread_count $::env(FLOW_THREADS)
+} else {
+    set_thread_count 8
+}
 suppress_message STA 1212
 file mkdir $build/reports
 

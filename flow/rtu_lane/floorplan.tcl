@@ -26,10 +26,11 @@ set north [expr {$height - $margin}]
 
 # ray records
 # the macro sits at the west end on the south edge, mirrored so that its pins face east into the lane
-# the 8 um column in front of it holds the buffers of the west ports, and there the M4 pins climb to
-# M5 and M6 before the macro's M4 blockage
+# the 16 um column in front of it holds the registers and buffers of the west ports, and there the M4
+# pins climb to M5 and M6 before the macro's M4 blockage. at 8 um, 290 dispatch registers and their hold
+# buffers did not fit, and the clock tree's legalization failed (DPL-0036)
 set ray_record [instances_of fakeram7_64x256]
-place_block $ray_record [expr {$west + 8.0}] $south MY
+place_block $ray_record [expr {$west + 16.0}] $south MY
 
 # traversal state and ring stacks
 # all three stand on the north edge. the stacks are back to back, 0.5 um apart so that snapping their pins
