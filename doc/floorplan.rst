@@ -113,7 +113,10 @@ cache, so the partitions fit when
 
 Each plain channel is the widest multiple of the grid that is at most 12 um wide:
 :math:`c_x` = 10.368 um across and :math:`c_y` = 8.64 um between lanes 1 and 2. The west
-strip is the space from the core edge to the lanes, 11.016 um.
+strip holds logic and is no plain channel. It takes what the die leaves over, from the
+core edge to the lanes, and the node cache then stands at the east core edge: 87 um with
+the present partitions. A strip of 11 um could not take the dispatch and leaf buffers,
+whose cells spilled across the die (run records, Top through scan and clock tree).
 
 .. list-table::
    :header-rows: 1

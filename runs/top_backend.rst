@@ -101,3 +101,69 @@ chain ending on a barred flop.
 Not run: the top's routing, final database and GDS, its IR drop with bump sources, and any
 sign-off run beyond ``--early`` on ``8_scan`` (lock, placement, sdc, constrained and
 exceptions pass).
+
+Global-route congestion and the west strip
+------------------------------------------
+
+The clock-tree database above was routed globally in a trial (the top's own settings, a
+quarter of the tracks held back, three congestion iterations, 3 threads). The congestion
+report stops at 10,000 tiles of each direction, and it filled: 20,000 tiles overflowed,
+6,131 over lane 1, 7,166 over lane 2 and 5,896 over the node cache. A partition leaves the
+top only M7, which is vertical, so every tile of horizontal demand over a lane is
+overflow. The nets in the horizontal overflow over lanes 1 and 2 are the leaf buffers'
+(``u_leaf``, 735 tiles) and ``lane_leaf_data`` (286 tiles). The placed top shows why:
+of the 4,020 cells of the leaf arbiter, 1,399 lay in the west strip, and half lay east of
+x = 91 um, in the middle channel and beyond. Of the dispatch's 3,890 cells, 1,390 lay in
+the strip and the median was at x = 310 um. The strip, 10.4 um wide, holds about 3,900 um2
+and could not take these cells with their repair buffers.
+
+The requirements bound only plain channels at 12 um, and the west strip holds logic, so
+the strip now takes the width that the die leaves over: 87 um, with the node cache at the
+east edge. With the strip spread over at the start, the seeded places already lay under
+the placer's overflow target, and global placement ended at iteration 0 (-1,113 ps). The
+top's cells now start within 2 um of their region's centre.
+
+Placement trials in a scratch folder, with the lane's views of its scan-inserted placement
+and the node cache's placed views (both from before this change), 3 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - WNS at SS (ps)
+     - TNS (ns)
+     - worst path
+   * - 87 um strip, cells spread over their regions
+     - -1,113
+     - -346.5
+     - placement stopped at iteration 0
+   * - cells from their region's centre, new dispatch and an L1 reset copy
+     - -190.5
+     - -1.05
+     - ``u_reset/east_rst_n`` to ``l1_request_q`` and ``node_fetch_q``
+   * - and a reset copy for the status registers along the central channel
+     - -60.8
+     - -0.061
+     - ``l1_req_ready`` to ``l1_request_near``
+
+The dispatch register now takes ``ray_data`` whenever ``ray_ready`` is high, and whether
+its tag is in flight is a register (Top, Ray dispatch), which removed the dispatch paths
+(-107 and -160 ps before). The last path runs from the L1 pin through an AND gate at the
+pin and 500 ps of repeaters to its register, which the placer, driven by wire length
+alone, put halfway to the register that follows it.
+
+The last placement trial was routed globally in the same way. The overflow left the lanes'
+west side: it now lies around the central channel, over the east end of lanes 1 and 2 and
+the west third of the node cache (x = 320 to 420 um, y = 140 to 290 um), and the report
+again filled its 20,000 tiles. Its nets are the node responses (``node_rsp_data``, in
+15,778 tiles beside the lanes and 14,450 over the node cache) and the node requests. The
+node cache is 199 um high and stands under the L1 ports, while the lane column is 371 um
+high: lane 2 overlaps the node cache by 10 um and lane 3 not at all, and even lanes 0 and 1
+meet their bank rows over only part of their height. Each lane's 512 response wires must
+therefore turn north or south inside the 10.4 um central channel, whose vertical tracks
+(M3, M5 and M7) number about 500 after the reserve. The channel cannot carry the response
+buses of even one lane that way. The remedy is a node cache as high as the lane column,
+with each bank row facing its lane (for example both data macros of a bank stacked at the
+crossbar side, about 94 um a row and 105 um across), so that every response wire crosses
+the channel straight. That floorplan was not tried, and the top was not routed.
+

@@ -33,7 +33,14 @@ initialize_floorplan -site asap7sc7p5t \
 source $platform/openRoad/make_tracks.tcl
 
 # lanes, stacked from north to south against the west strip, with the middle channel between lanes 1 and 2
-set lane_west [expr {ceil(($margin + $channel_x) / 1.728) * 1.728}]
+# the west strip holds the dispatch register, the leaf buffers and the distance broadcast, about 8,000
+# cells and 1,100 flops, so it is no plain channel and takes the width that the die leaves over. at
+# 10.4 um those cells spilled into the middle channel and across the die, and their wires crossed the
+# lanes (Top through scan and clock tree). the node cache then stands at the east edge
+set lane_west [expr {floor(($width - $margin - $cache_width - $channel_x - $lane_width) / 1.728) * 1.728}]
+if {$lane_west < $margin + $channel_x} {
+    error "the die leaves no west strip"
+}
 set lane_top [expr {$height - 4.32}]
 foreach lane $lanes {
     regexp {(\d+)$} [$lane getName] -> number
@@ -49,24 +56,31 @@ set cache_west [expr {$lane_west + $lane_width + $channel_x}]
 place_partition $cache $cache_west [expr {$lane_top - $north_strip - $cache_height}]
 
 # starting places of the top's own logic
-# the dispatch, leaf arbiter and distance broadcast feed the lanes' west edges from the west strip, and the
-# registers, command unit and BIST controllers sit in the southeast region by their pins. global placement
-# starts each of them spread over its region, because from the core's centre, which lies on a lane, it
-# left 72% of the cells on the partitions. the placer's own regions do not serve: it counts every
-# partition as lying inside each region and gives up
+# the dispatch, leaf arbiter and distance broadcast feed the lanes' west edges from the west strip, the
+# L1 request counter's first register and its reset copy sit in the north strip by the L1 ports, the
+# registers, command unit and BIST controllers sit in the southeast region by their pins, and the rest,
+# with the status registers beside the partitions' pins and their reset copy, in the central channel.
+# global placement starts each of them within 2 um of its region's centre, because from the core's
+# centre, which lies on a lane, it left 72% of the cells on the partitions. spread over the whole
+# region, the start already lay under the placer's overflow target once the west strip was widened, and
+# placement ended at iteration 0 with the cells where the spread had put them (-1,113 ps). the placer's
+# own regions do not serve: it counts every partition as lying inside each region and gives up
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set cache_box [$cache getBBox]
 set start_regions {
     west {u_dispatch u_leaf u_distance u_reset/west_rst_n*}
+    north {l1_request_near* u_reset/north_rst_n*}
     southeast {u_axi u_registers u_command g_lane_bist* u_node_cache_bist u_reset/core_* u_reset/axi_* u_reset/east_rst_n*}
 }
 set start_box(west) [list $margin $margin [expr {$lane_west - $keep_out}] [expr {$height - $margin}]]
 set start_box(southeast) [list [expr {[$cache_box xMin] / double($dbu)}] $margin \
     [expr {$width - $margin}] [expr {[$cache_box yMin] / double($dbu) - $keep_out}]]
+set start_box(north) [list [expr {[$cache_box xMin] / double($dbu)}] [expr {[$cache_box yMax] / double($dbu) + $keep_out}] \
+    [expr {$width - $margin}] [expr {$height - $margin}]]
 set start_box(channel) [list [expr {$lane_west + $lane_width + $keep_out}] $margin \
     [expr {[$cache_box xMin] / double($dbu) - $keep_out}] [expr {$height - $margin}]]
 expr {srand(1)}
-set seeded [dict create west 0 southeast 0 channel 0]
+set seeded [dict create west 0 north 0 southeast 0 channel 0]
 foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst isFixed] || [[$inst getMaster] getType] ne "CORE"} {
         continue
@@ -84,8 +98,8 @@ foreach inst [[ord::get_db_block] getInsts] {
         }
     }
     lassign $start_box($region) x0 y0 x1 y1
-    set x [expr {$x0 + rand() * ($x1 - $x0 - [width_of $inst])}]
-    set y [expr {$y0 + rand() * ($y1 - $y0 - [height_of $inst])}]
+    set x [expr {($x0 + $x1) / 2.0 + 4.0 * (rand() - 0.5)}]
+    set y [expr {($y0 + $y1) / 2.0 + 4.0 * (rand() - 0.5)}]
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus PLACED
     dict incr seeded $region
