@@ -22,15 +22,19 @@ set east [expr {$width - $margin}]
 set north [expr {$height - $margin}]
 
 # bank rows, bank 0 to the north, each facing the lane of its number
-# the crossbar takes the west quarter. the west data macro faces it, so that its half of the line is
-# captured on the crossbar side. the east macro stands at the east edge and faces west into the bank
-# logic and the tag macro, which sit between the two
+# the crossbar takes the west 40%. every horizontal cut between bank rows 1 and 2 is crossed by about
+# 2,048 response wires (two banks' 512-bit lines going to the two lanes on the other side, each way)
+# and the 512 fill wires, on M3 and M5 in the crossbar column. a quarter of the core overflowed 7,700
+# global-route tiles there and 35% still 3,558 (Node cache from placement to detailed routing). the
+# west data macro faces the crossbar, so that its half of the line is captured on the crossbar side.
+# the east macro stands at the east edge and faces west into the bank logic and the tag macro, which
+# sit between the two
 set tags [instances_of fakeram_32x46]
 set data [instances_of fakeram7_64x256]
 set data_width [width_of [lindex $data 0]]
 set data_height [height_of [lindex $data 0]]
 set tag_height [height_of [lindex $tags 0]]
-set crossbar_share 0.25
+set crossbar_share 0.40
 if {[info exists ::env(CROSSBAR_SHARE)]} {
     set crossbar_share $::env(CROSSBAR_SHARE)
 }
