@@ -92,7 +92,10 @@ set_output_delay {*}$core -min 0 [get_ports scan_out*]
 # every chain so). sign-off holds scan_en low in this mode, so no functional data passes these ports, and
 # the shift mode times them. the false path is for setup only, so hold stays checked, and the flow, which
 # leaves scan_en free, still repairs hold on them
-if {$mode eq "func"} {
+# the chains exist once the flops are scan flops. before that the scan ports connect nothing, and there
+# is no path to except
+set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"]
+if {$mode eq "func" && [llength $scan_flops]} {
     set_false_path -setup -from [get_ports scan_in*]
     set_false_path -setup -to [get_ports scan_out*]
 }

@@ -72,7 +72,10 @@ set_output_delay {*}$outside -min 0 [get_ports {bist_fail* scan_out*}]
 # flop (the scan shift check flushes every chain so). scan_en is held low in this mode, so no functional
 # data passes either port, and the shift mode times both. the false path is for setup only, so hold stays
 # checked
-if {$mode eq "func"} {
+# the chains exist once the flops are scan flops. before that the scan ports connect nothing, and there
+# is no path to except
+set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"]
+if {$mode eq "func" && [llength $scan_flops]} {
     set_false_path -setup -from [get_ports scan_in*]
     set_false_path -setup -to [get_ports scan_out*]
 }

@@ -81,8 +81,9 @@ nothing was run.
        detailed routing): with a quarter of the tracks reserved, 7,782 tiles overflow in
        the crossbar and beside the west data macros of banks 1 and 2; with a tenth none
        do, but detailed routing does not converge. A crossbar column of 35% instead of 25%
-       halves the overflow (7,700 to 3,558 tiles). Open: the wider column is not yet the
-       flow's default or routed
+       halves the overflow (7,700 to 3,558 tiles), and the flow's column of 40% leaves 626,
+       beside the west data macros' pins (run records, Node cache from placement to
+       detailed routing)
    * - DR9
      - The L1 output budget was counted against the clock insertion delay.
      - not accepted

@@ -237,7 +237,7 @@ take 12,721 um2.
      - place in the bank row
      - orientation
    * - low half of the line (``fakeram7_64x256``)
-     - west column, at a quarter of the core width, east of the crossbar
+     - west column, at 40% of the core width, east of the crossbar
      - R0, pins west to the crossbar
    * - tags (``fakeram_32x46``)
      - centred between the two data macros
@@ -500,15 +500,20 @@ the top, clock nets from M4) and holds back a share of every track for the detai
 router, set in ``flow/LEVEL/route.tcl``. Its congestion report marks each overflowed
 tile, and the stage counts the tiles over and within 5 um of each macro, which shows the
 crossings of the node cache's west data macros (design review, DR8). With the platform's
-share of a quarter, 7,782 tiles of the node cache overflowed, nearly all of them in the
-crossbar and beside the west data macros of banks 1 and 2. With a tenth none did, and the
-node cache holds back a tenth. Its detailed route then left 43,114 violations after the
-first pass, 17,943 after the third and 5,862 after the sixth, about 10 minutes a pass,
-and was stopped there. The crossbar's routing demand is therefore open, and the remedy
-lies in the floorplan (a wider crossbar column or a lower placement density there) rather
-than in the router's settings. Design rules, setup and hold are then repaired
+share of a quarter and a crossbar column of a quarter of the core, 7,782 tiles of the
+node cache overflowed, nearly all of them in the crossbar and beside the west data macros
+of banks 1 and 2. With a tenth held back none did, but the detailed route then left
+43,114 violations after the first pass, 17,943 after the third and 5,862 after the sixth,
+and was stopped there. Every cut between the middle bank rows is crossed by about 2,048
+response wires and 512 fill wires, which run on M3 and M5 in the crossbar column, so the
+column now takes 40% of the core, and the quarter is held back again: 626 tiles overflow,
+beside the pins of the west data macros. Design rules, setup and hold are then repaired
 with the routed parasitics. Each repair moves cells, and only the nets that the moves
 touch are routed again.
+
+``FIRST_PASS=1`` leaves out the repair after global routing, and ``ROUTE_ITERATIONS=N``
+stops the detailed router after N passes, for a first pass through routing whose leftover
+misses are then reported. Neither is set by default.
 
 The detailed router works on the same layers. ASAP7 has no antenna rules, so the antenna
 check has nothing to find. Filler goes in after routing and is plain filler only, since

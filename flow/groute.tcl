@@ -16,17 +16,21 @@ estimate_parasitics -global_routing
 report_stage 10_before_repair
 
 # repair with routed parasitics
-# each repair moves cells, and only the nets that the moves touch are routed again
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_repair_design.rpt
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_hold $hold_margin
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_repair_timing.rpt
+# each repair moves cells, and only the nets that the moves touch are routed again. FIRST_PASS=1 leaves
+# all repair to the ECO stage after detailed routing, for a quick first pass: in the node cache,
+# repair_design took 45 minutes here and repair_timing ran over 40 without finishing
+if {!([info exists ::env(FIRST_PASS)] && $::env(FIRST_PASS))} {
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_repair_design.rpt
+    estimate_parasitics -global_routing
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+    repair_hold $hold_margin
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_repair_timing.rpt
+}
 check_placement -verbose
 global_connect
 
