@@ -44,3 +44,8 @@ pictures: $(foreach level,$(LEVELS),runs/$(level)_place.png)
 runs/%_place.png: build/%/7_place.odb scripts/layout_png.tcl scripts/layout_png.py
 	LEVEL=$* $(OPENROAD) -no_init -exit scripts/layout_png.tcl > build/$*/layout_png.log 2>&1
 	$(PYTHON_EXE) scripts/layout_png.py $* $@
+
+# the routed level
+runs/%_routed.png: build/%/final.odb scripts/layout_png.tcl scripts/layout_png.py
+	LAYOUT_STAGE=final LEVEL=$* $(OPENROAD) -no_init -exit scripts/layout_png.tcl > build/$*/layout_png_final.log 2>&1
+	$(PYTHON_EXE) scripts/layout_png.py $* $@ final

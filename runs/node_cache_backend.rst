@@ -155,3 +155,49 @@ wider column.
 Not run: ``final.tcl`` and ``gds.tcl`` on a routed database (both were tried only on a
 copy of the global-routed one, where extraction had no wires to read), the views from a
 routed database, and every sign-off check after placement.
+
+Crossbar at 40% of the core
+---------------------------
+
+The node cache with its BIST fail register was taken again from synthesis with the
+crossbar column at 40% of the core and the platform's quarter of the tracks held back
+(``make rtu_node_cache-groute``, 6 threads).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - WNS at SS (ps)
+     - TNS (ns)
+     - hold, SS and FF (ps)
+     - overflow
+   * - ``7_place``
+     - -14.2
+     - -0.03
+     - not judged
+     -
+   * - ``8_scan``
+     - -21.2
+     - -0.18
+     - not judged
+     -
+   * - ``9_cts``
+     - +0.5
+     - 0
+     - +16.7 and -10.0, 1,524 hold buffers
+     -
+   * - ``10_groute``, before repair, a quarter held back
+     - -382.3
+     - -11.7
+     -
+     - 626 tiles after 30 iterations
+
+The 626 tiles lie beside the pins of the west data macros, most of them horizontal (395
+beside bank 0's). The crossbar column itself no longer overflows. The repair after global
+routing was stopped after two and a half hours: ``repair_design`` took 45 minutes with
+global-route parasitics, and ``repair_timing`` ran for over 40 minutes without finishing
+its first report line. A trial on the same clock-tree database at 2 threads with a fifth
+of the tracks held back and ten iterations left 135 overflowed tiles and -46.0 ps before
+repair (-0.80 ns TNS): with a quarter held back, detours lengthened the crossbar's wires.
+The node cache now holds back a fifth, with ten iterations.
+

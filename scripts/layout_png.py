@@ -7,6 +7,7 @@ import klayout.lay as lay
 
 level = sys.argv[1]
 picture = sys.argv[2]
+stage = sys.argv[3] if len(sys.argv) > 3 else "7_place"
 platform = os.environ.get("FLOW_HOME", "/opt/orfs/flow") + "/platforms/asap7"
 
 # the partitions' abstracts are read for the top
@@ -26,11 +27,14 @@ config.cell_outline_layer = "OUTLINE"
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
-view.load_layout("build/%s/7_place.def" % level, options, True)
+view.load_layout("build/%s/picture_%s.def" % (level, stage), options, True)
 view.set_config("text-visible", "false")
 
-# cell outlines and the lower metals only, so that wires and straps hide no cell
+# cell outlines and the lower metals only, so that wires and straps hide no cell. a routed level shows
+# its signal layers up to M6 as well
 shown = ("OUTLINE", "M1", "M2")
+if stage != "7_place":
+    shown = ("OUTLINE", "M2", "M3", "M4", "M5", "M6")
 layer = view.begin_layers()
 while not layer.at_end():
     name = layer.current().source_name

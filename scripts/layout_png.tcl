@@ -1,3 +1,7 @@
 set level $::env(LEVEL)
-read_db build/$level/7_place.odb
-write_def build/$level/7_place.def
+set stage 7_place
+if {[info exists ::env(LAYOUT_STAGE)]} {
+    set stage $::env(LAYOUT_STAGE)
+}
+read_db build/$level/$stage.odb
+write_def build/$level/picture_$stage.def
