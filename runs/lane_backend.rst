@@ -114,3 +114,26 @@ in the RTL and the clock tree (above), not in a post-route repair.
 The routed layout, with signal layers M2 to M6 and cell outlines, is
 ``rtu_lane_routed.png``.
 
+Sign-off run
+------------
+
+``signoff run signoff/rtu_lane.toml -j 3`` on the routed lane took 78 minutes and ended
+SIGNOFF FAIL, with 23 checks passed: lock, size (67,115 cells), design, bench, coverage,
+mutants (26 of 30 and 19 of 20), gatesim, equiv, rtl, crossings, placement, macros, grid,
+routing, power (44.4 mW), ir, drc (on 54 of 270 windows), lvs, corners, parasitics, sdc,
+constrained and exceptions. It failed:
+
+* slack: setup -127.8 ps at SS and -42.2 ps at TT (``disp_valid`` into the dispatch clock
+  gate), hold -23.3 to -24.8 ps at every corner, ``node_rsp_data`` into the node buffer;
+* electrical: 13 pins over the 320 ps slew limit at SS, the worst the SE pins of cloned
+  node-record clock gates on ``scan_en`` (408 ps);
+* clocks: clock-pin slew 68.6 ps at TT against 60 ps at 8 of 14,149 pins;
+* structure: 19 constant outputs and 89 unread inputs not yet listed. Both are the record
+  and node layouts' zero bits, now listed under ``[[allow]]`` with their reasons, and a
+  structure-only run then passed;
+* record: no row in ``runs/signoff.csv``, since the run was made without ``--record``.
+
+The misses that remain are in ``signoff/pending``. The project's clock check on the final
+netlist gives 369.8 to 469.5 ps at SS (skew 99.6 ps) and 238.9 to 302.4 ps at FF (63.5 ps),
+with 11.7% of cells SLVT, and the scan check shifts all 21 chains of 673 or 674 flops.
+

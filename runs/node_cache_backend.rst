@@ -201,3 +201,44 @@ of the tracks held back and ten iterations left 135 overflowed tiles and -46.0 p
 repair (-0.80 ns TNS): with a quarter held back, detours lengthened the crossbar's wires.
 The node cache now holds back a fifth, with ten iterations.
 
+First pass through routing
+--------------------------
+
+The same clock-tree database was then routed globally with a fifth held back and ten
+iterations, without the repair after global routing, and detailed routing was stopped after
+seven passes (``FIRST_PASS=1 make rtu_node_cache-groute`` at 4 threads, then
+``ROUTE_ITERATIONS=6 make rtu_node_cache-route`` and ``make rtu_node_cache-final`` at 8),
+so that the level would reach a routed database, GDS and views in the time left.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - WNS at SS (ps)
+     - TNS (ns)
+     - hold, SS and FF (ps)
+     - overflow or violations
+   * - ``10_groute``, no repair
+     - -46.0
+     - -0.80
+     - -47.0 and -74.3
+     - 135 tiles
+   * - ``11_route``, seven passes
+     -
+     -
+     -
+     - 27,180, 7,126, 6,210, 1,097, 480, 350, 278
+   * - ``final``, extracted
+     - -128.0 (TT +12.2, FF +70.5)
+     - -2.64
+     - -34.5 and -56.9 (TT -48.3)
+     - 278 router violations left
+
+Detailed routing took 64 minutes (11:50 to 12:54), and the antenna check found none. The
+routed node cache has 833,544 um of wire and 680,077 vias; the final stage reports 19,877 um2
+of cells, 51% of the core, and a worst clock-pin slew of 71.2 ps over the corners loaded.
+The project's clock check on the final netlist puts the registers and macro clock pins at
+296 to 439 ps at SS and 173 to 308 ps at FF, a skew of 142.8 and 134.3 ps, over the 100 ps
+limit (9.8% of cells SLVT). The scan check shifts all 14 chains of 617 flops on the final
+netlist, and the scan map finds 8,638 of 8,638 flops on chains.
+

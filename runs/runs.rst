@@ -71,6 +71,26 @@ and the global router's after it. DRC is the detailed router's violation count.
      - 5,862 after the sixth pass
      - 20,127
      - 52%
+   * - ``rtu_lane``, routed
+     - 46364e1
+     - detailed routing, final database and GDS
+     - -115.7 (extracted)
+     - -12.0
+     - SS -36.3, FF -33.8 ps (extracted)
+     - 0 tiles with a quarter of the tracks reserved
+     - 0 after the eighth pass
+     - 14,762
+     - 62%
+   * - ``rtu_node_cache``, crossbar at 40%
+     - 8b31b60
+     - global routing, repair stopped
+     - -382.3 before repair
+     - -11.7 before repair
+     - SS +16.7, FF -10.0 ps after the tree
+     - 626 tiles with a quarter reserved
+     - not run
+     -
+     -
    * - ``isabelline_rtu``
      - d0432a7
      - detailed placement
@@ -92,8 +112,10 @@ and the global router's after it. DRC is the detailed router's violation count.
      - 152,899 (partitions included)
      - 71%
 
-The top's run through scan and its clock trunk with the lane's present views is recorded
-in ``top_backend.rst`` (placed at -195.1 ps, -152.9 ps after the tree, on placed views).
+The top's run through scan and its clock trunk with the lane's placed views, its
+global-route trials and its placement with the 87 um west strip (-60.8 ps, commit d8c1c88,
+on the earlier partition views) are recorded in Top through scan and clock tree.
 
-The records that decided something are in ``synthesis.rst``, ``placement.rst``,
-``top_placement.rst``, ``lane_placement.rst``, ``node_cache_backend.rst`` and ``top_backend.rst``.
+The records that decided something are First synthesis, First placement, Top placement by region, Lane
+size and placed timing, Lane from placement to routing, Node cache from placement to
+detailed routing, and Top through scan and clock tree.

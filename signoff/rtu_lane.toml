@@ -48,3 +48,30 @@ model = ["tb/macros/fakeregfile_64x64.sv"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.sv"]
+
+[[allow]]
+what = "constant_output"
+names = [
+    "leaf_data[9]", "leaf_data[10]", "leaf_data[11]", "leaf_data[16]", "leaf_data[17]", "leaf_data[18]", "leaf_data[19]", "leaf_data[20]",
+    "leaf_data[21]", "leaf_data[22]", "leaf_data[23]", "leaf_data[24]", "leaf_data[25]", "leaf_data[26]", "leaf_data[27]", "leaf_data[28]",
+    "leaf_data[29]", "leaf_data[30]", "leaf_data[31]",
+]
+reason = "bits 11:9 and 31:16 of every leaf record are zero by the record's layout (Interface, Leaf port)"
+
+[[allow]]
+what = "unread_input"
+names = [
+    "node_rsp_data[154]", "node_rsp_data[155]", "node_rsp_data[156]", "node_rsp_data[157]", "node_rsp_data[158]", "node_rsp_data[159]", "node_rsp_data[221]", "node_rsp_data[222]",
+    "node_rsp_data[223]", "node_rsp_data[240]", "node_rsp_data[241]", "node_rsp_data[242]", "node_rsp_data[243]", "node_rsp_data[244]", "node_rsp_data[245]", "node_rsp_data[246]",
+    "node_rsp_data[247]", "node_rsp_data[248]", "node_rsp_data[249]", "node_rsp_data[250]", "node_rsp_data[251]", "node_rsp_data[252]", "node_rsp_data[253]", "node_rsp_data[254]",
+    "node_rsp_data[255]", "node_rsp_data[448]", "node_rsp_data[449]", "node_rsp_data[450]", "node_rsp_data[451]", "node_rsp_data[452]", "node_rsp_data[453]", "node_rsp_data[454]",
+    "node_rsp_data[455]", "node_rsp_data[456]", "node_rsp_data[457]", "node_rsp_data[458]", "node_rsp_data[459]", "node_rsp_data[460]", "node_rsp_data[461]", "node_rsp_data[462]",
+    "node_rsp_data[463]", "node_rsp_data[464]", "node_rsp_data[465]", "node_rsp_data[466]", "node_rsp_data[467]", "node_rsp_data[468]", "node_rsp_data[469]", "node_rsp_data[470]",
+    "node_rsp_data[471]", "node_rsp_data[472]", "node_rsp_data[473]", "node_rsp_data[474]", "node_rsp_data[475]", "node_rsp_data[476]", "node_rsp_data[477]", "node_rsp_data[478]",
+    "node_rsp_data[479]", "node_rsp_data[480]", "node_rsp_data[481]", "node_rsp_data[482]", "node_rsp_data[483]", "node_rsp_data[484]", "node_rsp_data[485]", "node_rsp_data[486]",
+    "node_rsp_data[487]", "node_rsp_data[488]", "node_rsp_data[489]", "node_rsp_data[490]", "node_rsp_data[491]", "node_rsp_data[492]", "node_rsp_data[493]", "node_rsp_data[494]",
+    "node_rsp_data[495]", "node_rsp_data[496]", "node_rsp_data[497]", "node_rsp_data[498]", "node_rsp_data[499]", "node_rsp_data[500]", "node_rsp_data[501]", "node_rsp_data[502]",
+    "node_rsp_data[503]", "node_rsp_data[504]", "node_rsp_data[505]", "node_rsp_data[506]", "node_rsp_data[507]", "node_rsp_data[508]", "node_rsp_data[509]", "node_rsp_data[510]",
+    "node_rsp_data[511]",
+]
+reason = "the node layout leaves these bits of a node line zero, so the node buffer keeps only the 423 bits that the node test reads and gives it zeros in their place (Lane, Node buffer)"

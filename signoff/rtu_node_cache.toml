@@ -52,3 +52,8 @@ model = ["tb/macros/fakeram7_64x256.sv"]
 [[macro]]
 name = "fakeram_32x46"
 model = ["tb/macros/fakeram_32x46.sv"]
+
+[[allow]]
+what = "constant_output"
+names = ["l1_req_addr[0]", "l1_req_addr[1]", "l1_req_addr[2]", "l1_req_addr[3]", "l1_req_addr[4]", "l1_req_addr[5]"]
+reason = "the L1 request carries the byte address of a 64-byte line, so bits 5:0 are zero (Interface, L1 ports)"

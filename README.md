@@ -9,11 +9,13 @@ levels: the lane partition (`rtu_lane`, placed four times), the node-cache parti
 SRAM macros.
 
 The design is not signed off. The RTL, benches, reference model, node-cache protocol models
-and the project's own checks are complete and pass, every level has been placed at full size,
-and the node cache has been taken through its clock tree and into detailed routing, which did
-not converge, and the top through its own clock trunk (see below).
+and the project's own checks are complete and pass, and every level has been placed at full
+size. The lane has been routed to GDS without a design-rule violation and run through
+sign-off; the node cache has been routed with its crossbar at 40% of the core; the top is
+placed but cannot yet be routed, because the node cache is 199 um high against a 371 um
+lane column (see below).
 
-![node-cache placement](runs/rtu_node_cache_place.png)
+![routed lane](runs/rtu_lane_routed.png)
 
 ## Targets and results
 
@@ -26,15 +28,16 @@ not converge, and the top through its own clock trunk (see below).
 | lane cells | 48,000 (1.5 times allowed by sign-off) | 67,119 at synthesis (open) | 1446196, runs/lane_placement.rst |
 | node-cache cells | 42,000 | 36,552 at synthesis | 46bf381, `make rtu_node_cache-synth` |
 | top cells, own logic | 18,000 | 10,926 at synthesis | 46bf381, `make isabelline_rtu-synth` |
-| placed WNS at SS | no worse than -63 ps | lane -3.4, node cache -2.2, top -195 ps with the lane's present views (open; -38.8 with the first views) | runs/runs.rst |
-| mutants caught | 26 of 30 and 14 of 20 | top 27 and 17, lane 25 (open) and 18, node cache 29 and 20 | 9791b6d, CI |
+| placed WNS at SS | no worse than -63 ps | lane +1.1, node cache -14.2, top -60.8 (on the earlier partition views) | 46364e1, 8b31b60 and d8c1c88, runs/runs.rst |
+| mutants caught | 26 of 30 and 14 of 20 | top 27 and 17, lane 26 and 19, node cache 29 and 20 | 0c0674b, CI |
 | coverage, lines and branches | 90% | top (with the lanes and node cache) 98.9% and 98.0%, node cache alone 100% and 100% | 9f18ae5 and 46bf381, `signoff run --only coverage` |
-| clock insertion and skew | at most 595 and 100 ps | node cache alone 251 to 340 ps, 89 ps (placement estimates) | runs/node_cache_backend.rst |
+| clock insertion and skew | at most 595 and 100 ps | lane alone about 420 ps at its registers (368 to 455 ps before repair), node cache up to 393 ps after its tree; with the top's 263 ps trunk over the limit (open) | runs/lane_backend.rst, runs/node_cache_backend.rst |
 | SLVT cells | at most 35% | node cache 9.6% | runs/node_cache_backend.rst |
-| routing, DRC, IR drop, LVS, flat timing | clean, 3% | not reached | |
+| routed setup and hold slack | 0 | lane -127.8 ps setup at SS, -24.8 ps hold (open); node cache -128.0 and -52.5 ps (open) | sign-off runs of 46364e1 and 8b31b60, runs/lane_backend.rst, runs/node_cache_backend.rst |
+| routing, DRC, IR drop, LVS, flat timing | clean, 3% | lane: DRC, LVS and IR pass in sign-off; node cache: 278 router violations left after seven passes, 44 LVS shorts, IR 1.17% against the partition's 1%; top not routed, flat timing not run | runs/lane_backend.rst, runs/node_cache_backend.rst |
 
 Each run record in runs/ names its commit and says what was not run.
-The CI test command took 26 minutes on a clean checkout of 9791b6d with an empty HOME.
+The CI test command took 26 minutes on a clean checkout of e1dabc2 with an empty HOME, on a machine busy with routing.
 
 ## Layout of the repository
 
@@ -64,7 +67,7 @@ Debian's packages.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (26 minutes on a clean checkout of 9791b6d, mostly the top's mutant run): sign-off's lock, design, bench and mutant checks at every level, the lane through global placement with its checks, `signoff run --early` on every level and the floorplan check |
+| `make ci` | the test command (26 minutes on a clean checkout of e1dabc2, mostly the top's mutant run): sign-off's lock, design, bench and mutant checks at every level, the lane through global placement with its checks, `signoff run --early` on every level and the floorplan check |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make model` | runs the Murphi models (outside CI) |
 | `make place` | synthesis, floorplan, power grid, pins and placement of every level |
@@ -74,23 +77,28 @@ Debian's packages.
 
 ## Open items
 
+- The top cannot be routed on the present floorplan. The node cache is 199 um high and the
+  lane column 371 um, so the node responses of lanes 2 and 3 (512 wires each) must turn
+  north inside the 10.4 um central channel; its global route overflowed 20,000 tiles there.
+  The remedy is a node cache as high as the lane column, each bank row facing its lane
+  (Top through scan and clock tree). The top places at -60.8 ps on the earlier partition
+  views, within the -63 ps target, but has no clock tree, routing or GDS with the routed
+  partitions.
+- The lane misses routed timing: -115.7 ps at SS from ``disp_valid`` into the dispatch clock
+  gate, whose clock arrives 200 ps before the registers that the port budget counts from
+  (remedy: a register enable in place of the gate), and -87 ps inside the box tester from a
+  node-record gate; hold misses of 33 to 36 ps at the distance inputs. Its tree puts the
+  registers at 370 to 470 ps at SS (skew 99.6 ps), so with the top's 263 ps trunk the
+  595 ps insertion limit cannot hold; the split of the budget between the levels is open.
+- The node cache's detailed route was stopped after seven passes with 278 violations
+  (``ROUTE_ITERATIONS=6``), and its repair after global routing was left out
+  (``FIRST_PASS=1``): -128.0 ps at SS and hold misses of 35 to 57 ps after extraction.
+- A repair stage after detailed routing is not in the flow: the one tried routed every net
+  again (Lane from placement to routing).
 - The lane is 67,119 cells at synthesis, 2.8 times the estimate and above the
-  specification's 48,000 (the node test's exact arithmetic is about 25,000 of it), and the
-  die is larger than the plan's (Floorplan, Outline). The outline is not frozen, and RTL
-  freeze is not declared.
+  specification's 48,000. The outline is not frozen, and RTL freeze is not declared.
 - The workload reaches 0.939 node visits per cycle against 1.0. At one box test a cycle the
   lanes give 1.0 only in steady state; the losses are at the cold start and where the
   dispatch waits on a tag still in flight (Lane, Node buffer).
-- The lane's bench catches 25 of 30 drawn mutants (signoff/pending).
-- The node cache's detailed routing did not converge: the crossbar column is too narrow
-  for finding DR8 (runs/node_cache_backend.rst).
-- A partition's clock insertion is about 290 to 360 ps against the plan's 200 ps, so the
-  split of the 595 ps limit between the top's trunk and the partitions is open.
-- The top misses placed timing with the lane's present views (-195 ps, from the southeast
-  reset copy into the L1 request logic, and the dispatch), and the lanes' scan arcs reach
-  functional timing at the top (runs/top_backend.rst).
-- The lane has not been taken past scan in a recorded run, and the top not past its clock
-  tree. No
-  level has a routed database, GDS, routed views or a full sign-off run yet, and the flat
-  timing, clock, scan and four-state checks have run only on the levels and stages named in
-  Project checks.
+- Sign-off's own runs and their misses are in signoff/pending. Flat timing across the levels
+  has not run, because the top has no routed netlist.
