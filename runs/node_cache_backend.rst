@@ -242,3 +242,27 @@ The project's clock check on the final netlist puts the registers and macro cloc
 limit (9.8% of cells SLVT). The scan check shifts all 14 chains of 617 flops on the final
 netlist, and the scan map finds 8,638 of 8,638 flops on chains.
 
+Sign-off run
+------------
+
+``signoff run signoff/rtu_node_cache.toml -j 4`` on the routed node cache took 37 minutes
+and ended SIGNOFF FAIL with 21 checks passed, among them size (36,414 cells), bench,
+coverage, mutants, gatesim, equiv, crossings, drc (on 84 of 420 windows), power (72.0 mW),
+goals (hit latency 7 cycles) and the constraint checks. It failed:
+
+* routing: 22 of the router's rule classes, where it was stopped after seven passes, in
+  front of the pins of bank 1's west data macro (x = 72 to 76 um, y = 127 to 134 um);
+* lvs: 44 shorts from the same violations;
+* slack: setup -128.0 ps at SS into the L1 request address and -57.8 ps at lane 2's
+  response outputs; hold down to -52.5 ps at FF (764 endpoints, the fill data into the
+  data macros), with no repair after global routing;
+* electrical: 627 pins over the 320 ps slew limit at SS, for the same reason;
+* clocks: clock-pin slew 67.5 ps at TT against 60 ps, and two fill-beat port registers 70.6
+  ps from the port registers' mean against 62.5 ps;
+* ir: 1.15% on VDD and 1.17% on VSS at bank 2's tag macro, against the partition's 1%;
+* structure: the L1 address's six zero bits, now listed under ``[[allow]]`` (a
+  structure-only run then passed);
+* record: no row in ``runs/signoff.csv``.
+
+Each miss is in ``signoff/pending`` with its figure.
+
