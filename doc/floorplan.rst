@@ -87,8 +87,9 @@ Placement grid
 The top places a partition exactly, without snapping, at a multiple of 1.728 um in x
 and 4.32 um in y. These are the least common multiples of the site width (0.054 um)
 and the M5 and M7 track pitches (0.048 um and 0.064 um) in x, and of the row height
-(0.27 um) and the M4 and M6 track pitches in y. Every partition pin then lies on a
-track of the top. The partitions' die sizes are multiples of the same grid, so that a
+(0.27 um) and the M4 track pitch (0.048 um) in y. Every partition pin on M4, M5 and M7
+then lies on a track of the top. M6's pitch of 0.064 um repeats only every 8.64 um, so an
+M6 pin of a partition on an odd step lies half a track off. The partitions' die sizes are multiples of the same grid, so that a
 stack of lanes stays on it.
 
 Every level keeps a core margin of 1.08 um (four rows) inside its die, and its rows
@@ -97,26 +98,35 @@ use the site ``asap7sc7p5t``.
 Outline
 -------
 
-The die is a 3:2 rectangle. The lane column sets its height:
+The die is a 3:2 rectangle. Each lane faces the bank row of its number across the
+central channel, so that every wire between them crosses the channel straight. The node
+cache is therefore as high as the lane column, and with the strips above and below it
+sets the die's height:
 
 .. math::
 
-   H = 4 \cdot h_{lane} + c_y + 2 \cdot 4.32
+   H = y_{cache} + h_{cache} + s + 1.08\ \mu m
 
-where :math:`c_y` is the middle channel. The width is :math:`1.5 H`, rounded up to the
-grid. Across the die lie the west strip, a lane, the central channel and the node
-cache, so the partitions fit when
+rounded up to the grid, where :math:`s` = 7.56 um is the north strip and
+:math:`y_{cache}` = 8.64 um is the node cache's south edge, the core margin and a south
+strip of 7.56 um rounded up to the grid. The lane column, four lanes and the middle
+channel with one grid step above and below, must also fit, and does. The width is
+:math:`1.5 H`, rounded up to the grid. Across the die lie the west strip, a lane, the
+central channel and the node cache, which stands at the east core edge, so the partitions
+fit when
 
 .. math::
 
-   w_{lane} + w_{cache} + 2 c_x + 2.16 \le 1.5 H.
+   w_{lane} + w_{cache} + c_x + 2.16\ \mu m \le 1.5 H.
 
 Each plain channel is the widest multiple of the grid that is at most 12 um wide:
 :math:`c_x` = 10.368 um across and :math:`c_y` = 8.64 um between lanes 1 and 2. The west
 strip holds logic and is no plain channel. It takes what the die leaves over, from the
-core edge to the lanes, and the node cache then stands at the east core edge: 87 um with
-the present partitions. A strip of 11 um could not take the dispatch and leaf buffers,
+core edge to the lanes. A strip of 11 um could not take the dispatch and leaf buffers,
 whose cells spilled across the die (run records, Top through scan and clock tree).
+
+With the present partitions (lane 269.568 by 90.72 um, node cache 105.408 by 380.16 um)
+the die is 596.16 by 397.44 um, and the west strip is 208 um wide.
 
 .. list-table::
    :header-rows: 1
@@ -128,39 +138,52 @@ whose cells spilled across the die (run records, Top through scan and clock tree
        pins
    * - lane column
      - ``u_lane0`` at the north to ``u_lane3`` at the south, each touching the west
-       strip, unmirrored
+       strip, unmirrored, each level with its bank row
    * - middle channel
      - between lanes 1 and 2, 8.64 um
    * - central channel
-     - between the lane column and the node cache, 10.368 um, with the clock trunk and
-       each lane's clock, reset, BIST and scan nets
+     - between the lane column and the node cache, 10.368 um, with the clock trunk, the
+       status registers and each lane's clock, reset, BIST and scan nets
    * - node cache
-     - east of the central channel, its north edge 4.32 um below the lane column's top
-       and under the L1 pins
-   * - southeast region
-     - below the node cache: registers, BIST controllers, reset pipeline, and the
-       clock, reset, AXI4-Lite and test pins
+     - east of the central channel, from the south strip to the north strip
+   * - north strip
+     - above the node cache, 7.56 um, the L1 pins and the L1 request registers
+   * - south strip
+     - below the node cache (7.56 um) and the lane column (11.88 um): registers,
+       AXI4-Lite slave, command unit, BIST controllers, reset pipeline, the clock trunk,
+       and the clock, reset, AXI4-Lite and test pins within 100 um of the east edge
 
-The flow stops with the width it needs when the partitions do not fit. A die width can
-be forced for a trial run (``TOP_WIDTH``), and the floorplan check then fails on the
-aspect.
+The bank rows are 94.5 um apart and the lanes 90.72 um. The lane column stands where the
+mean of the lanes' centres meets the mean of the rows', so each lane is within 2.5 um of
+its row. The node cache places its ports to the lanes level with the lanes' own pins,
+from the lane's placed pins (Node cache). The flow stops with the width it needs when the
+partitions do not fit. A die width can be forced for a trial run (``TOP_WIDTH``), and the
+floorplan check then fails on the aspect.
+
+The lane column first set the die's height, with the node cache 198.72 um high below the
+L1 pins. In a global-route trial of the top, 20,000 tiles overflowed around the central
+channel: lanes 2 and 3 lay beside no bank row, so their 512 response wires had to turn
+north inside the 10.4 um channel (run records, Top through scan and clock tree). A strip
+of 25.92 um east of the tall node cache then held the registers and BIST controllers, and
+their wires to the lanes crossed the node cache's outline, which the top can cross only
+on M7 (run records, Node cache on a tall outline).
 
 The plan's estimate of 24,000 cells a lane gave a lane of about 174 by 58 um and a die
 of about 368 by 245 um. The first synthesis of the lane gave 84,654 cells, 14,032 of them
 flops, and 12,053 um2 of cells counted at the scan flop's area. With the 2,352 um2 of
 macros at 54%, a lane needs 26,700 um2 of core, which at 58 um high is a lane 500 um long
-and no 3:2 die. The lane height is therefore the least on the grid at which the die is
-3:2 again. With :math:`A` the lane's core area, :math:`w_{cache}` = 200.4 um and
-:math:`x = h_{lane} - 2.16\ \mu m`, the condition above becomes
+and no 3:2 die. The lane height was therefore set when the lane column still set the
+die's height, :math:`H = 4 h_{lane} + c_y + 8.64\ \mu m`, with the node cache 200.4 um
+wide beside it. With :math:`A` the lane's core area and :math:`x = h_{lane} - 2.16\ \mu m`,
+the condition :math:`w_{lane} + w_{cache} + 2 c_x + 2.16\ \mu m \le 1.5 H` became
 
 .. math::
 
    6 x^2 - 186.6 x - A \ge 0,
 
 so :math:`x \ge 84.0` um and :math:`h_{lane} \ge 86.2` um. The lane is 90.72 um high (21
-grid steps), one step above the least, which leaves room for the node cache to grow. The
-die is then 570.2 by 380.2 um, 2.4 times the plan's area. The figures follow the first
-synthesis and are derived again when the lane's cell count changes.
+grid steps), one step above the least. The taller and narrower node cache leaves the
+lane's height as it was.
 
 Lane
 ----
@@ -214,7 +237,7 @@ making them overlap. Rows are cut 2 um around every macro, and no cell is placed
      - ``node_*``, ``disp_root``, ``clk`` (at the middle, on M6), ``rst_n``, ``bist_*``,
        ``scan_*``, ``test_mode``
 
-``disp_root`` comes from the ``ROOT`` register in the southeast region, so it enters
+``disp_root`` comes from the ``ROOT`` register in the south strip, so it enters
 beside the central channel. On the west edge it crossed the lane on M7 and missed by up
 to 242 ps at the top.
 
@@ -224,11 +247,11 @@ edge, so that the top's wires to them do not cross.
 Node cache
 ----------
 
-The node cache is four bank rows of 49.14 um (182 rows), 198.72 um in all (46 grid
-steps). A row holds a 46.8 um data macro with 1 um keep-outs above and below, which
-needs 48.8 um. Bank 0 is the northmost row and faces lane 0, and so on. The width
-follows from the starting utilization of 48%, as for the lane, and the twelve macros
-take 12,721 um2.
+The node cache is four bank rows of 94.5 um (350 rows), 380.16 um high with its margins
+(88 grid steps). Bank 0 is the northmost row and faces lane 0, and so on. A row holds
+the two data macros of its bank, stacked, 93.96 um on the row grid. The width follows
+from the starting utilization of 48%, as for the lane, and the twelve macros take
+12,721 um2.
 
 .. list-table::
    :header-rows: 1
@@ -237,19 +260,25 @@ take 12,721 um2.
      - place in the bank row
      - orientation
    * - low half of the line (``fakeram7_64x256``)
-     - west column, at 40% of the core width, east of the crossbar
-     - R0, pins west to the crossbar
-   * - tags (``fakeram_32x46``)
-     - centred between the two data macros
-     - R0, pins west
-   * - high half of the line (``fakeram7_64x256``)
-     - east column, 1 um from the core edge
+     - upper, 1 um from the east core edge
      - R0, pins west into the bank logic
+   * - high half of the line (``fakeram7_64x256``)
+     - lower, under the low half
+     - R0, pins west into the bank logic
+   * - tags (``fakeram_32x46``)
+     - 12 um west of the data macros, at the row's middle
+     - R0, pins west
 
 A macro's bank is the number after ``bank`` in its instance name, and the data macro
-named ``hi`` or ``high`` is the east one. The west macro's half is captured on the
-crossbar side, so only the east half of the line and the request and status bits cross
-the west macro on M5 and M6 (design review, DR8).
+named ``hi`` or ``high`` holds the high half. Both halves of the line are captured west
+of the data macros, so no line bit crosses a macro (design review, DR8). The crossbar
+and the bank logic fill the 68 um west of the data macros. Every horizontal cut between
+banks 1 and 2 is crossed by about 2,048 response wires and 512 fill wires, on M3 there
+and on M5 across the whole width, over the macros too.
+
+The rows were first 49.14 um high, with the node cache 198.72 um high and 200.4 um wide
+below the L1 pins, the low half facing the crossbar at 40% of the core and the high half
+at the east edge. That outline could not meet the lanes at the top (Outline).
 
 .. list-table::
    :header-rows: 1
@@ -257,16 +286,31 @@ the west macro on M5 and M6 (design review, DR8).
    * - edge
      - ports
    * - west
-     - ``laneI_*`` beside bank row I, with ``wake_*`` and ``clk`` (on M6) at the middle
+     - ``laneI_*`` level with lane I's ``node_*`` pins, ``wake_*`` and ``clk`` (on M6)
+       at the middle, in the middle channel
    * - north
      - ``l1_*``
    * - south
      - ``rst_n``, ``invalidate``, ``busy``, ``bist_*``, ``scan_*``, ``test_mode``
 
-A lane's response keeps its bit order in groups of 64 bits, because a single ordered
-group of 512 pins would need more tracks of one layer than the bank row has. The scan
-inputs drive nothing until the chains are stitched, and the pin placer holds such ports
-to their edge only as a group, so they form one.
+Each ``laneI_X`` port goes on the layer of the lane's ``node_X`` pin, at the height that
+the lane's pin has in the top, with the lane's placed pins (``build/rtu_lane/4_pins.odb``)
+read in the pin stage. The lanes' places against the node cache come from one
+procedure that the top's floorplan uses too (``lane_offsets``). The top's lanes stand on
+the 4.32 um grid, and M6's tracks repeat every 8.64 um, so the M6 pins of lanes 1 and 3
+lie half a track off the top's M6 tracks.
+
+The port registers of the lanes, every flop that a ``laneI_*`` port reaches through at
+most two gates of one or two inputs (518 response and 32 request registers a lane), stand
+in an 8.64 um column at the west core edge, each in the row nearest its pin. They are held
+there through global placement and then resized and legalized with the rest. The port
+budget leaves 250 ps inside the partition, and the placer, driven by wire length alone,
+had put lane 0's response registers midway to the banks, 70 ps short at the output pins.
+A fence (an exclusive region for each lane's registers) made global placement diverge
+(GPL-0305).
+
+The scan inputs drive nothing until the chains are stitched, and the pin placer holds
+such ports to their edge only as a group, so they form one.
 
 Top
 ---
@@ -334,7 +378,8 @@ Clocking
 --------
 
 ``clk`` and ``axi_clk`` enter at the southeast corner. The top's trunk runs from the pin
-to the middle of the central channel and splits north and south, to the clock pins of
+west along the south strip, up the central channel to its middle, and splits north and
+south, to the clock pins of
 the lanes at the middle of their east edges and to the node cache's at the middle of its
 west edge, so that the four lanes and the node cache see one arrival. The budget is
 about 300 ps of trunk and 200 ps inside a partition, under the 595 ps limit, and the

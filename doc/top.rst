@@ -5,10 +5,10 @@ The top level ``isabelline_rtu`` holds the four lanes ``u_lane0`` to ``u_lane3``
 node cache ``u_node_cache`` and the logic between them. Ray dispatch, the leaf arbiter
 and the distance broadcast sit in the west strip next to the ray, leaf and distance
 ports. The reset pipeline, the AXI4-Lite slave, the registers, the command unit and the
-five BIST controllers sit in the southeast region next to the clock, reset, AXI4-Lite
+five BIST controllers sit in the south strip next to the clock, reset, AXI4-Lite
 and test pins. The top has no macro of its own.
 
-The two regions are up to 400 um apart, so every signal between them leaves a flop in
+The two regions are nearly 500 um apart, so every signal between them leaves a flop in
 one region and enters a flop in the other. The lanes' node requests and responses, the
 node cache's wake and the L1 ports are wired straight through, because each of them
 already leaves a partition from a flop and enters the other partition into a flop.
@@ -20,35 +20,35 @@ already leaves a partition from a flop and enters the other partition into a flo
      - region
      - function
    * - ``rtu_reset_pipeline``
-     - southeast
+     - south strip
      - registers both resets and fans them out
    * - ``rtu_ray_dispatch``
-     - west
+     - west strip
      - ray input register, slot credits, lane choice, tag-in-flight map
    * - ``rtu_leaf_arbiter``
-     - west
+     - west strip
      - leaf buffers, round robin onto the leaf port, tag retire
    * - ``rtu_distance_broadcast``
-     - west
+     - west strip
      - distance input register, broadcast, drop detection
    * - ``rtu_axi_slave``
-     - southeast
+     - south strip
      - AXI4-Lite slave on ``axi_clk``
    * - ``rtu_registers``
-     - southeast
+     - south strip
      - ``clk`` half of the register handshake, registers and counters
    * - ``rtu_command_unit``
-     - southeast
+     - south strip
      - BIST start and invalidation, idle check, port hold
    * - ``rtu_bist_controller``
-     - southeast
+     - south strip
      - March C- over one partition, five instances
 
 Reset pipeline
 --------------
 
 ``rst_n`` is registered at its pin. A second stage holds one copy for each lane, one
-for the node cache, one for the west strip, one for the southeast region, one for the
+for the node cache, one for the west strip, one for the south strip, one for the
 counter register by the L1 ports at the north edge and one for the status registers along
 the central channel, each placed near its loads. Every partition registers its ``rst_n`` input once more, so the
 reset reaches the last partition flop three edges after the pin. The top's own logic
@@ -165,11 +165,11 @@ sets it again. ``CLEAR_COUNTERS`` clears the counters in the cycle of the access
 event in that cycle counts once. ``BIST_START`` and ``INVALIDATE`` reach the command unit
 as pulses one cycle after the access.
 
-The counters take their events from registers in the southeast region. ``RAYS_DONE``
+The counters take their events from registers in the south strip. ``RAYS_DONE``
 counts retire pulses. ``NODE_FETCHES`` adds up to four a cycle from the lanes'
 ``node_req_valid``, and ``L1_REQUESTS`` counts cycles with ``l1_req_valid`` and
 ``l1_req_ready`` both high. Both signals are registered next to their source and again in
-the southeast region. ``CYCLES_BUSY`` counts the cycles in which the tile is not idle.
+the south strip. ``CYCLES_BUSY`` counts the cycles in which the tile is not idle.
 
 Idle
 ----
@@ -178,7 +178,7 @@ The tile is idle when the dispatch register is empty, every lane holds all 64 cr
 and reports ``busy`` low, every leaf buffer and the leaf output register are empty, and
 the node cache reports ``busy`` low. The west strip forms its part from next-state
 values, so a ray taken in a cycle counts as busy from the edge that takes it. The view
-in the southeast region is a few cycles late, and ``STATUS.IDLE`` reads it.
+in the south strip is a few cycles late, and ``STATUS.IDLE`` reads it.
 
 Commands
 --------

@@ -95,6 +95,9 @@ endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call level_rules,$(level))))
 
+# the node cache's lane pins stand level with the lanes' own
+build/rtu_node_cache/4_pins.odb: build/rtu_lane/4_pins.odb
+
 # the top is placed with the partitions' abstracts
 build/isabelline_rtu/2_floorplan.odb: build/rtu_lane/views/rtu_lane_SS.lib build/rtu_node_cache/views/rtu_node_cache_SS.lib
 

@@ -7,5 +7,13 @@ source flow/$level/place.tcl
 # taking out and putting back buffers on every net, and the repair stage after it works on timing
 global_placement -routability_driven -density $density -pad_left $padding -pad_right $padding {*}$global_args
 
+# cells held for global placement, such as the node cache's port registers, may then be resized and
+# legalized like the rest
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+
 save_stage 5_global
 report_stage 5_global

@@ -153,6 +153,22 @@ proc place_partition {inst x y} {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
 }
 
+# the lanes' south edges above the node cache's, lane 0 to 3, as the top places them. each lane faces the
+# bank row of its number, 94.5 um apart above the cache's 1.08 um margin, the lanes stand 90.72 um apart
+# with the 8.64 um middle channel between lanes 1 and 2, and the mean centres of the two meet
+proc lane_offsets {lane_height} {
+    set bank_height 94.5
+    set margin 1.08
+    set channel 8.64
+    set first [expr {$margin + 2 * $bank_height - 2 * $lane_height - $channel / 2.0}]
+    set offsets {}
+    for {set lane 0} {$lane < 4} {incr lane} {
+        set bottom [expr {$first + (3 - $lane) * $lane_height + ($lane <= 1 ? $channel : 0.0)}]
+        lappend offsets [expr {round($bottom / 4.32) * 4.32}]
+    }
+    return $offsets
+}
+
 proc port_names {patterns} {
     set names {}
     foreach port [get_ports $patterns] {

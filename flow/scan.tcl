@@ -26,6 +26,7 @@ foreach entry $plain {
     set name [$inst getName]
     set location [$inst getLocation]
     set orientation [$inst getOrient]
+    set group [$inst getGroup]
     set nets {}
     foreach pin {D CLK QN} {
         dict set nets $pin [[$inst findITerm $pin] getNet]
@@ -35,6 +36,9 @@ foreach entry $plain {
     $scan_flop setOrient $orientation
     $scan_flop setLocation {*}$location
     $scan_flop setPlacementStatus PLACED
+    if {$group ne "NULL"} {
+        $group addInst $scan_flop
+    }
     dict for {pin net} $nets {
         [$scan_flop findITerm $pin] connect $net
     }

@@ -5,8 +5,9 @@ file mkdir $build/views
 set corner $::env(CORNER)
 read_libraries $corner
 
-# the routed level by default. a placed stage has no tree and no routes, so its views are estimates
-# that serve only to start the top early
+# the routed level by default. an earlier stage has no routes, so its views are estimates that serve
+# only to start the top early. from the clock tree on, they carry the tree's insertion, without which
+# the top read 200 ps of false hold misses at the lanes' inputs from an untreed node cache
 set stage final
 if {[info exists ::env(VIEWS_STAGE)]} {
     set stage $::env(VIEWS_STAGE)
@@ -16,12 +17,13 @@ read_db $build/$stage.odb
 # timing model
 # its constraints leave out the drivers, which the model would count into every arc
 set ::views 1
-if {$stage eq "final"} {
+if {[regexp {^(9_cts|1[01]_|final)} $stage]} {
     set ::clock_tree_built 1
-    read_constraints
+}
+read_constraints
+if {$stage eq "final"} {
     read_spef $build/parasitics/$corner.spef
 } else {
-    read_constraints
     estimate_parasitics -placement
 }
 write_timing_model -library_name ${top}_$corner $build/views/${top}_$corner.lib

@@ -36,9 +36,15 @@ model = ["tb/macros/fakeregfile_128x64.sv"]
 name = "fakeram_32x46"
 model = ["tb/macros/fakeram_32x46.sv"]
 
-# the hardened partitions; their views join once each partition has its own whole run
+# the hardened partitions, as their routed views
 [[macro]]
 name = "rtu_lane"
+lef = "build/rtu_lane/views/rtu_lane.lef"
+gds = "build/rtu_lane/final.gds"
+lib = { SS = "build/rtu_lane/views/rtu_lane_SS.lib", TT = "build/rtu_lane/views/rtu_lane_TT.lib", FF = "build/rtu_lane/views/rtu_lane_FF.lib" }
 
 [[macro]]
 name = "rtu_node_cache"
+lef = "build/rtu_node_cache/views/rtu_node_cache.lef"
+gds = "build/rtu_node_cache/final.gds"
+lib = { SS = "build/rtu_node_cache/views/rtu_node_cache_SS.lib", TT = "build/rtu_node_cache/views/rtu_node_cache_TT.lib", FF = "build/rtu_node_cache/views/rtu_node_cache_FF.lib" }

@@ -219,8 +219,6 @@ proc build_clock_tree {} {
     set dbu [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
     set lane_east [expr {[$lane_box xMax] / $dbu}]
     set cache_west [expr {[$cache_box xMin] / $dbu}]
-    set cache_south [expr {[$cache_box yMin] / $dbu}]
-    set cache_north [expr {[$cache_box yMax] / $dbu}]
     set channel_x [expr {($lane_east + $cache_west) / 2.0}]
     set west_x [expr {([$core xMin] / $dbu + [$lane_box xMin] / $dbu) / 2.0}]
     set floor_y [expr {[$core yMin] / $dbu + 1.0}]
@@ -249,31 +247,36 @@ proc build_clock_tree {} {
     set south_y [expr {([lindex $lane_pins 2 2] + [lindex $lane_pins 3 2]) / 2.0}]
     set centre_y [expr {($north_y + $south_y) / 2.0}]
 
-    # top registers by region: the west strip, the middle channel, the central channel with the north
-    # strip above and below its middle, the southeast region's upper half under the node cache and its
-    # lower half by the pins
+    # top registers by region: the west strip, the south strip below the lanes and the node cache, the
+    # middle channel, the central channel with the north strip above its middle, and any east of the
+    # node cache
     set lane_west [expr {[$lane_box xMin] / $dbu}]
-    set groups [dict create west {} middle {} channel_north {} channel_south {} cache_south {} southeast {}]
+    set lane_south inf
+    foreach lane $lanes {
+        set lane_south [expr {min($lane_south, [[$lane getBBox] yMin] / $dbu)}]
+    }
+    set cache_east [expr {[$cache_box xMax] / $dbu}]
+    set groups [dict create west {} south {} middle {} channel_north {} channel_south {} east {}]
     foreach iterm $registers {
         lassign [centre_of [$iterm getInst]] x y
         if {$x < $lane_west} {
             dict lappend groups west $iterm
+        } elseif {$y < $lane_south} {
+            dict lappend groups south $iterm
         } elseif {$x < $lane_east} {
             dict lappend groups middle $iterm
-        } elseif {($x <= $cache_west || $y >= $cache_north) && $y >= $centre_y} {
+        } elseif {$x >= $cache_east} {
+            dict lappend groups east $iterm
+        } elseif {$y >= $centre_y} {
             dict lappend groups channel_north $iterm
-        } elseif {$x <= $cache_west} {
-            dict lappend groups channel_south $iterm
-        } elseif {$y >= $cache_south / 2.0} {
-            dict lappend groups cache_south $iterm
         } else {
-            dict lappend groups southeast $iterm
+            dict lappend groups channel_south $iterm
         }
     }
 
     # east of the lanes, each register then joins the group whose tap is nearest, since the regions' edges
     # split clusters of registers that serve one partition port
-    set eastern {channel_north channel_south cache_south southeast}
+    set eastern {channel_north channel_south east}
     set points {}
     foreach group $eastern {
         set members [dict get $groups $group]
@@ -330,12 +333,13 @@ proc build_clock_tree {} {
     lappend partitions $name
 
     # taps of the top's own registers
-    # the west strip and the middle channel hang from the centre, along the middle channel, and the
-    # central channel and the southeast region from the north and south branches
+    # the west strip and the middle channel hang from the centre, along the middle channel, the central
+    # channel from the north and south branches, and the south strip and anything east of the node cache
+    # from the root
     set taps {}
     set tap_sources [dict create west [list $centre $channel_x $centre_y] middle [list $centre $channel_x $centre_y] \
         channel_north [list $north $channel_x $north_y] channel_south [list $south $channel_x $south_y] \
-        cache_south [list $south $channel_x $south_y] southeast [list $south $channel_x $south_y]]
+        south [list $root $pin_x $floor_y] east [list $root $pin_x $floor_y]]
     dict for {group members} $groups {
         if {![llength $members]} {
             continue

@@ -7,24 +7,33 @@ set cache_width [width_of $cache]
 set cache_height [height_of $cache]
 
 # outline
-# the lane column sets the height: four lanes and the middle channel, with one grid step of 4.32 um
-# above and below. the die is then a 3:2 rectangle, and the west strip, the lanes, the central channel
-# and the node cache must fit across it. partitions sit on a grid of 1.728 um by 4.32 um, so each
-# channel is the widest multiple of the grid up to 12 um: 10.368 um across and 8.64 um between lanes 1 and 2
+# each lane faces the bank row of its number across the central channel, so the node cache's 380.16 um
+# and the strips above and below it set the height: the north strip holds the L1 port registers, the
+# south strip the clock trunk and the wires from the corner pins. the die is 3:2, the node cache stands
+# at the east edge, and the west strip takes what the die leaves over. the registers, command unit and
+# BIST controllers sit below the lane column, where the lanes' rows leave 11.88 um. in a strip east of
+# the node cache, their 500 or so wires to the lanes crossed the node cache's outline and overflowed
+# 5,037 track units (Top on the tall node cache). partitions sit on a grid of 1.728 um by 4.32 um, so
+# each plain channel is the widest multiple of the grid up to 12 um: 10.368 um across and 8.64 um
+# between lanes 1 and 2
 set margin 1.08
 set keep_out 1.0
 set channel_x [expr {floor(12.0 / 1.728) * 1.728}]
 set channel_y [expr {floor(12.0 / 4.32) * 4.32}]
-set north_strip 4.32
-set height [expr {2 * 4.32 + 4 * $lane_height + $channel_y}]
-set width [snap [expr {1.5 * $height}] 1.728]
-set needed [expr {2 * $margin + 2 * $channel_x + $lane_width + $cache_width}]
+set strip 7.56
+set cache_south [expr {ceil(($margin + $strip) / 4.32 - 1e-9) * 4.32}]
+set column_height [expr {4 * $lane_height + $channel_y + 2 * 4.32}]
+set height [expr {max($cache_south + $cache_height + $strip + $margin, $column_height)}]
+set height [expr {ceil($height / 4.32 - 1e-9) * 4.32}]
+set width [expr {ceil(1.5 * $height / 1.728 - 1e-9) * 1.728}]
+set cache_west [expr {floor(($width - $margin - $cache_width) / 1.728 + 1e-9) * 1.728}]
+set lane_west [expr {floor(($cache_west - $channel_x - $lane_width) / 1.728 + 1e-9) * 1.728}]
 set message [format "the partitions need %.1f um across a 3:2 die %.1f um wide (lane %.1f um, node cache %.1f um)" \
-    $needed $width $lane_width $cache_width]
+    [expr {2 * $margin + $channel_x + $lane_width + $cache_width}] $width $lane_width $cache_width]
 if {[info exists ::env(TOP_WIDTH)]} {
     set width $::env(TOP_WIDTH)
     puts "floorplan: $message; the die is set to $width um, an aspect of [format %.3f [expr {$width / $height}]]"
-} elseif {$needed > $width} {
+} elseif {$lane_west < $margin + $channel_x} {
     error $message
 }
 initialize_floorplan -site asap7sc7p5t \
@@ -32,55 +41,52 @@ initialize_floorplan -site asap7sc7p5t \
     -core_area [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]
 source $platform/openRoad/make_tracks.tcl
 
-# lanes, stacked from north to south against the west strip, with the middle channel between lanes 1 and 2
-# the west strip holds the dispatch register, the leaf buffers and the distance broadcast, about 8,000
-# cells and 1,100 flops, so it is no plain channel and takes the width that the die leaves over. at
-# 10.4 um those cells spilled into the middle channel and across the die, and their wires crossed the
-# lanes (Top through scan and clock tree). the node cache then stands at the east edge
-set lane_west [expr {floor(($width - $margin - $cache_width - $channel_x - $lane_width) / 1.728) * 1.728}]
-if {$lane_west < $margin + $channel_x} {
-    error "the die leaves no west strip"
-}
-set lane_top [expr {$height - 4.32}]
+# node cache, with the L1 pins above it
+place_partition $cache $cache_west $cache_south
+
+# lanes, stacked from north to south, each facing its bank row, with the middle channel between lanes 1
+# and 2
+set offsets [lane_offsets $lane_height]
 foreach lane $lanes {
     regexp {(\d+)$} [$lane getName] -> number
-    set bottom [expr {$lane_top - ($number + 1) * $lane_height}]
-    if {$number >= 2} {
-        set bottom [expr {$bottom - $channel_y}]
-    }
-    place_partition $lane $lane_west $bottom
+    place_partition $lane $lane_west [expr {$cache_south + [lindex $offsets $number]}]
 }
 
-# node cache, east of the central channel, its north edge under the L1 ports
-set cache_west [expr {$lane_west + $lane_width + $channel_x}]
-place_partition $cache $cache_west [expr {$lane_top - $north_strip - $cache_height}]
+# the middle channel carries the west strip's wires and clock tap to the central channel, and takes no
+# logic. the placer spread 426 of the leaf arbiter's registers along it, and their tree then spanned
+# 280 to 692 ps. a soft blockage keeps global placement out and leaves it to the legalizer
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set middle_north [expr {round(($cache_south + [lindex $offsets 1]) * $dbu)}]
+set middle_south [expr {round(($cache_south + [lindex $offsets 2] + $lane_height) * $dbu)}]
+set blockage [odb::dbBlockage_create [ord::get_db_block] [expr {round($lane_west * $dbu)}] $middle_south \
+    [expr {round(($lane_west + $lane_width) * $dbu)}] $middle_north]
+$blockage setSoft
 
 # starting places of the top's own logic
 # the dispatch, leaf arbiter and distance broadcast feed the lanes' west edges from the west strip, the
 # L1 request counter's first register and its reset copy sit in the north strip by the L1 ports, the
-# registers, command unit and BIST controllers sit in the southeast region by their pins, and the rest,
+# registers, command unit and BIST controllers sit below the lane column, and the rest,
 # with the status registers beside the partitions' pins and their reset copy, in the central channel.
 # global placement starts each of them within 2 um of its region's centre, because from the core's
 # centre, which lies on a lane, it left 72% of the cells on the partitions. spread over the whole
 # region, the start already lay under the placer's overflow target once the west strip was widened, and
 # placement ended at iteration 0 with the cells where the spread had put them (-1,113 ps). the placer's
 # own regions do not serve: it counts every partition as lying inside each region and gives up
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set cache_box [$cache getBBox]
 set start_regions {
     west {u_dispatch u_leaf u_distance u_reset/west_rst_n*}
     north {l1_request_near* u_reset/north_rst_n*}
-    southeast {u_axi u_registers u_command g_lane_bist* u_node_cache_bist u_reset/core_* u_reset/axi_* u_reset/east_rst_n*}
+    south {u_axi u_registers u_command g_lane_bist* u_node_cache_bist u_reset/core_* u_reset/axi_* u_reset/east_rst_n*}
 }
 set start_box(west) [list $margin $margin [expr {$lane_west - $keep_out}] [expr {$height - $margin}]]
-set start_box(southeast) [list [expr {[$cache_box xMin] / double($dbu)}] $margin \
-    [expr {$width - $margin}] [expr {[$cache_box yMin] / double($dbu) - $keep_out}]]
+set start_box(south) [list $lane_west $margin [expr {$lane_west + $lane_width + $channel_x}] \
+    [expr {$cache_south + [lindex $offsets 3] - $keep_out}]]
 set start_box(north) [list [expr {[$cache_box xMin] / double($dbu)}] [expr {[$cache_box yMax] / double($dbu) + $keep_out}] \
     [expr {$width - $margin}] [expr {$height - $margin}]]
 set start_box(channel) [list [expr {$lane_west + $lane_width + $keep_out}] $margin \
     [expr {[$cache_box xMin] / double($dbu) - $keep_out}] [expr {$height - $margin}]]
 expr {srand(1)}
-set seeded [dict create west 0 north 0 southeast 0 channel 0]
+set seeded [dict create west 0 north 0 south 0 channel 0]
 foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst isFixed] || [[$inst getMaster] getType] ne "CORE"} {
         continue

@@ -1,9 +1,6 @@
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set die_right [expr {[$die xMax] / double($dbu)}]
-set cache_box [[lindex [instances_of rtu_node_cache] 0] getBBox]
-set cache_west [expr {[$cache_box xMin] / double($dbu)}]
-set cache_east [expr {[$cache_box xMax] / double($dbu)}]
 
 # west edge, to the shader core
 # they gather at the middle of the edge, by the middle channel, so that the dispatch register and the
@@ -25,17 +22,24 @@ for {set low 0} {$low < 264} {incr low 64} {
 }
 
 # north edge, above the node cache, to the L1
-# the fill data is ordered in groups of 64 bits, because the pin placer put one group of 256 outside
-# its region
-set_io_pin_constraint -region top:$cache_west-$cache_east -pin_names [port_names l1_*]
-set_io_pin_constraint -group -order -pin_names [lsort -dictionary [port_names l1_req_addr*]]
-for {set low 0} {$low < 256} {incr low 64} {
-    set names {}
-    for {set bit $low} {$bit < $low + 64} {incr bit} {
-        lappend names "l1_fill_data\[$bit\]"
+# each L1 pin stands straight above the node cache's pin of the same name, on its layer, so that the
+# 291 wires cross the north strip without a turn
+set cache [lindex [instances_of rtu_node_cache] 0]
+set cache_x [lindex [$cache getLocation] 0]
+set placed 0
+foreach mterm [[$cache getMaster] getMTerms] {
+    set name [$mterm getName]
+    if {![string match l1_* $name] || [[ord::get_db_block] findBTerm $name] eq "NULL"} {
+        continue
     }
-    set_io_pin_constraint -group -order -pin_names $names
+    set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+    set x [expr {($cache_x + ([$box xMin] + [$box xMax]) / 2.0) / $dbu}]
+    set size [list [expr {[$box getDX] / double($dbu)}] [expr {[$box getDY] / double($dbu)}]]
+    place_pin -pin_name $name -layer [[$box getTechLayer] getName] -location [list $x $die_top] -pin_size $size \
+        -force_to_die_boundary
+    incr placed
 }
+puts "pins: $placed L1 pins above the node cache's"
 
 # southeast corner, where the GPU clock spine ends
 # the clocks sit 20 um from the east edge on M5, and the resets, AXI4-Lite and test pins around them

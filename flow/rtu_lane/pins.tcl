@@ -3,7 +3,7 @@ set west_ports [port_names {disp_valid disp_data* slot_release leaf_* dist_* bus
 set_io_pin_constraint -region left:* -pin_names $west_ports
 
 # east edge, towards the node cache and the central channel
-# the root index comes from the registers in the southeast region, so it enters beside the central channel
+# the root index comes from the registers in the south strip, so it enters beside the central channel
 set east_ports [port_names {node_* disp_root* rst_n bist_* scan_* test_mode}]
 set_io_pin_constraint -region right:* -pin_names $east_ports
 

@@ -1,9 +1,8 @@
 # global route
-# a fifth of every track is held back for the detailed router. with a crossbar column of a quarter of
-# the core and the platform's quarter held back, 7,800 tiles overflowed beside the middle banks' west
-# macros (design review, DR8); at a tenth none did, but detailed routing then left 5,862 violations
-# after six passes. with the column at 40% of the core, a quarter left 626 tiles and -382 ps before
-# repair, where detours lengthened the crossbar's wires, and a fifth 135 tiles and -46 ps. ten
-# iterations take a fifth of the time of thirty
-set layer_adjustment 0.20
+# a tenth of every track is held back for the detailed router. with the node cache as high as the lane
+# column and 105 um wide, every horizontal cut is crossed by about 2,048 response wires and the fill
+# bus, on M3 west of the data macros and M5 over the whole width, and a fifth held back overflowed
+# 88,409 track units in the middle half (Node cache on a tall outline); a tenth 18,306. ten iterations
+# take a fifth of the time of thirty
+set layer_adjustment 0.10
 set congestion_iterations 10

@@ -1,0 +1,83 @@
+Node cache on a tall outline
+============================
+
+The top could not route with the node cache 198.72 um high under the L1 pins and the lane
+column 371 um high (Top through scan and clock tree): lanes 2 and 3 faced no bank row, so
+their response buses had to turn north inside the central channel. The node cache was
+therefore made as high as the lane column, four bank rows of 94.5 um, each facing its
+lane, with both data macros of a bank stacked at the east edge (Floorplan, Node cache).
+At the starting utilization of 48% this gives a core 103 um wide. The runs below were
+made in a scratch checkout of the working tree at 8 threads, each from the stage named.
+
+Pins and port registers
+-----------------------
+
+The first placement on the new outline placed the lane ports by region and ordered
+groups, as before, and missed at the lane outputs:
+
+.. code-block:: text
+
+   7_place: worst slack -70.3 ps, total negative slack -2658.9 ps
+   u_output0.rsp_data[371] -> lane0_rsp_data[371]: output742 (BUFx12f) 211.4 ps
+
+The placer, driven by wire length, put lane 0's response registers midway between the
+banks and the pins. Each lane port of the node cache is now placed level with the lane's
+own pin across the central channel, from the lane's placed pins, and the 2,200 lane port
+registers start in an 8.64 um column at the west edge, in the row nearest their pins,
+held through global placement. A fence for them (an exclusive region per lane) made the
+global placer diverge (GPL-0305), and holding them as fixed cells until the end made the
+detailed placement check fail on 58 overlaps where resizing had widened them; they are now
+freed after global placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - before (registers placed freely)
+     - after (port column)
+   * - ``6_resize``, WNS at SS
+     - -70.7 ps
+     - +1.0 ps
+   * - ``7_place``, WNS at SS
+     - -70.3 ps
+     - +1.8 ps
+   * - ``9_cts``, WNS at SS and hold at SS, FF
+     - not run
+     - -24.1 ps, +21.8 ps, +4.7 ps
+
+The miss after the tree is ``bist_cmd_valid`` into the BIST collars of banks 2 and 3,
+which now lie up to 200 um from the south pins. A register stage on the BIST command near
+the pins would remove it; it is not made.
+
+Global routing
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - share held back
+     - M3 use
+     - M5 use
+     - overflow (track units)
+     - WNS at SS before repair
+   * - a fifth
+     - 81.5%
+     - 68.7%
+     - 88,409
+     - -454.9 ps
+   * - a tenth
+     - 72.7%
+     - 58.5%
+     - 18,306
+     - -340.7 ps
+
+The overflow lies in the middle half of the height (y = 120 to 260 um) across the whole
+width, over the data macros too, where only M5 runs north and south. Every horizontal cut
+is crossed by about 2,048 response wires, since each of the four lanes takes lines from
+each of the four banks, and by the fill bus. On the earlier outline, 200 um wide, the same
+cut had about twice the tracks, and a fifth held back left 135 tiles. At 48% the tall
+outline has half the width, and the crossbar does not fit it. Either the node cache's
+starting utilization is lowered to about 25%, or the lanes become shorter so that the
+node cache can be wider; both are outside this change. The worst path before repair is
+the reset fanout from ``reset_n`` across the full height (slews of 270 to 360 ps), which
+repair buffers.
