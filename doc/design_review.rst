@@ -75,15 +75,16 @@ nothing was run.
      - About 547 east-west wires of a bank row had to cross a 64x256 macro on M6 with
        about 477 tracks.
      - high
-     - The west data macro's half is captured on the crossbar side, so only the east half
-       and the request and status bits cross it, about 300 wires.
-     - node cache global-route congestion (run records, Node cache from placement to
-       detailed routing): with a quarter of the tracks reserved, 7,782 tiles overflow in
-       the crossbar and beside the west data macros of banks 1 and 2; with a tenth none
-       do, but detailed routing does not converge. A crossbar column of 35% instead of 25%
-       halves the overflow (7,700 to 3,558 tiles), and the flow's column of 40% leaves 626,
-       beside the west data macros' pins (run records, Node cache from placement to
-       detailed routing)
+     - Both data macros of a bank stand stacked at the east edge with their pins facing
+       west, and both halves are captured west of them, so no line bit crosses a macro.
+     - node cache global-route congestion. On the first outline (rows of 49.14 um, the low
+       half facing a crossbar column) 7,782 tiles overflowed with a quarter of the tracks
+       reserved and 626 with a crossbar column of 40% (run records, Node cache from
+       placement to detailed routing). On the present outline, as high as the lane
+       column, nothing crosses a macro, but the crossbar's 2,048 response wires at every
+       horizontal cut overflow 18,306 track units with a tenth reserved, in the middle half
+       of the height (run records, Node cache on a tall outline). Open: the crossbar does
+       not fit the tall outline at the starting utilization of 48%.
    * - DR9
      - The L1 output budget was counted against the clock insertion delay.
      - not accepted

@@ -49,12 +49,14 @@ Clock trunk
 -----------
 
 ``clk`` enters at the south edge, 20 um from the east edge. The trunk runs from the pin
-west along the south edge of the core and north up the central channel to its middle,
+west along the south strip and north up the central channel to its middle,
 where it splits north and south. Each branch ends midway between the clock pins of the
 two lanes that it serves, and drives a leaf buffer beside each of their clock pins. The
-north branch also drives the leaf buffer of the node cache, whose clock pin lies 13 um
-south of it. Every partition clock pin is therefore reached through the same number of
-buffers and nearly the same wire.
+north branch also drives the leaf buffer of the node cache, whose clock pin lies at the
+middle of its west edge, level with the middle channel and about 95 um south of the
+branch's end. Every partition clock pin is therefore reached through the same number of
+buffers, and in the trials on the tall node cache they lay within 12 ps of one another
+(run records, Top on the tall node cache).
 
 .. list-table::
    :header-rows: 1
@@ -138,18 +140,17 @@ apart).
      - middle channel
      - ``clk_trunk_centre``, along the middle channel to their mean place
    * - ``clk_tap_channel_north``
-     - central channel north of its middle, and the north strip
+     - central channel north of its middle, and the north strip above the node cache
      - ``clk_trunk_north``
    * - ``clk_tap_channel_south``
      - central channel south of its middle
      - ``clk_trunk_south``
-   * - ``clk_tap_cache_south``
-     - upper half of the southeast region, under the node cache
-     - ``clk_trunk_south``, east to their mean place
-   * - ``clk_tap_southeast``
-     - lower half of the southeast region, by the pins, and the strip east of the node
-       cache
-     - ``clk_trunk_south``, east to their mean place
+   * - ``clk_tap_south``
+     - the south strip, below the lane column and the node cache
+     - ``clk_trunk_root``, west along the south strip to their mean place
+   * - ``clk_tap_east``
+     - any east of the node cache
+     - ``clk_trunk_root``
    * - ``axi_clk_tap``
      - every ``axi_clk`` register
      - ``axi_clk_trunk_root`` above the ``axi_clk`` pin

@@ -167,3 +167,48 @@ with each bank row facing its lane (for example both data macros of a bank stack
 crossbar side, about 94 um a row and 105 um across), so that every response wire crosses
 the channel straight. That floorplan was not tried, and the top was not routed.
 
+
+Top on the tall node cache
+--------------------------
+
+The node cache was then made as high as the lane column, with each bank row facing its lane
+(Node cache on a tall outline), and the top's floorplan was rebuilt around it. These trials
+ran in scratch folders at 4 threads, with the lanes' routed views and the new node cache's
+views of its placement or clock tree, and global routing without the repair after it
+(``FIRST_PASS=1``) and with five congestion iterations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - placed WNS at SS
+     - after the tree, SS setup and FF hold
+     - global-route overflow
+   * - registers in a 25.92 um strip east of the node cache, node cache views of its placement
+     - +25.7 ps
+     - -217.7 ps (the untreed view), middle channel's tap 280 to 692 ps
+     - stopped after an hour in its extra iterations
+   * - and a soft blockage over the middle channel, L1 pins over the node cache's
+     - +101.5 ps
+     - hold repair ran out of buffers (RSZ-0060, 5,773 inserted)
+     - not reached
+   * - and node cache views of its clock tree
+     - as above
+     - -5.2 ps, +1.3 ps
+     - 5,037 track units, horizontal over the node cache
+   * - registers below the lane column, node cache at the east edge
+     - +30.5 ps
+     - -4.0 ps
+     - RESULT4
+
+With placed views, the node cache's outputs reached the lanes about 200 ps before the lanes'
+own registers were clocked, since the view has no tree, and hold repair at the top filled
+the lanes' response inputs with delay cells until it stopped. Views written from the clock
+tree on now carry the tree's insertion. In the third trial the overflow lay over the node
+cache between x = 450 and 600 um: the 500 or so wires from the registers and BIST
+controllers in the strip east of the node cache to the lanes could not cross its outline,
+which the top crosses only on M7, and the south strip of 7.56 um could not take them. The
+registers now sit below the lane column, where the lanes' rows leave 11.88 um, and reach
+the central channel directly. Leaf arbiter registers that the placer had spread along the
+middle channel (426 of them, whose tree spanned 280 to 692 ps) are kept out by a soft
+blockage.

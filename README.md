@@ -11,9 +11,10 @@ SRAM macros.
 The design is not signed off. The RTL, benches, reference model, node-cache protocol models
 and the project's own checks are complete and pass, and every level has been placed at full
 size. The lane has been routed to GDS without a design-rule violation and run through
-sign-off; the node cache has been routed with its crossbar at 40% of the core; the top is
-placed but cannot yet be routed, because the node cache is 199 um high against a 371 um
-lane column (see below).
+sign-off. The node cache now stands as high as the lane column, each bank row facing its
+lane, so that the top can route; on that outline the 4x4 crossbar overflows the node cache's
+vertical tracks at the starting utilization of 48%, and its routing is a first pass (see
+below).
 
 ![routed lane](runs/rtu_lane_routed.png)
 
