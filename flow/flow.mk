@@ -55,6 +55,14 @@ build/$(1)/10_groute.odb: build/$(1)/9_cts.odb flow/groute.tcl flow/$(1)/route.t
 build/$(1)/11_route.odb: build/$(1)/10_groute.odb flow/route.tcl
 	$$(call run_stage,$(1),route,11_route)
 
+# repair after detailed routing, outside the default chain until its setup loss is mended (ECO stage on
+# the routed lane)
+build/$(1)/12_eco.odb: build/$(1)/11_route.odb flow/eco.tcl
+	$$(call run_stage,$(1),eco,12_eco)
+
+build/$(1)/13_eco_route.odb: build/$(1)/12_eco.odb flow/eco_route.tcl
+	$$(call run_stage,$(1),eco_route,13_eco_route)
+
 build/$(1)/final.odb: build/$(1)/11_route.odb flow/final.tcl
 	$$(call run_stage,$(1),final,final)
 
@@ -76,7 +84,7 @@ build/$(1)/views/$(1)_SS.lib: build/$(1)/$(VIEWS_STAGE).odb flow/views.tcl
 	@if [ $(VIEWS_STAGE) = final ]; then cp build/$(1)/final.v build/$(1)/views/$(1).v; fi
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-global $(1)-place $(1)-views $(1)-gpl-check
-.PHONY: $(1)-scan $(1)-cts $(1)-groute $(1)-route $(1)-final
+.PHONY: $(1)-scan $(1)-cts $(1)-groute $(1)-route $(1)-eco $(1)-final
 $(1)-synth: build/$(1)/1_synth.v
 $(1)-floorplan: build/$(1)/4_pins.odb
 $(1)-global: build/$(1)/5_global.odb
@@ -85,6 +93,7 @@ $(1)-scan: build/$(1)/8_scan.odb
 $(1)-cts: build/$(1)/9_cts.odb
 $(1)-groute: build/$(1)/10_groute.odb
 $(1)-route: build/$(1)/11_route.odb
+$(1)-eco: build/$(1)/13_eco_route.odb
 $(1)-final: build/$(1)/final.gds
 $(1)-views: build/$(1)/views/$(1)_SS.lib
 $(1)-gpl-check: build/$(1)/5_global.odb

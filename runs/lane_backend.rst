@@ -103,13 +103,12 @@ and +13.0 ps at FF for setup, hold misses of 33 to 36 ps at every corner, from t
 GDS (``make rtu_lane-final``) streamed with the macros as empty cells, and the views of the
 routed lane were written from it (``make rtu_lane-views``).
 
-A repair stage after detailed routing was tried and is not in the flow: it extracted the
-routed lane, repaired setup and hold (141 new or resized cells, 59 of them hold buffers),
-removed the wires of the 672 nets they touched after an incremental global route, and ran
-the detailed router, whose first pass reported 2.6 million violations at 90%, so every
-net was being routed again over the existing wires. It was stopped. The lane's remaining
-misses are therefore those of the routed database, and the fixes that they call for are
-in the RTL and the clock tree (above), not in a post-route repair.
+A first repair stage after detailed routing extracted the routed lane and repaired setup
+and hold in the same session, removed the wires of the 672 nets that it touched after an
+incremental global route, and ran the detailed router, whose first pass reported 2.6
+million violations at 90%. The extraction was the cause: it rewrites every net's wiring and
+drops the router's patches, so the router had to mend every net. The ECO stage now
+extracts in a session of its own (ECO stage on the routed lane).
 
 The routed layout, with signal layers M2 to M6 and cell outlines, is
 ``rtu_lane_routed.png``.

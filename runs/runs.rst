@@ -111,6 +111,46 @@ and the global router's after it. DRC is the detailed router's violation count.
      - not run
      - 152,899 (partitions included)
      - 71%
+   * - ``rtu_node_cache``, tall outline, lane ports by region
+     - 4e533ac (working tree)
+     - detailed placement
+     - -70.3
+     - -2.66
+     - not judged
+     - 3.50% of tiles
+     - not run
+     -
+     -
+   * - ``rtu_node_cache``, tall outline, port registers at the west edge
+     - 4e533ac
+     - clock tree and repair
+     - -24.1
+     -
+     - SS +21.8, FF +4.7 ps
+     - not run
+     - not run
+     - 20,582
+     - 53%
+   * - ``rtu_node_cache``, tall outline, global route
+     - 144ef4f
+     - global routing without repair
+     - -340.7 before repair
+     - -232.8 before repair
+     -
+     - 88,409 track units with a fifth reserved, 18,306 with a tenth
+     - not run
+     -
+     -
+   * - ``isabelline_rtu``, tall node cache, registers below the lanes
+     - 144ef4f
+     - global routing without repair
+     - +30.5 placed, -4.0 after the tree
+     - 0 placed
+     - SS +19.0, FF +1.3 ps after the tree (third trial)
+     - 772 track units
+     - not run
+     -
+     -
 
 The top's run through scan and its clock trunk with the lane's placed views, its
 global-route trials and its placement with the 87 um west strip (-60.8 ps, commit d8c1c88,
@@ -118,4 +158,5 @@ on the earlier partition views) are recorded in Top through scan and clock tree.
 
 The records that decided something are First synthesis, First placement, Top placement by region, Lane
 size and placed timing, Lane from placement to routing, Node cache from placement to
-detailed routing, and Top through scan and clock tree.
+detailed routing, Top through scan and clock tree (with Top on the tall node cache), and
+Node cache on a tall outline.

@@ -199,7 +199,7 @@ views of its placement or clock tree, and global routing without the repair afte
    * - registers below the lane column, node cache at the east edge
      - +30.5 ps
      - -4.0 ps
-     - RESULT4
+     - 772 track units, in one column over lanes 2 and 3
 
 With placed views, the node cache's outputs reached the lanes about 200 ps before the lanes'
 own registers were clocked, since the view has no tree, and hold repair at the top filled

@@ -1,0 +1,164 @@
+source flow/backend.tcl
+
+# parasitics of the routed level
+# extraction rewrites every net's wiring as ordered paths and drops the router's patches, after which the
+# detailed router met 2.6 million violations and routed every net again. it therefore runs in a session
+# of its own, and this session keeps the routed wires as the router wrote them
+file mkdir $build/parasitics
+set spef $build/parasitics/11_route.spef
+if {![file exists $spef] || [file mtime $spef] < [file mtime $build/11_route.odb]} {
+    exec [info nameofexecutable] -no_init -exit << [join [list \
+        "source flow/backend.tcl" \
+        "load_stage 11_route" \
+        "extract_parasitics -ext_model_file \$platform/rcx_patterns.rules" \
+        "write_spef $spef"] \n] >@ stdout 2>@ stderr
+}
+
+load_clocked_stage 11_route {SS TT FF}
+foreach corner {SS TT FF} {
+    read_spef -corner $corner $spef
+}
+source flow/$level/place.tcl
+source flow/$level/cts.tcl
+report_clocked_stage 12_before_eco
+report_clock_slew
+
+# cells before repair, by name, with their master and place
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+global_route -start_incremental
+
+# clock pin slew
+# a leaf net whose far registers are over the specification's 60 ps gets a second buffer for the loads
+# within 15 um of them, placed at their centre. the limit applies at the typical corner, and it is
+# met here at the slowest one loaded, about 5 ps worse
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set slow_nets [dict create]
+foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > 60.0} {
+        dict lappend slow_nets [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+}
+set split 0
+dict for {name slow} $slow_nets {
+    set net [get_nets -of_objects [lindex $slow 0]]
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    set group {}
+    set x_sum 0
+    set y_sum 0
+    foreach load $loads {
+        lassign [[[sta::sta_to_db_pin $load] getInst] getLocation] x y
+        foreach far $slow {
+            lassign [[[sta::sta_to_db_pin $far] getInst] getLocation] far_x far_y
+            if {abs($x - $far_x) + abs($y - $far_y) <= 15 * $dbu} {
+                lappend group $load
+                incr x_sum $x
+                incr y_sum $y
+                break
+            }
+        }
+    }
+    if {[llength $group] == [llength $loads]} {
+        puts "eco: every load of $name is near one over the clock slew limit, so the net is left as it is"
+        continue
+    }
+    set x [expr {$x_sum / [llength $group] / double($dbu)}]
+    set y [expr {$y_sum / [llength $group] / double($dbu)}]
+    insert_buffer -buffer_cell [lindex $clock_buffers 0] -net $net -load_pins $group \
+        -location [list $x $y] -buffer_name clkbuf_eco_$split -net_name clknet_eco_$split
+    puts [format "eco: %d of the %d loads of %s behind clkbuf_eco_%d at (%.1f, %.1f)" \
+        [llength $group] [llength $loads] $name $split $x $y]
+    incr split
+}
+
+# slew, capacitance and hold
+# the hold margin is the flow's own, and every corner loaded is repaired
+repair_design -slew_margin 10 -cap_margin 10
+repair_hold $hold_margin
+
+# hold misses left
+# repair_timing stops at the node buffer's inputs with RSZ-0064, though their setup slack is over 100 ps.
+# each net with misses left gets a delay cell in front of its failing loads, and the cells grow a size
+# at a time while hold is short of the margin, as long as setup keeps a positive slack
+set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set misses [dict create]
+foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {![$pin is_top_level_port]} {
+        dict lappend misses [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+}
+unset_dont_use [get_lib_cells */HB*]
+set mended {}
+dict for {name pins} $misses {
+    set index [llength $mended]
+    insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins $pins -buffer_name hold_eco_$index \
+        -net_name hold_eco_net_$index
+    set driver [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction == output"]
+    lappend mended [list [get_full_name [get_cells -of_objects $driver]] $pins]
+}
+foreach size [lrange $delay_cells 1 end] {
+    set grown {}
+    foreach entry $mended {
+        lassign $entry cell pins
+        if {[tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin slack_min}]] < $hold_margin} {
+            lappend grown $entry [get_property [get_cells $cell] ref_name]
+            replace_cell $cell $size
+        }
+    }
+    foreach {entry previous} $grown {
+        lassign $entry cell pins
+        if {[tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin slack_max}]] < 0} {
+            replace_cell $cell $previous
+        }
+    }
+}
+set_dont_use [get_lib_cells */HB*]
+puts "eco: [llength $mended] delay cells for the hold misses that repair_timing left at [dict size $misses] nets"
+
+# legalize
+# only new and resized cells move, so that the other cells keep their wires
+foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+check_placement -verbose
+
+# nets whose pins changed or moved lose their wires, and only they are routed again
+set changed 0
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts [format "eco: %d cells new or changed, %d nets routed again" $changed [dict size $touched]]
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_eco.rpt
+global_connect
+
+save_stage 12_eco

@@ -29,7 +29,7 @@ below).
 | lane cells | 48,000 (1.5 times allowed by sign-off) | 67,119 at synthesis (open) | 1446196, runs/lane_placement.rst |
 | node-cache cells | 42,000 | 36,552 at synthesis | 46bf381, `make rtu_node_cache-synth` |
 | top cells, own logic | 18,000 | 10,926 at synthesis | 46bf381, `make isabelline_rtu-synth` |
-| placed WNS at SS | no worse than -63 ps | lane +1.1, node cache -14.2, top -60.8 (on the earlier partition views) | 46364e1, 8b31b60 and d8c1c88, runs/runs.rst |
+| placed WNS at SS | no worse than -63 ps | lane +1.1, node cache +1.8 (tall outline), top +30.5 (node cache views of its clock tree) | 46364e1 and 144ef4f, runs/runs.rst |
 | mutants caught | 26 of 30 and 14 of 20 | top 27 and 17, lane 26 and 19, node cache 29 and 20 | 0c0674b, CI |
 | coverage, lines and branches | 90% | top (with the lanes and node cache) 98.9% and 98.0%, node cache alone 100% and 100% | 9f18ae5 and 46bf381, `signoff run --only coverage` |
 | clock insertion and skew | at most 595 and 100 ps | lane alone about 420 ps at its registers (368 to 455 ps before repair), node cache up to 393 ps after its tree; with the top's 263 ps trunk over the limit (open) | runs/lane_backend.rst, runs/node_cache_backend.rst |
