@@ -74,6 +74,14 @@ set_input_delay {*}$core -min 0 [get_ports {l1_req_ready l1_fill_*}]
 set_output_delay {*}$core -max $l1 [get_ports {l1_req_valid l1_req_addr*}]
 set_output_delay {*}$core -min 0 [get_ports {l1_req_valid l1_req_addr*}]
 
+# the node cache ties bits 5:0 of the L1 address low, since a line is 64 bytes (Interface, L1 ports), and
+# its timing model has no arc to a constant output, so the constant is stated here
+set line_offset {}
+foreach bit {0 1 2 3 4 5} {
+    lappend line_offset "u_node_cache/l1_req_addr\[$bit\]"
+}
+set_case_analysis 0 [get_pins -quiet $line_offset]
+
 # AXI4-Lite port
 set axi_inputs [get_ports {s_axi_awvalid s_axi_awaddr* s_axi_wvalid s_axi_wdata* s_axi_wstrb* s_axi_bready s_axi_arvalid s_axi_araddr* s_axi_rready}]
 set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp* s_axi_arready s_axi_rvalid s_axi_rdata* s_axi_rresp*}]

@@ -81,3 +81,24 @@ starting utilization is lowered to about 25%, or the lanes become shorter so tha
 node cache can be wider; both are outside this change. The worst path before repair is
 the reset fanout from ``reset_n`` across the full height (slews of 270 to 360 ps), which
 repair buffers.
+
+First routing pass
+------------------
+
+The repair after global routing ran for 27 minutes in ``repair_design`` without finishing
+its first iteration over 54,978 nets, and was stopped. The node cache was then routed from
+the global route without repair (``FIRST_PASS=1``), with a tenth of the tracks held back,
+and the detailed router was stopped after its first pass (``ROUTE_ITERATIONS=0``, 37
+minutes at 8 threads, 13.8 GB), to give the top a routed node cache, its views and its GDS.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 106982.
+   final: SS worst setup slack -611.9 ps, worst hold slack -58.4 ps
+   final: TT worst setup slack -247.9 ps, worst hold slack -76.1 ps
+   final: FF worst setup slack -78.8 ps, worst hold slack -90.7 ps
+   clock slew: worst 80.2 ps over the corners loaded, at u_fill.beat_data[254]$_SDFF_PN0_/CLK
+
+This database is a placeholder for the top: its wiring is not legal, and its timing has
+had no repair with routed parasitics. A clean node cache needs the crossbar to fit its
+outline first (above).

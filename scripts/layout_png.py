@@ -15,7 +15,8 @@ lefs = [platform + "/lef/asap7_tech_1x_201209.lef"]
 lefs += sorted(glob.glob(platform + "/lef/asap7sc7p5t_28_*_1x_220121a.lef"))
 for name in ["fakeram7_64x256", "fakeram_32x46", "fakeregfile_64x64", "fakeregfile_128x64"]:
     lefs.append(platform + "/lef/" + name + ".lef")
-lefs += sorted(glob.glob("build/*/views/*.lef"))
+if level == "isabelline_rtu":
+    lefs += ["build/%s/views/%s.lef" % (name, name) for name in ("rtu_lane", "rtu_node_cache")]
 
 options = db.LoadLayoutOptions()
 config = options.lefdef_config

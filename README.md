@@ -79,28 +79,27 @@ Debian's packages.
 
 ## Open items
 
-- The top cannot be routed on the present floorplan. The node cache is 199 um high and the
-  lane column 371 um, so the node responses of lanes 2 and 3 (512 wires each) must turn
-  north inside the 10.4 um central channel; its global route overflowed 20,000 tiles there.
-  The remedy is a node cache as high as the lane column, each bank row facing its lane
-  (Top through scan and clock tree). The top places at -60.8 ps on the earlier partition
-  views, within the -63 ps target, but has no clock tree, routing or GDS with the routed
-  partitions.
+- The node cache's crossbar does not fit its outline. To let the top route, the node cache
+  now stands as high as the lane column (380 um), each bank row facing its lane; at the
+  starting utilization of 48% it is then 105 um wide, and the 2,048 response wires that
+  cross every horizontal cut overflow its vertical tracks (18,306 track units at global
+  route with a tenth reserved). The routed node cache is a first pass that gives the top its
+  views and GDS: 106,982 router violations after one pass and no repair with routed
+  parasitics (-611.9 ps at SS). A clean node cache needs a lower starting utilization
+  (about 25%) or shorter lanes; the requirement's 48% is kept here (Node cache on a tall
+  outline).
 - The lane misses routed timing: -115.7 ps at SS from ``disp_valid`` into the dispatch clock
   gate, whose clock arrives 200 ps before the registers that the port budget counts from
   (remedy: a register enable in place of the gate), and -87 ps inside the box tester from a
-  node-record gate; hold misses of 33 to 36 ps at the distance inputs. Its tree puts the
-  registers at 370 to 470 ps at SS (skew 99.6 ps), so with the top's 263 ps trunk the
-  595 ps insertion limit cannot hold; the split of the budget between the levels is open.
-- The node cache's detailed route was stopped after seven passes with 278 violations
-  (``ROUTE_ITERATIONS=6``), and its repair after global routing was left out
-  (``FIRST_PASS=1``): -128.0 ps at SS and hold misses of 35 to 57 ps after extraction.
-- A repair stage after detailed routing is not in the flow: the one tried routed every net
-  again (Lane from placement to routing).
+  node-record gate. Its tree puts the registers at 370 to 470 ps at SS (skew 99.6 ps), so
+  with the top's 210 to 230 ps trunk the 595 ps insertion limit cannot hold; the split of
+  the budget between the levels is open.
+- The ECO stage after detailed routing (``make LEVEL-eco``) clears the lane's hold misses and
+  clock-pin slew but loses setup at the node buffer, so it is not in the default chain (ECO
+  stage on the routed lane).
 - The lane is 67,119 cells at synthesis, 2.8 times the estimate and above the
   specification's 48,000. The outline is not frozen, and RTL freeze is not declared.
 - The workload reaches 0.939 node visits per cycle against 1.0. At one box test a cycle the
   lanes give 1.0 only in steady state; the losses are at the cold start and where the
   dispatch waits on a tag still in flight (Lane, Node buffer).
-- Sign-off's own runs and their misses are in signoff/pending. Flat timing across the levels
-  has not run, because the top has no routed netlist.
+- Sign-off's own runs and their misses are in signoff/pending.
