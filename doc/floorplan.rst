@@ -89,8 +89,10 @@ and 4.32 um in y. These are the least common multiples of the site width (0.054 
 and the M5 and M7 track pitches (0.048 um and 0.064 um) in x, and of the row height
 (0.27 um) and the M4 track pitch (0.048 um) in y. Every partition pin on M4, M5 and M7
 then lies on a track of the top. M6's pitch of 0.064 um repeats only every 8.64 um, so an
-M6 pin of a partition on an odd step lies half a track off. The partitions' die sizes are multiples of the same grid, so that a
-stack of lanes stays on it.
+M6 pin of a partition on an odd step lies half a track off the kit's M6 tracks. The
+detailed router found no path into seven such pins of lanes 1 and 3 (DRT-0255), so the top
+has a second set of M6 tracks half a pitch up. The partitions' die sizes are multiples of
+the same grid, so that a stack of lanes stays on it.
 
 Every level keeps a core margin of 1.08 um (four rows) inside its die, and its rows
 use the site ``asap7sc7p5t``.
@@ -298,7 +300,7 @@ the lane's pin has in the top, with the lane's placed pins (``build/rtu_lane/4_p
 read in the pin stage. The lanes' places against the node cache come from one
 procedure that the top's floorplan uses too (``lane_offsets``). The top's lanes stand on
 the 4.32 um grid, and M6's tracks repeat every 8.64 um, so the M6 pins of lanes 1 and 3
-lie half a track off the top's M6 tracks.
+lie on the top's second set of M6 tracks (Placement grid).
 
 The port registers of the lanes, every flop that a ``laneI_*`` port reaches through at
 most two gates of one or two inputs (518 response and 32 request registers a lane), stand

@@ -379,8 +379,7 @@ proc build_clock_tree {} {
 
     # the trunk's nets route at double width and double spacing
     # the last hop to a partition clock pin is routed as a signal net, on any layer and with the plain
-    # rule: the M6 pins of lanes 1 and 3 lie half a track off the top's tracks, and with the clock's M6
-    # and M7 alone the detailed router found no path into them (DRT-0255)
+    # rule, because the M6 pins of lanes 1 and 3 lie half a track off the top's first M6 tracks
     set tap_nets [dict keys $taps]
     create_ndr -name clock_trunk -width *2 -spacing *2
     foreach net $::trunk_nets {

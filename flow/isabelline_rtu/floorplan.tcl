@@ -41,6 +41,11 @@ initialize_floorplan -site asap7sc7p5t \
     -core_area [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]
 source $platform/openRoad/make_tracks.tcl
 
+# M6 repeats every 8.64 um and the partitions stand on steps of 4.32 um, so the M6 pins of lanes 1 and 3
+# lie half a track off the kit's M6 tracks, and the detailed router found no path into them (DRT-0255 at
+# seven pins). a second set of M6 tracks half a pitch up reaches them
+make_tracks M6 -x_offset 0.012 -x_pitch 0.048 -y_offset 0.048 -y_pitch 0.064
+
 # node cache, with the L1 pins above it
 place_partition $cache $cache_west $cache_south
 
