@@ -102,3 +102,24 @@ minutes at 8 threads, 13.8 GB), to give the top a routed node cache, its views a
 This database is a placeholder for the top: its wiring is not legal, and its timing has
 had no repair with routed parasitics. A clean node cache needs the crossbar to fit its
 outline first (above).
+
+Sign-off run
+------------
+
+``signoff run signoff/rtu_node_cache.toml -j 4 --record`` on this database (54 minutes)
+passed 21 checks, among them bench, coverage, equiv, gatesim, crossings, grid, power,
+corners, parasitics, macros and the constraint checks, and wrote the node cache's row of
+runs/signoff.csv.
+
+.. code-block:: text
+
+   SIGNOFF FAIL rtu_node_cache (not signed off): 21 passed; failed: drc, electrical, record;
+   open: routing, ir, lvs, slack, clocks
+   fail shorts: 1781 shorts
+   fail setup/func/SS: -0.61194 ns, reset_n$_DFF_P_/QN to u_output0.rsp_data[508]$_SDFF_PN0_/D
+   fail hold/func/FF: -0.090674 ns, u_fill.high[29]$_DFF_P_/QN to u_bank0.u_data_hi_mem.rdata[254]
+   fail slew/func/SS: 3588 pins over; worst _61326_/A 1.177 ns (at most 0.32)
+   fail drop/VDD: 1.163 % (at most 1), 8.14 mV at u_bank2.u_tag_mem.u_macro
+
+The record check failed only because the pending row for the missing record still stood;
+it is removed. Every other miss is listed in signoff/pending with its figure.

@@ -34,8 +34,8 @@ below).
 | coverage, lines and branches | 90% | top (with the lanes and node cache) 98.9% and 98.0%, node cache alone 100% and 100% | 9f18ae5 and 46bf381, `signoff run --only coverage` |
 | clock insertion and skew | at most 595 and 100 ps | lane alone about 420 ps at its registers (368 to 455 ps before repair), node cache up to 393 ps after its tree; with the top's 263 ps trunk over the limit (open) | runs/lane_backend.rst, runs/node_cache_backend.rst |
 | SLVT cells | at most 35% | node cache 9.6% | runs/node_cache_backend.rst |
-| routed setup and hold slack | 0 | lane -127.8 ps setup at SS, -24.8 ps hold (open); node cache -128.0 and -52.5 ps (open) | sign-off runs of 46364e1 and 8b31b60, runs/lane_backend.rst, runs/node_cache_backend.rst |
-| routing, DRC, IR drop, LVS, flat timing | clean, 3% | lane: DRC, LVS and IR pass in sign-off; node cache: 278 router violations left after seven passes, 44 LVS shorts, IR 1.17% against the partition's 1%; top not routed, flat timing not run | runs/lane_backend.rst, runs/node_cache_backend.rst |
+| routed setup and hold slack | 0 | lane -127.8 ps setup at SS, -24.8 ps hold (open); node cache on the tall outline -611.9 and -90.7 ps, its first routing pass without repair (open); top TOPSLACK | sign-off runs of 46364e1 and 59f3ed5, runs/lane_backend.rst, runs/node_cache_tall.rst |
+| routing, DRC, IR drop, LVS, flat timing | clean, 3% | lane: DRC, LVS and IR pass in sign-off; node cache: 106,982 router violations after one pass, 1,781 LVS shorts, IR 1.16% against the partition's 1%; top TOPROUTE | runs/lane_backend.rst, runs/node_cache_tall.rst, runs/top_backend.rst |
 
 Each run record in runs/ names its commit and says what was not run.
 The CI test command took 26 minutes on a clean checkout of e1dabc2 with an empty HOME, on a machine busy with routing.
