@@ -151,6 +151,26 @@ and the global router's after it. DRC is the detailed router's violation count.
      - not run
      -
      -
+   * - ``rtu_node_cache``, tall outline, routed
+     - 59f3ed5
+     - one pass of detailed routing, final database and GDS
+     - -611.9 (extracted)
+     - -787.6
+     - SS -58.4, FF -90.7 ps (extracted)
+     - 18,306 track units with a tenth reserved
+     - 106,982 after the first pass
+     - 7,730
+     - 53%
+   * - ``isabelline_rtu``, routed
+     - 59f3ed5
+     - two passes of detailed routing, final database and GDS
+     - +44.9 (extracted)
+     - 0
+     - SS -37.6, FF -72.2 ps (extracted)
+     - 772 track units
+     - 2,115 after the second pass
+     -
+     -
 
 The top's run through scan and its clock trunk with the lane's placed views, its
 global-route trials and its placement with the 87 um west strip (-60.8 ps, commit d8c1c88,

@@ -212,3 +212,52 @@ registers now sit below the lane column, where the lanes' rows leave 11.88 um, a
 the central channel directly. Leaf arbiter registers that the placer had spread along the
 middle channel (426 of them, whose tree spanned 280 to 692 ps) are kept out by a soft
 blockage.
+
+Routed top
+----------
+
+The last trial's databases through the clock tree (registers below the lane column, commit
+144ef4f's floorplan) were taken as the top's own, with the node cache's views of its clock
+tree, and then routed with the node cache's routed views. Three faults were met on the way:
+
+* The repair after global routing spent over ten minutes on the 1,223 ``scan_en`` paths to
+  the west strip's SE pins without a gain. The flow now leaves out their functional setup,
+  which sign-off holds low by case analysis, and this run took the global route without
+  repair (``FIRST_PASS=1``).
+* The detailed router stopped with DRT-0255 at seven pins of lanes 1 and 3 (their clock pins
+  and node responses), whose M6 pins lie half a track off the kit's M6 tracks. A second set
+  of M6 tracks half a pitch up reaches them. The partition clock pins' last hop is now a
+  signal net with the plain rule. Both were applied to the clock-tree and global-route
+  databases of this run by one-off scripts, as the committed floorplan and clock stages now
+  build them.
+* The constrained check failed on ``l1_req_addr[5:0]``, whose node cache pins are constant
+  and have no arc in its timing model. The top's constraints now state the constant.
+
+The detailed router was stopped after two passes (``ROUTE_ITERATIONS=1``, 38 minutes at 8 to
+10 threads) to leave time for sign-off:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 9740.
+   [INFO DRT-0199]   Number of violations = 2115.
+   final: SS worst setup slack 44.9 ps, worst hold slack -37.6 ps
+   final: TT worst setup slack 185.6 ps, worst hold slack -58.2 ps
+   final: FF worst setup slack 248.6 ps, worst hold slack -72.2 ps
+   clock slew: worst 201.7 ps over the corners loaded, at u_dispatch/disp_valid[0]$_SDFF_PN0_/CLK
+
+Setup is met at every corner. Hold misses and the clock slew at the west strip's tree are
+left from the global route without repair; the routing leaves 2,115 violations. The
+routed picture is ``isabelline_rtu_routed.png``.
+
+Flat timing (``make checks-flat`` on the three final databases, SS and FF, both modes) failed
+in every run before any path was timed:
+
+.. code-block:: text
+
+   2177 drivers inside the levels without parasitics
+   CHECK FAIL: isabelline_rtu final func SS: drivers without parasitics, the first _195_/L
+   Warning 1652: build/isabelline_rtu/parasitics/SS.spef line 3199109, pin axi_clk_tap:12 not found.
+
+sta finds no pin for 2,257 connections of the top's SPEF, all on the trunk and tap buffers
+that the clock stage builds by odb, so their nets stay without parasitics. The first driver
+named, a tie cell, drives a net without wires. Neither is mended.

@@ -11,12 +11,12 @@ SRAM macros.
 The design is not signed off. The RTL, benches, reference model, node-cache protocol models
 and the project's own checks are complete and pass, and every level has been placed at full
 size. The lane has been routed to GDS without a design-rule violation and run through
-sign-off. The node cache now stands as high as the lane column, each bank row facing its
+sign-off. The top has been routed to GDS on the new floorplan (a first pass). The node cache now stands as high as the lane column, each bank row facing its
 lane, so that the top can route; on that outline the 4x4 crossbar overflows the node cache's
 vertical tracks at the starting utilization of 48%, and its routing is a first pass (see
 below).
 
-![routed lane](runs/rtu_lane_routed.png)
+![routed top](runs/isabelline_rtu_routed.png)
 
 ## Targets and results
 
@@ -32,10 +32,10 @@ below).
 | placed WNS at SS | no worse than -63 ps | lane +1.1, node cache +1.8 (tall outline), top +30.5 (node cache views of its clock tree) | 46364e1 and 144ef4f, runs/runs.rst |
 | mutants caught | 26 of 30 and 14 of 20 | top 27 and 17, lane 26 and 19, node cache 29 and 20 | 0c0674b, CI |
 | coverage, lines and branches | 90% | top (with the lanes and node cache) 98.9% and 98.0%, node cache alone 100% and 100% | 9f18ae5 and 46bf381, `signoff run --only coverage` |
-| clock insertion and skew | at most 595 and 100 ps | lane alone about 420 ps at its registers (368 to 455 ps before repair), node cache up to 393 ps after its tree; with the top's 263 ps trunk over the limit (open) | runs/lane_backend.rst, runs/node_cache_backend.rst |
+| clock insertion and skew | at most 595 and 100 ps | lane alone 370 to 470 ps at its registers; the top's trunk reaches the partition clock pins at 208 to 220 ps at SS, so the lanes' latest registers lie near 690 ps, over the limit (open); flat measurement not run | runs/lane_backend.rst, runs/top_backend.rst |
 | SLVT cells | at most 35% | node cache 9.6% | runs/node_cache_backend.rst |
-| routed setup and hold slack | 0 | lane -127.8 ps setup at SS, -24.8 ps hold (open); node cache on the tall outline -611.9 and -90.7 ps, its first routing pass without repair (open); top TOPSLACK | sign-off runs of 46364e1 and 59f3ed5, runs/lane_backend.rst, runs/node_cache_tall.rst |
-| routing, DRC, IR drop, LVS, flat timing | clean, 3% | lane: DRC, LVS and IR pass in sign-off; node cache: 106,982 router violations after one pass, 1,781 LVS shorts, IR 1.16% against the partition's 1%; top TOPROUTE | runs/lane_backend.rst, runs/node_cache_tall.rst, runs/top_backend.rst |
+| routed setup and hold slack | 0 | lane -127.8 ps setup at SS, -24.8 ps hold (open); node cache on the tall outline -611.9 and -90.7 ps, its first routing pass without repair (open); top +44.9 ps setup at SS, -72.2 ps hold at FF, after a global route without repair (open) | sign-off runs of 46364e1 and 59f3ed5, runs/lane_backend.rst, runs/node_cache_tall.rst |
+| routing, DRC, IR drop, LVS, flat timing | clean, 3% | lane: DRC, LVS and IR pass in sign-off; node cache: 106,982 router violations after one pass, 1,781 LVS shorts, IR 1.16% against the partition's 1%; top routed to GDS with 2,115 router violations after two passes; flat timing fails before timing on 2,177 drivers without parasitics (open) | runs/lane_backend.rst, runs/node_cache_tall.rst, runs/top_backend.rst |
 
 Each run record in runs/ names its commit and says what was not run.
 The CI test command took 26 minutes on a clean checkout of e1dabc2 with an empty HOME, on a machine busy with routing.
@@ -94,6 +94,13 @@ Debian's packages.
   node-record gate. Its tree puts the registers at 370 to 470 ps at SS (skew 99.6 ps), so
   with the top's 210 to 230 ps trunk the 595 ps insertion limit cannot hold; the split of
   the budget between the levels is open.
+- The top is routed on the new floorplan as a first pass: the global route without repair and
+  two passes of the detailed router leave 2,115 violations, hold misses up to 72.2 ps at FF
+  and a clock slew of 201.7 ps at the west strip's tree (Top clock tree and routing, Routed
+  top). Flat timing across the levels (``make checks-flat``) fails at every corner and mode
+  before timing: 2,177 drivers have no parasitics, because sta cannot find the pins that the
+  top's extraction names for the trunk and tap buffers built by the clock stage (2,257
+  warnings such as ``pin axi_clk_tap:12 not found``).
 - The ECO stage after detailed routing (``make LEVEL-eco``) clears the lane's hold misses and
   clock-pin slew but loses setup at the node buffer, so it is not in the default chain (ECO
   stage on the routed lane).
