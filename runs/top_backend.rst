@@ -261,3 +261,11 @@ in every run before any path was timed:
 sta finds no pin for 2,257 connections of the top's SPEF, all on the trunk and tap buffers
 that the clock stage builds by odb, so their nets stay without parasitics. The first driver
 named, a tie cell, drives a net without wires. Neither is mended.
+
+The top's sign-off run on this database (``signoff run signoff/isabelline_rtu.toml -j 6
+--only`` lock, design, size, structure, placement, macros, grid, routing, power, ir,
+corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, levels and
+goals, leaving out the RTL checks that CI runs and DRC) had passed lock, size, design,
+placement and grid after 31 minutes and had not finished the rest when the session
+closed. No full sign-off run of the top exists yet; its known misses from the flow's own
+reports are in signoff/pending.

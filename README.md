@@ -109,4 +109,6 @@ Debian's packages.
 - The workload reaches 0.939 node visits per cycle against 1.0. At one box test a cycle the
   lanes give 1.0 only in steady state; the losses are at the cold start and where the
   dispatch waits on a tag still in flight (Lane, Node buffer).
+- The top has no finished sign-off run: a run of most checks on the routed top had passed
+  lock, size, design, placement and grid when it was stopped (Top clock tree and routing).
 - Sign-off's own runs and their misses are in signoff/pending.
