@@ -5,7 +5,8 @@ The plan was reviewed against the requirements by reviewers who had no part in i
 Each finding below gives the failing case they worked through, its severity, the change
 made or the reason for none, and the test or run that covers it. Findings DR1 to DR9
 come from the first round. DR10 to DR14 come from a second reading of the plan, in which
-nothing was run.
+nothing was run. DR15 comes from the node cache's global route on the outline that faces
+each bank row to its lane.
 
 .. list-table::
    :header-rows: 1
@@ -77,14 +78,13 @@ nothing was run.
      - high
      - Both data macros of a bank stand stacked at the east edge with their pins facing
        west, and both halves are captured west of them, so no line bit crosses a macro.
-     - node cache global-route congestion. On the first outline (rows of 49.14 um, the low
-       half facing a crossbar column) 7,782 tiles overflowed with a quarter of the tracks
-       reserved and 626 with a crossbar column of 40% (run records, Node cache from
-       placement to detailed routing). On the present outline, as high as the lane
-       column, nothing crosses a macro, but the crossbar's 2,048 response wires at every
-       horizontal cut overflow 18,306 track units with a tenth reserved, in the middle half
-       of the height (run records, Node cache on a tall outline). Open: the crossbar does
-       not fit the tall outline at the starting utilization of 48%.
+     - node cache global-route congestion over and beside the macros. On the first outline
+       (rows of 49.14 um, the low half facing a crossbar column) 7,782 tiles overflowed
+       with a quarter of the tracks reserved and 626 with a crossbar column of 40% (run
+       records, Node cache from placement to detailed routing). On the present outline,
+       as high as the lane column, 22 tiles over or within 5 um of the twelve macros
+       overflow in the horizontal direction, against 3,665 in the vertical one, which
+       come from the crossbar (DR15) (run records, Node cache on a tall outline).
    * - DR9
      - The L1 output budget was counted against the clock insertion delay.
      - not accepted
@@ -137,3 +137,17 @@ nothing was run.
        themselves, until each has read its pinned line.
      - top bench run ``workload``; node-cache bench run ``woken_retry``; no directed test
        of the scheduling order yet
+   * - DR15
+     - On the tall outline every horizontal cut of the node cache between bank rows 1 and
+       2 is crossed by the 2,048 response wires of the crossbar, since the two lanes on
+       each side can take lines from the two banks on the other side in one cycle, and by
+       the fill bus. At the starting utilization of 48% the core is 105 um wide, and with a
+       tenth of the tracks reserved the global route overflows 18,306 track units in the
+       middle half of the height.
+     - high
+     - Open. The response wires need about twice the vertical tracks that the outline
+       gives. A lower starting utilization of the node cache (about 25%), a lane shorter
+       than 90.72 um so that the node cache can be wider, or a response path of 256 bits in
+       two beats, which costs a cycle of hit latency, would each remove the overflow. Each
+       changes a figure of the specification, so none is made.
+     - node cache global-route congestion (run records, Node cache on a tall outline)

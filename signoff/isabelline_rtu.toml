@@ -48,3 +48,13 @@ name = "rtu_node_cache"
 lef = "build/rtu_node_cache/views/rtu_node_cache.lef"
 gds = "build/rtu_node_cache/final.gds"
 lib = { SS = "build/rtu_node_cache/views/rtu_node_cache_SS.lib", TT = "build/rtu_node_cache/views/rtu_node_cache_TT.lib", FF = "build/rtu_node_cache/views/rtu_node_cache_FF.lib" }
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the register slave answers only OKAY or SLVERR, whose low bit is zero (Interface, AXI4-Lite port)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_wstrb[0]", "s_axi_wstrb[1]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
+reason = "every register access is a whole word, so address bits 1:0 and the byte strobes are ignored (Interface, AXI4-Lite port)"

@@ -51,11 +51,11 @@ proc centre_of {object} {
     list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
 }
 
-# a clock buffer of its own name, driving a net of the same name
+# a clock buffer of its own name, driving the net NAME_net. a netlist cannot give a cell and a net one name
 proc add_buffer {master name input x y} {
     set block [ord::get_db_block]
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_net]
     $output setSigType CLOCK
     [$inst findITerm A] connect $input
     [$inst findITerm Y] connect $output
@@ -200,7 +200,7 @@ proc pad {tap} {
     set name ${tap}_delay_$count
     lassign [centre_of $inst] x y
     insert_buffer -buffer_cell $::delay_buffer -load_pins [list $tap/A] -location [list $x $y] \
-        -buffer_name $name -net_name $name
+        -buffer_name $name -net_name ${name}_net
     [[$inst findITerm A] getNet] setSigType CLOCK
     estimate_parasitics -placement
 }
