@@ -124,7 +124,16 @@ every instance of it. The top's constraints are read in the mode at one corner, 
 the clocks propagated. The macros inside the partitions keep the 10% derate of a view
 that is typical only, which the partitions' constraints set and the top's do not. The
 check fails when the worst setup or hold slack is negative at SS or FF in either mode,
-and writes the ten worst paths of each group to ``build/checks/``.
+and writes the ten worst paths of each group to ``build/checks/``. It also prints the
+worst setup and hold path through the ports of each partition instance, which only a
+flat run can time against the real paths on both sides.
+
+Every driver with a load must carry extracted parasitics, or the check fails, so that a
+partition read under a wrong path shows. A driver whose net has no other pin has no wire
+to extract and is only listed: the clock tree builder's dummy loads, unused input ports
+and a tie cell whose load scan stitching took over. ``CHECK_VIEWS`` names a folder laid
+out as ``build/`` is, whose final netlists and parasitics are read in place of the flow's,
+and the check rules then depend on nothing else.
 
 Earlier stages
 --------------
@@ -170,6 +179,9 @@ Each check was run once on a bad input and failed as shown.
    * - flat timing
      - the placed netlists with ideal clocks, which miss setup
      - worst setup slack -1,379.7 ps at SS
+   * - flat timing
+     - the routed top's extraction with the net of one register's output removed
+     - one driver with a load and without parasitics, the check fails before timing
 
 Results
 -------
@@ -234,7 +246,49 @@ such flops. In ``shift`` at SS the worst path is ``scan_en`` from its pin to the
 gates in lane 0, with 5.8 ns of wire and no buffer, since the placed databases predate
 scan insertion, which buffers that input. Hold with ideal clocks is not a result.
 
-The lane's and the top's scan and clock tree stages, the routed databases and their
-extracted parasitics did not exist when these runs were made, so the scan check of the
-lane and the top, the clock tree check of the lane and the top, and flat timing with a
-clock tree and extracted parasitics have not been run.
+Flat timing and the flat clock check were then run on the routed levels, with
+``CHECK_VIEWS`` pointing at copies of their final netlists and extractions: the lane of
+commit 46364e1, the node cache's first routing pass on the tall outline and the routed
+top of commit 59f3ed5 with its trunk nets renamed (Routed top). The macros have typical
+views only, so the figures are estimates. Both checks fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - worst setup slack (ps)
+     - worst hold slack (ps)
+   * - ``func``
+     - SS
+     - -611.9
+     - -58.2
+   * - ``func``
+     - FF
+     - -35.7
+     - -90.6
+   * - ``shift``
+     - SS
+     - 2,613.6
+     - -58.2
+   * - ``shift``
+     - FF
+     - 3,973.6
+     - -90.6
+
+The worst paths lie inside the node cache, whose routing is a first pass without repair:
+its reset into the lane 0 response registers for setup and the fill data's scan hop into
+the data macros' collars for hold. Across the lanes' ports setup has 62.0 to 329.5 ps at
+SS, and hold misses by 4.4 to 22.6 ps at FF from the lanes' request registers into the
+node cache, whose clock arrives late. Across the node cache's ports hold misses by up to
+85.1 ps at FF, on the BIST command into bank 2's tag collar and on its reset from the
+top.
+
+The flat clock check gives insertion of 520.8 to 744.8 ps and 224.1 ps of skew on ``clk``
+at SS, and 328.5 to 553.4 ps at FF, against the specification's 595 ps and 100 ps.
+``axi_clk`` lies at 549.6 to 556.5 ps. The trunk reaches the lanes' clock pins at about
+150 ps and the node cache's at 219 ps. The lanes' registers arrive at 521 to 628 ps, the
+top's at 539 to 615 ps, and the node cache's at 575 to 745 ps, so its own tree (356 to
+526 ps inside it) sets the skew. 12.1% of the cells are SLVT.
+
+The scan check of the lane and the top has not been run.

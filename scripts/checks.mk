@@ -13,12 +13,16 @@ CHECK_STAGE ?= final
 define run_check
 	@mkdir -p build/checks
 	@$(2) > build/checks/$(1).log 2>&1; status=$$?; \
-		grep -h "^CHECK\|^over:\|^unknown \|^chain \|: worst \|insertion\|SLVT" build/checks/$(1).log | head -40; \
+		grep -h "^CHECK\|^over:\|^unknown \|^chain \|: worst \|^  worst path\|: across \|insertion\|SLVT" build/checks/$(1).log | head -40; \
 		grep -q "^CHECK PASS" build/checks/$(1).log && [ $$status -eq 0 ]
 endef
 
+# views given in CHECK_VIEWS are read as they are, so the check does not bring the flow's own up to date
+CHECK_VIEWS ?=
 define level_views
-ifeq ($(CHECK_STAGE),final)
+ifneq ($(CHECK_VIEWS),)
+check_views_$(1) := $(CHECK_VIEWS)/$(1)/final.v
+else ifeq ($(CHECK_STAGE),final)
 check_views_$(1) := build/$(1)/final.odb
 else
 check_views_$(1) := build/checks/views/$(CHECK_STAGE)/$(1).v

@@ -16,7 +16,7 @@ proc over {message} {
 
 # insertion and skew from the late arrival at every register and macro clock pin, in the level's
 # partitions too when it is read flat
-set listing [open build/checks/clock_tree_${level}_${stage}_${mode}_$corner.txt w]
+set listing [open $build/clock_tree_${level}_${stage}_${mode}_$corner.txt w]
 foreach clock [all_clocks] {
     set name [get_name $clock]
     set sinks [all_registers -clock $name -clock_pins]

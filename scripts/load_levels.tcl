@@ -20,20 +20,27 @@ proc need {path} {
     return $path
 }
 
+# CHECK_VIEWS names a folder laid out as build/ is, whose final views are read in place of the flow's.
+# it lets views written again outside the flow be checked while the flow's own are in use
+set views build
+if {[info exists ::env(CHECK_VIEWS)]} {
+    set views $::env(CHECK_VIEWS)
+}
+
 # the routed levels give their own netlists and extracted parasitics. an earlier stage is read from the
 # netlist and placement estimate that scripts/stage_netlist.tcl wrote
 proc netlist_of {name} {
-    global stage
+    global stage views
     if {$stage eq "final"} {
-        return [need build/$name/final.v]
+        return [need $views/$name/final.v]
     }
     return [need build/checks/views/$stage/$name.v]
 }
 
 proc parasitics_of {name} {
-    global stage corner
+    global stage corner views
     if {$stage eq "final"} {
-        return [need build/$name/parasitics/$corner.spef]
+        return [need $views/$name/parasitics/$corner.spef]
     }
     return [need build/checks/views/$stage/$name.spef]
 }
@@ -51,6 +58,7 @@ foreach name {fakeram7_64x256 fakeram_32x46 fakeregfile_64x64 fakeregfile_128x64
     read_liberty [need $platform/lib/NLDM/$name.lib]
 }
 foreach name $levels {
+    puts "reading [netlist_of $name] and [parasitics_of $name]"
     read_verilog [netlist_of $name]
 }
 if {![link_design $level]} {

@@ -380,7 +380,7 @@ proc build_clock_tree {} {
     # the trunk's nets route at double width and double spacing
     # the last hop to a partition clock pin is routed as a signal net, on any layer and with the plain
     # rule, because the M6 pins of lanes 1 and 3 lie half a track off the top's first M6 tracks
-    set tap_nets [dict keys $taps]
+    set tap_nets [lmap tap [dict keys $taps] {string cat $tap _net}]
     create_ndr -name clock_trunk -width *2 -spacing *2
     foreach net $::trunk_nets {
         if {[string match clk_leaf_* [$net getName]]} {
