@@ -58,3 +58,17 @@ reason = "the register slave answers only OKAY or SLVERR, whose low bit is zero 
 what = "unread_input"
 names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_wstrb[0]", "s_axi_wstrb[1]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
 reason = "every register access is a whole word, so address bits 1:0 and the byte strobes are ignored (Interface, AXI4-Lite port)"
+
+# the lanes' constant record bits have no clocked arc in the lane's timing view
+[[crossing]]
+scheme = "static"
+from = ["u_lane*.leaf_data[9]", "u_lane*.leaf_data[10]", "u_lane*.leaf_data[11]", "u_lane*.leaf_data[16]", "u_lane*.leaf_data[17]", "u_lane*.leaf_data[18]", "u_lane*.leaf_data[19]", "u_lane*.leaf_data[20]", "u_lane*.leaf_data[21]", "u_lane*.leaf_data[22]", "u_lane*.leaf_data[23]", "u_lane*.leaf_data[24]", "u_lane*.leaf_data[25]", "u_lane*.leaf_data[26]", "u_lane*.leaf_data[27]", "u_lane*.leaf_data[28]", "u_lane*.leaf_data[29]", "u_lane*.leaf_data[30]", "u_lane*.leaf_data[31]"]
+to = ["u_leaf.entry"]
+reason = "zero bits of the leaf record, tied low inside the lane and listed there as constant outputs (Interface, Leaf port), so the leaf buffer stores constants"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_lane*.scan_in", "u_node_cache.scan_in"]
+modes = ["func"]
+reason = "scan data goes straight to the partitions' chains; the functional mode holds scan_en low, so it reaches no register there, and the shift mode times it against clk"
