@@ -56,8 +56,17 @@ set_output_delay {*}$outside -max $budget [get_ports {slot_release leaf_valid le
 set_output_delay {*}$outside -min 0 [get_ports {slot_release leaf_valid leaf_data* dist_match busy}]
 
 # node cache
-set_input_delay {*}$outside -max $budget [get_ports {node_rsp_* node_wake_*}]
-set_input_delay {*}$outside -min 0 [get_ports {node_rsp_* node_wake_*}]
+# the response crosses only the central channel from the bank row that faces the lane, so the lane keeps
+# 160 ps more of it, for the hold delay cells in front of the node buffer, whose gated clock comes up to
+# 55 ps before the mean
+set response_budget 800
+if {$mode eq "shift"} {
+    set response_budget 3000
+}
+set_input_delay {*}$outside -max $response_budget [get_ports node_rsp_*]
+set_input_delay {*}$outside -min 0 [get_ports node_rsp_*]
+set_input_delay {*}$outside -max $budget [get_ports node_wake_*]
+set_input_delay {*}$outside -min 0 [get_ports node_wake_*]
 set_output_delay {*}$outside -max $budget [get_ports node_req_*]
 set_output_delay {*}$outside -min 0 [get_ports node_req_*]
 

@@ -414,6 +414,14 @@ margin of 10 ps, because hold inside a block reads a few picoseconds worse in fl
 timing than alone. The shift paths from one scan flop to the next are repaired in the
 same session, because the scan input's hold check holds in both modes.
 
+The hold repair puts its buffer at the driver, ahead of every load that it moves,
+functional ones too. After global routing it therefore keeps 40 ps of setup slack, since
+a buffer put in front of a scan input there took a box-tester path of the lane to -87 ps
+once routed. What it leaves is repaired in the ECO stage after detailed routing, with the
+extracted wiring, by a delay cell in front of the failing loads alone, grown while setup
+keeps the same 40 ps. The lane's chain runs that stage, and the node cache and the top
+are finished from their routed stage (ECO stage on the routed lane).
+
 The clock slew limit of the specification is 60 ps at the register clock pins at TT. The
 final stage reports the worst slew at those pins over its three corners, which is the
 slow corner's and so bounds the typical one.
@@ -464,6 +472,12 @@ a setup time and about 100 um of buffered wire to the edge, and the top's wires 
 other 710 ps, enough for the longest top net, the wake from the node cache to lane 0 or
 lane 3, about 250 um. The partition's budget outside is then 1,250 - 40 - 250 = 960 ps.
 
+The node response is the exception. It crosses only the central channel, about 10 um,
+from the bank row that faces the lane, so the lane keeps 410 ps of it. The node-buffer
+registers that capture it sit behind clock gates whose clock arrives up to 55 ps before
+the mean, and their hold delay cells, up to 170 ps at SS, did not fit in 250 ps. The node
+cache keeps its 250 ps for the same path, and the top's wire then has 550 ps.
+
 The node cache's L1 ports are the tile's, so their budget outside is the tile's 680 ps
 and 60 ps for the top's port buffers in the north strip, 740 ps in all. In shift mode
 every partition port has 3,000 ps outside: the tile's 2,500 ps and 500 ps of top wiring.
@@ -476,9 +490,13 @@ every partition port has 3,000 ps outside: the tile's 2,500 ps and 500 ps of top
      - input delay (max)
      - output delay (max)
    * - lane
-     - ``disp_*``, ``leaf_credit``, ``dist_valid``, ``dist_data``, ``node_rsp_*``,
-       ``node_wake_*``, ``rst_n``, ``bist_*``, ``scan_*``, ``test_mode``
+     - ``disp_*``, ``leaf_credit``, ``dist_valid``, ``dist_data``, ``node_wake_*``,
+       ``rst_n``, ``bist_*``, ``scan_*``, ``test_mode``
      - 960 ps
+     -
+   * - lane
+     - ``node_rsp_*``
+     - 800 ps
      -
    * - lane
      - ``slot_release``, ``leaf_valid``, ``leaf_data``, ``dist_match``, ``node_req_*``,

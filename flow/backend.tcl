@@ -34,11 +34,14 @@ proc load_clocked_stage {stage corners} {
 }
 
 # hold repair may use the kit's delay cells, which the flow's list of weak cells otherwise bars. they
-# take about half as many cells as plain buffers
-proc repair_hold {margin} {
+# take about half as many cells as plain buffers. a hold buffer goes in at the driver, ahead of
+# functional loads too: one ahead of a scan input, put in after global routing, took a box-tester path
+# in the lane to -87 ps. the stages after global routing therefore keep a setup margin and leave the
+# rest to the ECO stage, which puts delay cells in front of the failing loads alone
+proc repair_hold {margin {setup_margin 0}} {
     set delay_cells [get_lib_cells */HB*]
     unset_dont_use $delay_cells
-    repair_timing -hold -hold_margin $margin -setup_margin 0
+    repair_timing -hold -hold_margin $margin -setup_margin $setup_margin
     set_dont_use $delay_cells
 }
 

@@ -76,14 +76,21 @@ dict for {name slow} $slow_nets {
 }
 
 # slew, capacitance and hold
-# the hold margin is the flow's own, and every corner loaded is repaired
+# the hold margin is the flow's own, and every corner loaded is repaired. the functional mode holds the
+# test ports by case analysis, under which repair_design leaves their nets alone, so the case is lifted
+# for this repair: the clock-gate clones on scan_en had slews of 408 ps
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 10 -cap_margin 10
-repair_hold $hold_margin
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_hold $hold_margin 40
 
 # hold misses left
 # repair_timing stops at the node buffer's inputs with RSZ-0064, though their setup slack is over 100 ps.
 # each net with misses left gets a delay cell in front of its failing loads, and the cells grow a size
-# at a time while hold is short of the margin, as long as setup keeps a positive slack
+# at a time while hold is short of the margin, as long as setup keeps the setup margin below. the new
+# nets have no wires here, and with a positive slack as the bound the routed wires took the rest of it
+# at 2,182 endpoints (ECO stage on the routed lane)
+set eco_setup_margin 40
 set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set misses [dict create]
 foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
@@ -112,7 +119,7 @@ foreach size [lrange $delay_cells 1 end] {
     }
     foreach {entry previous} $grown {
         lassign $entry cell pins
-        if {[tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin slack_max}]] < 0} {
+        if {[tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin slack_max}]] < $eco_setup_margin} {
             replace_cell $cell $previous
         }
     }

@@ -1,6 +1,11 @@
 source flow/backend.tcl
 
-load_clocked_stage 11_route {SS TT FF}
+# the routed stage, after the ECO stage where the level has one
+set routed_stage 11_route
+if {[info exists ::env(ROUTED_STAGE_$level)]} {
+    set routed_stage $::env(ROUTED_STAGE_$level)
+}
+load_clocked_stage $routed_stage {SS TT FF}
 
 # fill
 # plain filler only, since decap cells placed after routing can break the spacing to wires

@@ -17,6 +17,11 @@ define run_stage
 	@grep -h "^utilization:\|^[0-9a-z_]*: worst \|^[0-9a-z_]*: [SFT][SFT] worst\|^congestion: .* in all\|^scan: [0-9]\|^clock slew:" build/$(1)/$(3).log || true
 endef
 
+ROUTED_STAGE_rtu_lane := 13_eco_route
+ROUTED_STAGE_rtu_node_cache := 11_route
+ROUTED_STAGE_isabelline_rtu := 11_route
+export ROUTED_STAGE_rtu_lane ROUTED_STAGE_rtu_node_cache ROUTED_STAGE_isabelline_rtu
+
 define level_rules
 build/$(1)/1_synth.v: $$(foreach dir,$$(RTL_DIRS_$(1)),$$(wildcard rtl/$$(dir)/*.sv)) flow/setup.tcl flow/synth.tcl flow/$(1)/setup.tcl
 	@mkdir -p build/$(1)
@@ -55,15 +60,15 @@ build/$(1)/10_groute.odb: build/$(1)/9_cts.odb flow/groute.tcl flow/$(1)/route.t
 build/$(1)/11_route.odb: build/$(1)/10_groute.odb flow/route.tcl
 	$$(call run_stage,$(1),route,11_route)
 
-# repair after detailed routing, outside the default chain until its setup loss is mended (ECO stage on
-# the routed lane)
+# repair after detailed routing, in the lane's chain; the node cache and the top are finished from
+# their routed stage (ECO stage on the routed lane)
 build/$(1)/12_eco.odb: build/$(1)/11_route.odb flow/eco.tcl
 	$$(call run_stage,$(1),eco,12_eco)
 
 build/$(1)/13_eco_route.odb: build/$(1)/12_eco.odb flow/eco_route.tcl
 	$$(call run_stage,$(1),eco_route,13_eco_route)
 
-build/$(1)/final.odb: build/$(1)/11_route.odb flow/final.tcl
+build/$(1)/final.odb: build/$(1)/$$(ROUTED_STAGE_$(1)).odb flow/final.tcl
 	$$(call run_stage,$(1),final,final)
 
 build/$(1)/final.gds: build/$(1)/final.odb flow/gds.tcl

@@ -20,13 +20,15 @@ report_stage 10_before_repair
 # all repair to the ECO stage after detailed routing, for a quick first pass: in the node cache,
 # repair_design took 45 minutes here and repair_timing ran over 40 without finishing
 if {!([info exists ::env(FIRST_PASS)] && $::env(FIRST_PASS))} {
+    unset_case_analysis [get_ports {scan_en test_mode}]
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_repair_design.rpt
     estimate_parasitics -global_routing
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-    repair_hold $hold_margin
+    repair_hold $hold_margin 40
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_repair_timing.rpt

@@ -6,9 +6,74 @@ synth = "build/rtu_lane/1_synth.v"
 odb = "build/rtu_lane/final.odb"
 gds = "build/rtu_lane/final.gds"
 
-# partition budgets, derived in Floorplan, Port budgets
+# partition budgets, derived in Floorplan, Port budgets. the node response comes across the central
+# channel from the bank row that faces the lane and has 800 ps outside; every other port has 960
 [[timing.port]]
 name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.80]
+output_ns = [0.0, 0.96]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "disp_*"
+modes = ["func"]
+input_ns = [0.0, 0.96]
+output_ns = [0.0, 0.96]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "leaf_credit"
+modes = ["func"]
+input_ns = [0.0, 0.96]
+output_ns = [0.0, 0.96]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "dist_*"
+modes = ["func"]
+input_ns = [0.0, 0.96]
+output_ns = [0.0, 0.96]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "node_wake_*"
+modes = ["func"]
+input_ns = [0.0, 0.96]
+output_ns = [0.0, 0.96]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.96]
+output_ns = [0.0, 0.96]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "bist_*"
+modes = ["func"]
+input_ns = [0.0, 0.96]
+output_ns = [0.0, 0.96]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.96]
+output_ns = [0.0, 0.96]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "test_mode"
 modes = ["func"]
 input_ns = [0.0, 0.96]
 output_ns = [0.0, 0.96]

@@ -65,7 +65,6 @@ module rtu_lane #(
   // input registers, the data ones without reset because their valid bits qualify them
   logic         disp_valid_q;
   logic [289:0] disp_q;
-  logic         disp_clock;
   logic         dist_valid_q;
   logic [39:0]  dist_data_q;
   logic         wake_valid_q;
@@ -88,15 +87,10 @@ module rtu_lane #(
     wake_mshr_q <= node_wake_mshr;
   end
 
-  // the dispatched ray is also the write data of the ray-record macro
-  rtu_clock_gate u_disp_gate (
-    .clk         (clk),
-    .enable      (disp_valid),
-    .test_enable (scan_en),
-    .clk_gated   (disp_clock)
-  );
-
-  always_ff @(posedge disp_clock) begin
+  // the dispatched ray is also the write data of the ray-record macro. it is taken at every edge and
+  // read only while disp_valid_q is high, because a clock gate enabled from disp_valid would spend most
+  // of the port's budget before its clock
+  always_ff @(posedge clk) begin
     disp_q <= {disp_root, disp_data};
   end
 
