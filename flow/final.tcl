@@ -29,5 +29,10 @@ foreach corner {SS TT FF} {
 foreach corner {SS TT FF} {
     read_spef -corner $corner $build/parasitics/$corner.spef
 }
+
+# the port budgets count from the register nearest the mean clock arrival, which the constraints pick
+# from the arrivals in the session. read before any parasitics, they picked a gated slot-table register
+# that the extraction puts 60 ps after the mean, so they are read again here
+read_constraints
 report_clocked_stage final
 report_clock_slew
