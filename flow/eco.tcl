@@ -18,6 +18,9 @@ load_clocked_stage 11_route {SS TT FF}
 foreach corner {SS TT FF} {
     read_spef -corner $corner $spef
 }
+
+# the port budgets' reference register is picked again from the extracted arrivals (final stage)
+read_constraints
 source flow/$level/place.tcl
 source flow/$level/cts.tcl
 report_clocked_stage 12_before_eco
@@ -74,6 +77,11 @@ dict for {name slow} $slow_nets {
         [llength $group] [llength $loads] $name $split $x $y]
     incr split
 }
+
+# setup
+# the routed wires left a few port paths short of the budget, and setup goes first, so that the hold
+# repair below keeps its margin against the repaired paths
+repair_timing -setup -setup_margin 0 -repair_tns 100
 
 # slew, capacitance and hold
 # the hold margin is the flow's own, and every corner loaded is repaired. the functional mode holds the
