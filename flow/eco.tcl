@@ -78,10 +78,38 @@ dict for {name slow} $slow_nets {
     incr split
 }
 
-# setup
-# the routed wires left a few port paths short of the budget, and setup goes first, so that the hold
-# repair below keeps its margin against the repaired paths
-repair_timing -setup -setup_margin 0 -repair_tns 100
+# setup at the output ports
+# repair_timing stops here with RSZ-0074 on an output port's net, whose guides do not reach the port. an
+# output port is driven through an inverter and a buffer from a scan flop's QN, which alone drives the
+# wire across, so a flop on a failing output path grows a size at a time while that helps
+set output_paths {}
+foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+    set endpoint [get_property $path endpoint]
+    set startpoint [get_property $path startpoint]
+    if {[$endpoint is_top_level_port] && ![$startpoint is_top_level_port]} {
+        lappend output_paths [list $endpoint [get_cells -of_objects $startpoint] [get_property $path slack]]
+    }
+}
+foreach entry $output_paths {
+    lassign $entry endpoint flop slack
+    foreach strength {2 3 4} {
+        set previous [get_property $flop ref_name]
+        if {![regexp {^SDFHx[123]_ASAP7_75t_(\w+)$} $previous -> flavour]} {
+            break
+        }
+        replace_cell $flop SDFHx${strength}_ASAP7_75t_$flavour
+        set now [get_property [lindex [find_timing_paths -to $endpoint -path_delay max] 0] slack]
+        if {$now <= $slack} {
+            replace_cell $flop $previous
+            break
+        }
+        set slack $now
+        if {$slack >= 0} {
+            break
+        }
+    }
+    puts [format "eco: %s at %s, %.1f ps" [get_full_name $flop] [get_property $flop ref_name] $slack]
+}
 
 # slew, capacitance and hold
 # the hold margin is the flow's own, and every corner loaded is repaired. the functional mode holds the
