@@ -166,7 +166,9 @@ puts "eco: [llength $mended] delay cells for the hold misses that repair_timing 
 # legalize
 # only new and resized cells move, so that the other cells keep their wires
 foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] && \
+        [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
     }
 }
