@@ -18,6 +18,9 @@ load_clocked_stage 11_route {SS TT FF}
 foreach corner {SS TT FF} {
     read_spef -corner $corner $spef
 }
+
+# the port budgets' reference register is picked again from the extracted arrivals (final stage)
+read_constraints
 source flow/$level/place.tcl
 source flow/$level/cts.tcl
 report_clocked_stage 12_before_eco
@@ -75,15 +78,55 @@ dict for {name slow} $slow_nets {
     incr split
 }
 
+# setup at the output ports
+# repair_timing stops here with RSZ-0074 on an output port's net, whose guides do not reach the port. an
+# output port is driven through an inverter and a buffer from a scan flop's QN, which alone drives the
+# wire across, so a flop on a failing output path grows a size at a time while that helps
+set output_paths {}
+foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+    set endpoint [get_property $path endpoint]
+    set startpoint [get_property $path startpoint]
+    if {[$endpoint is_top_level_port] && ![$startpoint is_top_level_port]} {
+        lappend output_paths [list $endpoint [get_cells -of_objects $startpoint] [get_property $path slack]]
+    }
+}
+foreach entry $output_paths {
+    lassign $entry endpoint flop slack
+    foreach strength {2 3 4} {
+        set previous [get_property $flop ref_name]
+        if {![regexp {^SDFHx[123]_ASAP7_75t_(\w+)$} $previous -> flavour]} {
+            break
+        }
+        replace_cell $flop SDFHx${strength}_ASAP7_75t_$flavour
+        set now [get_property [lindex [find_timing_paths -to $endpoint -path_delay max] 0] slack]
+        if {$now <= $slack} {
+            replace_cell $flop $previous
+            break
+        }
+        set slack $now
+        if {$slack >= 0} {
+            break
+        }
+    }
+    puts [format "eco: %s at %s, %.1f ps" [get_full_name $flop] [get_property $flop ref_name] $slack]
+}
+
 # slew, capacitance and hold
-# the hold margin is the flow's own, and every corner loaded is repaired
+# the hold margin is the flow's own, and every corner loaded is repaired. the functional mode holds the
+# test ports by case analysis, under which repair_design leaves their nets alone, so the case is lifted
+# for this repair: the clock-gate clones on scan_en had slews of 408 ps
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 10 -cap_margin 10
-repair_hold $hold_margin
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_hold $hold_margin 40
 
 # hold misses left
 # repair_timing stops at the node buffer's inputs with RSZ-0064, though their setup slack is over 100 ps.
 # each net with misses left gets a delay cell in front of its failing loads, and the cells grow a size
-# at a time while hold is short of the margin, as long as setup keeps a positive slack
+# at a time while hold is short of the margin, as long as setup keeps the setup margin below. the new
+# nets have no wires here, and with a positive slack as the bound the routed wires took the rest of it
+# at 2,182 endpoints (ECO stage on the routed lane)
+set eco_setup_margin 40
 set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set misses [dict create]
 foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
@@ -112,7 +155,7 @@ foreach size [lrange $delay_cells 1 end] {
     }
     foreach {entry previous} $grown {
         lassign $entry cell pins
-        if {[tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin slack_max}]] < 0} {
+        if {[tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin slack_max}]] < $eco_setup_margin} {
             replace_cell $cell $previous
         }
     }
@@ -123,7 +166,9 @@ puts "eco: [llength $mended] delay cells for the hold misses that repair_timing 
 # legalize
 # only new and resized cells move, so that the other cells keep their wires
 foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] && \
+        [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
     }
 }

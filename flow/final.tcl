@@ -1,6 +1,11 @@
 source flow/backend.tcl
 
-load_clocked_stage 11_route {SS TT FF}
+# the routed stage, after the ECO stage where the level has one
+set routed_stage 11_route
+if {[info exists ::env(ROUTED_STAGE_$level)]} {
+    set routed_stage $::env(ROUTED_STAGE_$level)
+}
+load_clocked_stage $routed_stage {SS TT FF}
 
 # fill
 # plain filler only, since decap cells placed after routing can break the spacing to wires
@@ -24,5 +29,10 @@ foreach corner {SS TT FF} {
 foreach corner {SS TT FF} {
     read_spef -corner $corner $build/parasitics/$corner.spef
 }
+
+# the port budgets count from the register nearest the mean clock arrival, which the constraints pick
+# from the arrivals in the session. read before any parasitics, they picked a gated slot-table register
+# that the extraction puts 60 ps after the mean, so they are read again here
+read_constraints
 report_clocked_stage final
 report_clock_slew
