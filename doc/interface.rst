@@ -262,6 +262,10 @@ Registers
      - ``CYCLES_BUSY``
      - read
      - ``clk`` cycles in which the tile was not idle
+   * - 0x030
+     - ``NODE_HITS``
+     - read
+     - node requests answered with a hit, one for each node visit
 
 The counters are 32 bits, wrap, and are cleared by ``CLEAR_COUNTERS`` and by core
 reset. Every sticky bit and counter is a ``clk`` flop. A write of one clears a sticky

@@ -200,8 +200,13 @@ word ``{s, p[2]}``, in the half given by ``p[0]``. Any three consecutive positio
 each macro for at most one word, so that a node's pushes take one cycle on the two write
 ports. A pop reads one entry through one read port.
 
-A dispatch writes the ray-record macro in the cycle after ``disp_valid``. A read of the
-feed issued in that cycle is lost and is issued again. The traversal-state macro keeps the
+A dispatch writes the ray-record macro in the cycle after ``disp_valid``, unless a read
+of the feed is under way in that cycle. The write then follows one cycle later, from the
+same input register and with the slot kept in a register, because the next dispatch comes
+two cycles after the first at the earliest. A read of the feed that meets such a late
+write is lost and is issued again. A lost read costs the node test three cycles, and in
+the workload run it was the largest single cause of cycles in which the node test waited
+with a node in the buffer. The traversal-state macro keeps the
 nearest distance rather than ``t_max`` itself, so that no dispatch has to write it. The
 feed forms ``t_max`` as the nearest distance when the slot has one and it is below the
 dispatched ``t_max``, and as the dispatched ``t_max`` otherwise. This gives the value of
@@ -280,8 +285,9 @@ without bringing nodes, so about a quarter is added, and ``NODE_BUFFER_ENTRIES``
 box per cycle and 10 at two.
 
 The top-level testbench's workload run (1,008 rays over four lanes, with this node test,
-the node cache and the bench's L1 model) gave the rates below with the parameter set to
-each value in turn, as the mean over six seeds of the bench (``+seed=1`` to ``+seed=6``).
+the node cache and the bench's L1 model) gave the rates below over the whole run, when
+the shader model still offered every ray with the case's own tag, with the parameter set
+to each value in turn, as the mean over six seeds of the bench (``+seed=1`` to ``+seed=6``).
 
 .. list-table::
    :header-rows: 1
@@ -301,14 +307,22 @@ Six entries come within 1% of eight, and each entry adds 434 flops and its share
 select, so the parameter stays at 6. At two boxes per cycle with ten entries the same runs
 gave 1.054.
 
-In the middle of the workload run each lane's node test takes 125 nodes in every 500
-cycles, one every four cycles, because almost every node has four children and the box
-tester takes one child a cycle. The four lanes then give exactly one node visit per cycle,
-and the lane has a node waiting whenever the node test can take one. The figure stays
-below 1.0 because of the stretches in which few rays are in flight: the start, where every
-ray misses in a cold node cache, and the stretches where the top's dispatch register holds a
-ray whose tag is still in flight while the lanes run short of ready rays. One node visit
-per cycle over the whole run therefore needs two box tests per cycle.
+In the workload run the node test's own pace sets the limit. It takes a node with four
+present children every four cycles and one with fewer every 3.2 to 3.6 cycles (Node test,
+Latency and throughput). Of the workload's node visits 89% have four children, so four
+lanes can give at most 1.015 node visits per cycle. Over the window of the sustained rate
+(Verification, Figures) the tile holds 254 rays on average, and the node test of a lane
+waits with no node offered in 1.4% of the cycles: 0.7% for the feed's read, 0.5% for a
+leaf group and the rest for the traversal-state read port or a node request. Before the
+late write of the ray-record macro (Memories) these were 2.1%, 1.4% of them for the feed.
+With seeds 1 to 6 of the bench the sustained rate is 1.004 to 1.008, against 0.999 to
+1.004 before the late write. Six leaf groups in place of four gave 1.009 to 1.012 in the
+same runs.
+
+Over the whole run the rate is 0.90 to 0.94. While the first 256 rays are taken the node
+cache is cold and the tile gives 0.83 to 0.85 node visits per cycle, and after the last
+ray is taken the tile drains for 850 to 1,170 cycles at 0.34 to 0.45, while its last rays
+finish one node at a time.
 
 Node test feed
 --------------

@@ -167,8 +167,9 @@ as pulses one cycle after the access.
 
 The counters take their events from registers in the south strip. ``RAYS_DONE``
 counts retire pulses. ``NODE_FETCHES`` adds up to four a cycle from the lanes'
-``node_req_valid``, and ``L1_REQUESTS`` counts cycles with ``l1_req_valid`` and
-``l1_req_ready`` both high. Both signals are registered next to their source and again in
+``node_req_valid``, ``NODE_HITS`` adds up to four a cycle from the hit responses on
+``node_rsp_kind``, and ``L1_REQUESTS`` counts cycles with ``l1_req_valid`` and
+``l1_req_ready`` both high. These signals are registered next to their source and again in
 the south strip. ``CYCLES_BUSY`` counts the cycles in which the tile is not idle.
 
 Idle

@@ -87,13 +87,6 @@ module rtu_lane #(
     wake_mshr_q <= node_wake_mshr;
   end
 
-  // the dispatched ray is also the write data of the ray-record macro. it is taken at every edge and
-  // read only while disp_valid_q is high, because a clock gate enabled from disp_valid would spend most
-  // of the port's budget before its clock
-  always_ff @(posedge clk) begin
-    disp_q <= {disp_root, disp_data};
-  end
-
   // units
   logic [5:0]             free_slot;
   logic [63:0]            ready;
@@ -189,6 +182,9 @@ module rtu_lane #(
   logic                   distance_check_valid;
 
   // memory ports
+  logic                   ray_write;
+  logic                   ray_write_late_q;
+  logic [5:0]             ray_write_slot_q;
   logic                   ray_ce;
   logic                   ray_we;
   logic [5:0]             ray_addr;
@@ -339,7 +335,7 @@ module rtu_lane #(
     .next_entry       (next_entry),
     .next_slot        (next_slot),
     .transfer         (transfer),
-    .disp_valid       (disp_valid_q),
+    .disp_valid       (ray_write_late_q),
     .ray_read         (ray_read),
     .ray_read_slot    (ray_read_slot),
     .ray_record       (ray_record),
@@ -484,10 +480,33 @@ module rtu_lane #(
     .state_rdata          (state_rdata)
   );
 
-  // a dispatch owns the ray-record macro in its cycle, and a read then is lost
-  assign ray_ce = disp_valid_q || ray_read;
-  assign ray_we = disp_valid_q;
-  assign ray_addr = disp_valid_q ? free_slot : ray_read_slot;
+  // a dispatch that meets a feed read writes the ray-record macro one cycle later, because a lost
+  // read costs the node test three cycles. a late write that meets a read takes the macro
+  always_ff @(posedge clk) begin
+    if (!lane_rst_n) begin
+      ray_write_late_q <= 1'b0;
+    end else begin
+      ray_write_late_q <= disp_valid_q && ray_read;
+    end
+  end
+
+  // the dispatched ray is also the macro's write data, held one more cycle for a late write, which
+  // the next dispatch never meets since dispatches are two cycles apart. the enable comes from local
+  // flops: a clock gate enabled from disp_valid would spend most of the port's budget before its clock
+  always_ff @(posedge clk) begin
+    if (!(disp_valid_q && ray_read)) begin
+      disp_q <= {disp_root, disp_data};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ray_write_slot_q <= free_slot;
+  end
+
+  assign ray_write = ray_write_late_q || (disp_valid_q && !ray_read);
+  assign ray_ce = ray_write || ray_read;
+  assign ray_we = ray_write;
+  assign ray_addr = ray_write ? (ray_write_late_q ? ray_write_slot_q : free_slot) : ray_read_slot;
 
   // memories and their bist collars
   logic         ray_bist_mode;

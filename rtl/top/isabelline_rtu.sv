@@ -135,6 +135,8 @@ module isabelline_rtu (
   logic node_cache_busy_q;
   logic [3:0] node_fetch_near;
   logic [3:0] node_fetch_q;
+  logic [3:0] node_hit_near;
+  logic [3:0] node_hit_q;
   logic l1_request_near;
   logic l1_request_q;
   logic tile_idle;
@@ -401,8 +403,12 @@ module isabelline_rtu (
   always_ff @(posedge clk) begin
     if (!channel_rst_n) begin
       node_fetch_near <= '0;
+      node_hit_near <= '0;
     end else begin
       node_fetch_near <= node_req_valid;
+      for (int lane = 0; lane < 4; lane++) begin
+        node_hit_near[lane] <= node_rsp_kind[lane] == 2'd1;
+      end
     end
   end
 
@@ -423,6 +429,7 @@ module isabelline_rtu (
       lane_busy_q <= '0;
       node_cache_busy_q <= 1'b0;
       node_fetch_q <= '0;
+      node_hit_q <= '0;
       l1_request_q <= 1'b0;
       tile_idle <= 1'b1;
       lane_bist_fail_q <= '0;
@@ -435,6 +442,7 @@ module isabelline_rtu (
       lane_busy_q <= lane_busy;
       node_cache_busy_q <= node_cache_busy;
       node_fetch_q <= node_fetch_near;
+      node_hit_q <= node_hit_near;
       l1_request_q <= l1_request_near;
       tile_idle <= dispatch_idle_q && leaf_idle_q && lane_busy_q == '0 && !node_cache_busy_q;
       lane_bist_fail_q <= lane_bist_fail;
@@ -495,6 +503,7 @@ module isabelline_rtu (
     .ray_done           (ray_done_q),
     .distance_dropped   (distance_dropped_q),
     .node_fetch         (node_fetch_q),
+    .node_hit           (node_hit_q),
     .l1_request         (l1_request_q)
   );
 

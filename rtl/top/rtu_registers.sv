@@ -30,6 +30,7 @@ module rtu_registers (
   input  logic        ray_done,
   input  logic        distance_dropped,
   input  logic [3:0]  node_fetch,
+  input  logic [3:0]  node_hit,
   input  logic        l1_request
 );
 
@@ -44,6 +45,7 @@ module rtu_registers (
   localparam logic [9:0] NODE_FETCHES = 10'h009;
   localparam logic [9:0] L1_REQUESTS = 10'h00a;
   localparam logic [9:0] CYCLES_BUSY = 10'h00b;
+  localparam logic [9:0] NODE_HITS = 10'h00c;
 
   logic request_q;
   logic access;
@@ -57,9 +59,11 @@ module rtu_registers (
   logic [31:0] drop_count;
   logic [31:0] rays_done;
   logic [31:0] node_fetches;
+  logic [31:0] node_hits;
   logic [31:0] l1_requests;
   logic [31:0] cycles_busy;
   logic [2:0] fetches;
+  logic [2:0] hits;
   logic [31:0] read_value;
 
   // an access acts in the one cycle after the request is seen
@@ -123,12 +127,14 @@ module rtu_registers (
 
   // an event in the cycle of the clear still counts
   assign fetches = 3'(node_fetch[0]) + 3'(node_fetch[1]) + 3'(node_fetch[2]) + 3'(node_fetch[3]);
+  assign hits = 3'(node_hit[0]) + 3'(node_hit[1]) + 3'(node_hit[2]) + 3'(node_hit[3]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drop_count <= '0;
       rays_done <= '0;
       node_fetches <= '0;
+      node_hits <= '0;
       l1_requests <= '0;
       cycles_busy <= '0;
     end else begin
@@ -139,6 +145,7 @@ module rtu_registers (
       end
       rays_done <= (clear_counters ? '0 : rays_done) + 32'(ray_done);
       node_fetches <= (clear_counters ? '0 : node_fetches) + 32'(fetches);
+      node_hits <= (clear_counters ? '0 : node_hits) + 32'(hits);
       l1_requests <= (clear_counters ? '0 : l1_requests) + 32'(l1_request);
       cycles_busy <= (clear_counters ? '0 : cycles_busy) + 32'(!tile_idle);
     end
@@ -157,6 +164,7 @@ module rtu_registers (
       NODE_FETCHES: read_value = node_fetches;
       L1_REQUESTS: read_value = l1_requests;
       CYCLES_BUSY: read_value = cycles_busy;
+      NODE_HITS: read_value = node_hits;
       default: read_value = '0;
     endcase
   end

@@ -12,6 +12,7 @@ module isabelline_rtu_tb;
   localparam logic [11:0] NODE_FETCHES = 12'h024;
   localparam logic [11:0] L1_REQUESTS = 12'h028;
   localparam logic [11:0] CYCLES_BUSY = 12'h02c;
+  localparam logic [11:0] NODE_HITS = 12'h030;
   localparam logic [11:0] UNMAPPED = 12'h0f0;
 
   localparam logic [31:0] BIST_START = 32'h1;
@@ -29,6 +30,7 @@ module isabelline_rtu_tb;
   localparam int CORE_RESET_CYCLES = 32;
   localparam int AXI_RESET_CYCLES = 8;
   localparam int GROUPS_MAX = 256;
+  localparam int TILE_RAYS = 256;
 
   // ports
   logic clk;
@@ -384,6 +386,7 @@ module isabelline_rtu_tb;
     register_expect(RAYS_DONE, '1, 0, "RAYS_DONE after reset");
     register_expect(NODE_FETCHES, '1, 0, "NODE_FETCHES after reset");
     register_expect(L1_REQUESTS, '1, 0, "L1_REQUESTS after reset");
+    register_expect(NODE_HITS, '1, 0, "NODE_HITS after reset");
   endtask
 
   task automatic configure();
@@ -606,37 +609,90 @@ module isabelline_rtu_tb;
              u_shader.longest_release);
   endtask
 
+  // NODE_HITS read at an axi_clk edge with the master's delays off, so that two such reads
+  // sample the counter the same number of cycles after they start
+  task automatic sample_hits(output logic [31:0] hits, output longint unsigned start,
+                             output int unsigned requests, output int unsigned duration);
+    @(posedge axi_clk);
+    start = cycle;
+    requests = u_l1.requests;
+    register_read(NODE_HITS, hits);
+    duration = 32'(cycle - start);
+  endtask
+
+  // The sustained rate is taken from the take of the 256th ray, when the shader core has
+  // filled every ray slot of the tile once, to the take of the last ray, after which the
+  // tile drains. The shader core gives each ray the tag that has been free longest, as it
+  // does to keep the tile full, and the hit rate is taken over the same window.
   task automatic test_workload();
     logic [31:0] fetches;
     logic [31:0] busy;
+    logic [31:0] hits;
+    logic [31:0] hits_open;
+    logic [31:0] hits_close;
     longint unsigned clear_cycle;
-    longint unsigned window;
-    real visits_per_cycle;
-    real hit_rate;
+    longint unsigned run_cycles;
+    longint unsigned open_cycle;
+    longint unsigned close_cycle;
+    int unsigned requests_open;
+    int unsigned requests_close;
+    int unsigned open_duration;
+    int unsigned close_duration;
+    int unsigned window_cycles;
+    int unsigned window_visits;
+    int unsigned window_requests;
+    int unsigned taken_before;
 
     environment("fast");
+    u_axi.delay_max = 0;
+    u_shader.free_tags = 1;
     bring_up();
     load_case("workload");
     configure();
     clear_counters();
     clear_cycle = cycle;
-    run_rays(0, case_rays);
-    window = u_shader.last_end_cycle - u_shader.first_take_cycle;
+    taken_before = u_shader.taken;
+    fork
+      run_rays(0, case_rays);
+      begin
+        while (u_shader.taken - taken_before < TILE_RAYS)
+          @(posedge clk);
+        sample_hits(hits_open, open_cycle, requests_open, open_duration);
+        while (u_shader.taken - taken_before < case_rays)
+          @(posedge clk);
+        sample_hits(hits_close, close_cycle, requests_close, close_duration);
+      end
+    join
+    run_cycles = u_shader.last_end_cycle - u_shader.first_take_cycle;
     check_counters("after the workload");
     register_read(NODE_FETCHES, fetches);
     register_read(CYCLES_BUSY, busy);
+    register_read(NODE_HITS, hits);
+    if (hits != case_visits)
+      miss($sformatf("NODE_HITS %0d, the case has %0d node visits", hits, case_visits));
     if (fetches < case_visits)
       miss($sformatf("NODE_FETCHES %0d is below the case's %0d node visits", fetches, case_visits));
-    if (longint'(busy) + 4 < window || longint'(busy) > cycle - clear_cycle)
-      miss($sformatf("CYCLES_BUSY %0d outside %0d to %0d", busy, window - 4, cycle - clear_cycle));
-    visits_per_cycle = real'(case_visits) / real'(window);
-    hit_rate = 100.0 * (1.0 - real'(u_l1.requests - requests_at_clear) / real'(case_visits));
+    if (longint'(busy) + 4 < run_cycles || longint'(busy) > cycle - clear_cycle)
+      miss($sformatf("CYCLES_BUSY %0d outside %0d to %0d", busy, run_cycles - 4, cycle - clear_cycle));
+    if (open_duration != close_duration)
+      miss($sformatf("the window's NODE_HITS reads took %0d and %0d cycles", open_duration, close_duration));
+    if (case_rays < 2 * TILE_RAYS || close_cycle <= open_cycle)
+      miss($sformatf("the workload of %0d rays has no window after the first %0d", case_rays, TILE_RAYS));
+    window_cycles = 32'(close_cycle - open_cycle);
+    window_visits = hits_close - hits_open;
+    window_requests = requests_close - requests_open;
     $display("workload: %0d rays, %0d node visits, %0d cycles, %0d L1 requests, %0d node fetches, at most %0d fills outstanding",
-             case_rays, case_visits, window, u_l1.requests - requests_at_clear, fetches,
+             case_rays, case_visits, run_cycles, u_l1.requests - requests_at_clear, fetches,
              u_l1.most_outstanding);
-    $display("FIGURE node_visits_per_cycle %0.3f", visits_per_cycle);
-    $display("FIGURE hit_rate_pct %0.2f", hit_rate);
-    $display("FIGURE cycles %0d", window);
+    $display("workload: window from %0d rays taken to all %0d, %0d node visits, %0d cycles, %0d L1 requests",
+             TILE_RAYS, case_rays, window_visits, window_cycles, window_requests);
+    $display("FIGURE node_visits_per_cycle %0.3f", real'(window_visits) / real'(window_cycles));
+    $display("FIGURE hit_rate_pct %0.2f", 100.0 * (1.0 - real'(window_requests) / real'(window_visits)));
+    $display("FIGURE run_node_visits_per_cycle %0.3f", real'(case_visits) / real'(run_cycles));
+    $display("FIGURE run_hit_rate_pct %0.2f",
+             100.0 * (1.0 - real'(u_l1.requests - requests_at_clear) / real'(case_visits)));
+    $display("FIGURE window_cycles %0d", window_cycles);
+    $display("FIGURE cycles %0d", run_cycles);
   endtask
 
   // With the L1 stalled, more lines miss than there are MSHRs, and the rays on the other
@@ -844,6 +900,7 @@ module isabelline_rtu_tb;
     register_expect(NODE_FETCHES, '1, 0, "NODE_FETCHES after CLEAR_COUNTERS");
     register_expect(L1_REQUESTS, '1, 0, "L1_REQUESTS after CLEAR_COUNTERS");
     register_expect(CYCLES_BUSY, '1, 0, "CYCLES_BUSY after CLEAR_COUNTERS");
+    register_expect(NODE_HITS, '1, 0, "NODE_HITS after CLEAR_COUNTERS");
     register_expect(ERROR, 32'h1, 0, "ERROR after CLEAR_COUNTERS");
   endtask
 

@@ -34,6 +34,7 @@ module rtu_tb_shader (
   int unsigned leaf_ready_pct = 80;
   bit leaf_hold = 0;
   int unsigned dispatch_bound = 0;
+  bit free_tags = 0;
 
   int unsigned misses = 0;
   int unsigned taken = 0;
@@ -58,6 +59,13 @@ module rtu_tb_shader (
   int unsigned tag_position [256];
   int unsigned in_flight = 0;
 
+  // With free_tags set, each ray offered takes the tag that has been free longest instead
+  // of the case's own, as a shader core that keeps the tile full would, and its records are
+  // checked with that tag.
+  logic [7:0] free_tag [256];
+  int unsigned free_head = 0;
+  int unsigned free_count = 256;
+
   // A ray taken while its tag is in flight waits in the dispatch register, so the next ray
   // can be taken only after the earlier ray's end-of-ray record.
   bit waiting = 0;
@@ -76,6 +84,7 @@ module rtu_tb_shader (
       tag_head[tag] = 0;
       tag_depth[tag] = 0;
       tag_position[tag] = 0;
+      free_tag[tag] = 8'(tag);
     end
   end
 
@@ -202,6 +211,12 @@ module rtu_tb_shader (
       end
       lost += in_flight;
       in_flight <= 0;
+      free_count = 0;
+      for (int index = 0; index < 256; index++)
+        if (!(ray_valid && !ray_ready && ray_data[263:256] == 8'(index))) begin
+          free_tag[(free_head + free_count) % 256] = 8'(index);
+          free_count++;
+        end
       waiting = 0;
       leaf_ready <= 0;
       if (ray_valid && ray_ready)
@@ -245,6 +260,8 @@ module rtu_tb_shader (
           ray = head_ray(tag);
           position = tag_position[tag];
           expected = (position < ray_records[ray]) ? records[ray_first[ray] + position] : 'x;
+          if (free_tags)
+            expected[7:0] = 8'(tag);
           if (position >= ray_records[ray])
             miss($sformatf("ray %0d (tag %0d) sent record 0x%016h after its last", ray, tag, leaf_data));
           else if (leaf_data !== expected)
@@ -260,6 +277,10 @@ module rtu_tb_shader (
             end
             pop = 1;
             retired++;
+            if (free_tags) begin
+              free_tag[(free_head + free_count) % 256] = 8'(tag);
+              free_count++;
+            end
             last_end_cycle = cycle;
             tag_position[tag] <= 0;
           end else begin
@@ -296,11 +317,16 @@ module rtu_tb_shader (
       if (!ray_valid || ray_ready) begin
         if (gap_left > 0) begin
           gap_left--;
-        end else if (next_ray < end_ray) begin
+        end else if (next_ray < end_ray && (!free_tags || free_count > 0)) begin
           if (next_ray >= ray_total)
             miss($sformatf("ray %0d offered, the case holds %0d", next_ray, ray_total));
           ray_valid <= 1;
           ray_data <= rays[next_ray];
+          if (free_tags) begin
+            ray_data[263:256] <= free_tag[free_head];
+            free_head = (free_head + 1) % 256;
+            free_count--;
+          end
           offered_cycle = cycle + 1;
           port_ray = next_ray;
           next_ray++;
