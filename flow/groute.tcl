@@ -13,6 +13,12 @@ global_route -congestion_report_file $build/reports/congestion.rpt -congestion_i
     -allow_congestion -verbose
 report_congestion_near_macros $build/reports/congestion.rpt
 estimate_parasitics -global_routing
+
+# the port budgets count from the register nearest the mean clock arrival, which the constraints pick
+# from the session's arrivals, so they are read again once the routes give the wires
+read_constraints
+set_wire_rc -clock -layer M5
+estimate_parasitics -global_routing
 report_stage 10_before_repair
 
 # repair with routed parasitics
