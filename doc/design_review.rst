@@ -126,8 +126,8 @@ nothing was run.
      - high
      - The node buffer is sized from request latency, test time, misses and retries (Lane,
        Node buffer) and counted in the lane's area before the outline is fixed.
-     - top bench run ``workload``; six entries, 0.948 visits per cycle measured, so the
-       goal is still open
+     - top bench run ``workload``; six entries give 1.008 visits per cycle over the window
+       in which the tile is full (Verification, Figures) and 0.929 over the whole run
    * - DR14
      - A woken ray joined the round robin behind up to 60 ready rays while its MSHR and
        pin were held, so MSHRs were held about 190 cycles and the tile fell below one visit
