@@ -171,6 +171,27 @@ and the global router's after it. DRC is the detailed router's violation count.
      - 2,115 after the second pass
      -
      -
+   * - ``rtu_lane``, rebuilt without the dispatch clock gate
+     - 96b953d
+     - detailed routing, final database and GDS from ``11_route`` (the ECO route stopped on
+       DRT-1231)
+     - -32.8 (extracted, one endpoint)
+     - -0.033
+     - SS -25.0, TT -28.3, FF -32.6 ps (sign-off)
+     - 0 track units
+     - 0 after nine passes
+     - 10,393 at the floorplan (flops at scan flop area)
+     - 53.8%
+   * - ``isabelline_rtu``, second build from the clock tree, repair after global routing
+     - fc6437f and 96b953d
+     - detailed routing, stopped after thirteen passes
+     - +0.1 (global route)
+     - 0
+     - SS +13.9, FF +4.6 ps (global route)
+     - not read
+     - 153 after the thirteenth pass
+     -
+     -
 
 The top's run through scan and its clock trunk with the lane's placed views, its
 global-route trials and its placement with the 87 um west strip (-60.8 ps, commit d8c1c88,
@@ -178,5 +199,5 @@ on the earlier partition views) are recorded in Top through scan and clock tree.
 
 The records that decided something are First synthesis, First placement, Top placement by region, Lane
 size and placed timing, Lane from placement to routing, Node cache from placement to
-detailed routing, Top through scan and clock tree (with Top on the tall node cache), and
-Node cache on a tall outline.
+detailed routing, Top through scan and clock tree (with Top on the tall node cache), Node
+cache on a tall outline, Lane rebuilt to closure and Sustained node visits per cycle.

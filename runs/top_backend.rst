@@ -269,3 +269,60 @@ goals, leaving out the RTL checks that CI runs and DRC) had passed lock, size, d
 placement and grid after 31 minutes and had not finished the rest when the session
 closed. No full sign-off run of the top exists yet; its known misses from the flow's own
 reports are in signoff/pending.
+
+Names, sign-off run and a second routing pass
+---------------------------------------------
+
+The clock stage had given every trunk, tap and delay buffer the name of the net it drives.
+A netlist cannot hold both, so the sign-off run's equivalence check stopped on the exported
+netlist and sta read the SPEF's nodes of those nets as pins of the buffers:
+
+.. code-block:: text
+
+   ERROR: Cannot add cell `\axi_clk_tap' because a signal with the same name was already created
+
+The stage now names each net ``NAME_net``. The routed database of 59f3ed5 got the same 78
+net names by a one-off script outside the repository, which also wrote its netlist and
+extraction again. Flat timing then ran to figures (Own checks, Flat timing).
+
+``signoff run signoff/isabelline_rtu.toml -j 6 --record`` on that database passed lock,
+size, design, equiv, rtl, coverage, bench, gatesim, placement, grid and mutants, and
+failed structure (two constant AXI response bits and eight whole-word AXI address and
+strobe bits not listed) and crossings (the lanes' constant leaf-record bits, which have no
+clocked arc in the lane's view, and ``scan_in`` straight into the partitions' chains). Both
+are now listed with their reasons, and ``--only structure,crossings`` passes. The run was
+then ended by the kernel for memory at 31.5 GB, in its DRC windows, while the lane and the
+top were being routed beside it. Routing, power, IR, DRC, LVS and the timing checks of the
+top have therefore still not been run by sign-off. A sign-off run of the top needs about
+32 GB and must run alone.
+
+The top was built again from its clock tree in a scratch checkout, with the top's clock
+stage of fc6437f, the flow's stages of 96b953d and the lane's and node cache's views of
+46364e1 and 157806b, now with repair after global routing. The second set of M6 tracks of the committed floorplan was added to the database
+by the same one-off script as before, since its floorplan stage was not run again; without
+it the router stopped with DRT-0255 at lane 1's clock pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup at SS (ps)
+     - hold (ps)
+   * - ``9_cts``
+     - -7.3
+     - SS +11.9, FF -6.6
+   * - ``10_groute``, after repair
+     - +0.1
+     - SS +13.9, FF +4.6
+
+The detailed router, at 8 threads and without a pass limit, left these violations after
+each pass, and was stopped after thirteen passes and 2 hours 20 minutes to give the
+machine to the lane's sign-off run:
+
+.. code-block:: text
+
+   10154 2392 1731 625 281 260 217 188 176 176 165 156 153
+
+The count settles near 150, so more passes alone will not clear it. The final stage, the
+GDS and the timing with extracted parasitics of this build were not reached, and where
+the last 153 violations lie was not read.
