@@ -39,7 +39,7 @@ fail on the node cache's first pass and on the insertion limit (see below).
 | routing, DRC, IR drop, LVS, flat timing | clean, 3% | lane: routing, DRC and LVS pass in sign-off (96b953d); node cache: 106,982 router violations after one pass, 1,781 LVS shorts, IR 1.16% against the partition's 1%; top routed to GDS with 2,115 router violations after two passes, and a second build with repair left 153 after thirteen; flat timing -611.9 ps setup and -90.6 ps hold, inside the node cache (open) | runs/lane_rebuild.rst, runs/node_cache_tall.rst, runs/top_backend.rst |
 
 Each run record in runs/ names its commit and says what was not run.
-The CI test command took 26 minutes on a clean checkout of e1dabc2 with an empty HOME, on a machine busy with routing.
+The CI test command took 24 minutes on a clean checkout of 5d28a1a with an empty HOME, on a machine busy with routing.
 
 ## Layout of the repository
 
@@ -69,11 +69,11 @@ Debian's packages.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (26 minutes on a clean checkout of e1dabc2, mostly the top's mutant run): sign-off's lock, design, bench and mutant checks at every level, the lane through global placement with its checks, `signoff run --early` on every level and the floorplan check |
+| `make ci` | the test command (24 minutes on a clean checkout of 5d28a1a, mostly the top's mutant run): sign-off's lock, design, bench and mutant checks at every level, the lane through global placement with its checks, `signoff run --early` on every level and the floorplan check |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make model` | runs the Murphi models (outside CI) |
 | `make place` | synthesis, floorplan, power grid, pins and placement of every level |
-| `make LEVEL-route`, `make LEVEL-final` | scan insertion, clock tree, global and detailed routing, then the final database and GDS of one level (`FIRST_PASS=1` leaves out the repair after global routing and `ROUTE_ITERATIONS=N` stops the router after N passes, as in the node cache's first pass) |
+| `make LEVEL-route`, `make LEVEL-final` | scan insertion, clock tree, global and detailed routing, then the final database and GDS of one level (`FIRST_PASS=1` leaves out the repair after global routing and `ROUTE_ITERATIONS=N` stops the router after N passes, as in the node cache's first pass). The lane's final stage reads its ECO stage (`make rtu_lane-eco`), and `ROUTED_STAGE_rtu_lane=11_route` finishes it from detailed routing instead |
 | `make LEVEL-views`, `make runs/LEVEL_routed.png` | a level's hand-off views, each corner in a session of its own, and the picture of its routed layout |
 | `make signoff` | every level from a clean checkout to GDS and views, partitions before the top, then `signoff run` at each level and the project's own checks (hours; outside CI) |
 | `make checks` | the project's own checks: four-state reset, scan shift, clock tree and flat timing (Project checks) |
@@ -104,7 +104,7 @@ Debian's packages.
 - The ECO stage after detailed routing (``make LEVEL-eco``) is part of the lane's chain; the
   node cache and the top are still finished from their routed stage (Lane rebuilt to
   closure).
-- The lane is 67,119 cells at synthesis, 2.8 times the estimate and above the
+- The lane is 66,928 cells at synthesis, 2.8 times the estimate and above the
   specification's 48,000. The outline is not frozen, and RTL freeze is not declared.
 - The workload's sustained rate is 1.008 node visits per cycle over the window in which the
   tile is full, within 1% of the node test's own ceiling of 1.015 at one box test a cycle.
