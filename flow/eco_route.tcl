@@ -1,11 +1,26 @@
 source flow/openroad.tcl
 
-# detailed route of the nets that the ECO stage touched
+# detailed route after the ECO stage
 # the routed database is read without timing views, since the router alone takes about 12 GB here.
-# nets that kept their wires count as routed, and the router's first three passes route only the others.
 # ROUTE_ITERATIONS stops it after that many passes, as in the routing stage
 read_db $build/12_eco.odb
 set_layers
+
+# every signal net is routed again along its kept guides
+# a route of the touched nets alone stopped with DRT-1231 at pins of unchanged cells beside new cells,
+# on different pins in each of three attempts
+set cleared 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr cleared
+    }
+}
+puts "eco route: wires of $cleared nets cleared"
 set route_args {}
 if {[info exists ::env(ROUTE_ITERATIONS)]} {
     set route_args [list -droute_end_iter $::env(ROUTE_ITERATIONS)]

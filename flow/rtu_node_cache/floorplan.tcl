@@ -2,18 +2,29 @@
 # four bank rows of 94.5 um (350 cell rows), each as high as a lane and facing it, so that each lane's
 # response crosses the top's central channel straight (Floorplan, Node cache). a row holds two data
 # macros stacked, 93.96 um on the row grid. the die is 380.16 um high, a multiple of the top's grid of
-# 1.728 um by 4.32 um, and the width follows from the starting utilization
-set utilization 0.48
+# 1.728 um by 4.32 um
 set bank_height 94.5
 set margin 1.08
 set keep_out 1.0
 set core_height [expr {4 * $bank_height}]
 set height [expr {$core_height + 2 * $margin}]
-set needed [expr {([standard_cell_area] + [macro_area]) / $utilization}]
-set width [snap [expr {$needed / $core_height + 2 * $margin}] 1.728]
-if {[info exists ::env(CACHE_WIDTH)]} {
-    set width $::env(CACHE_WIDTH)
-}
+
+# the width follows from the crossbar, not from the starting utilization. the cut between bank rows 1
+# and 2 is crossed by about 2,900 wires (a 512-bit line for each lane from a bank across the cut, the
+# 512-bit fill and the requests), on M3 beside the data macros and on M5 over the whole width. at 48%
+# the core was 103 um wide, and these wires with about 2,200 of the cells' own overflowed the middle
+# rows' vertical tracks by up to a third at global route. the core is widened until both fill at most
+# 72% of the tracks, and the starting utilization falls with it (DR15)
+set cut_wires 2900
+set cell_wires 2200
+set track_share 0.72
+set data_keep_out [expr {[width_of [lindex [instances_of fakeram7_64x256] 0]] + $keep_out}]
+set m5_free 0.94
+set per_um [expr {1.0 / 0.036 + $m5_free / 0.048}]
+set core_width [expr {(($cut_wires + $cell_wires) / $track_share + $data_keep_out / 0.036) / $per_um}]
+set width [snap [expr {$core_width + 2 * $margin}] 1.728]
+set utilization [expr {([standard_cell_area] + [macro_area]) / (($width - 2 * $margin) * $core_height)}]
+puts [format "outline: %.3f by %.3f um, starting utilization %.1f%%" $width $height [expr {100 * $utilization}]]
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $width $height] \
     -core_area [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]
@@ -26,8 +37,7 @@ set north [expr {$height - $margin}]
 # both data macros of a bank stand stacked at the east edge with their pins facing west into the bank
 # logic, the low half of the line above the high half, so no line bit crosses a macro. the tag macro
 # stands in the bank logic, a channel's width west of the data macros' pins. the crossbar takes the
-# west of the core. every horizontal cut between bank rows 1 and 2 is crossed by about 2,048 response
-# wires and the 512 fill wires, on M3 in the logic and M5 over the whole width
+# west of the core
 set tags [instances_of fakeram_32x46]
 set data [instances_of fakeram7_64x256]
 set data_width [width_of [lindex $data 0]]
