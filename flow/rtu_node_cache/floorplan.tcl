@@ -5,7 +5,7 @@
 # 1.728 um by 4.32 um
 set bank_height 94.5
 set margin 1.08
-set keep_out 1.0
+set keep_out 2.0
 set core_height [expr {4 * $bank_height}]
 set height [expr {$core_height + 2 * $margin}]
 
@@ -36,8 +36,8 @@ set north [expr {$height - $margin}]
 # bank rows, bank 0 to the north, each facing the lane of its number
 # both data macros of a bank stand stacked at the east edge with their pins facing west into the bank
 # logic, the low half of the line above the high half, so no line bit crosses a macro. the tag macro
-# stands in the bank logic, a channel's width west of the data macros' pins. the crossbar takes the
-# west of the core
+# stands in the bank logic, 24 um west of the data macros' pins, and the crossbar takes the west of the
+# core
 set tags [instances_of fakeram_32x46]
 set data [instances_of fakeram7_64x256]
 set data_width [width_of [lindex $data 0]]
@@ -46,7 +46,7 @@ set tag_width [width_of [lindex $tags 0]]
 set tag_height [height_of [lindex $tags 0]]
 set stack_pitch [expr {ceil($data_height / 0.27 - 1e-9) * 0.27}]
 set data_column [expr {$east - $keep_out - $data_width}]
-set tag_column [expr {$data_column - 12.0 - $tag_width}]
+set tag_column [expr {$data_column - 24.0 - $tag_width}]
 
 # each macro's bank is the number after "bank" in its instance name, and the data macro named "hi" or
 # "high" holds the high half of the line
@@ -75,4 +75,13 @@ for {set bank 0} {$bank < 4} {incr bank} {
     place_block $bank_macro($bank,low) $data_column [expr {$stack_bottom + $stack_pitch}] R0
     place_block $bank_macro($bank,tag) $tag_column $tag_bottom R0
 }
+
+# pin side of the data macros
+# each data macro has 523 pins on M4 along its west edge, on almost every track, and the capture
+# registers placed against them left the detailed router stalled at 5,500 violations. a strip of 4 um
+# more in front of the pins keeps cells back, so the pins can turn to M3 and M5 there
+set pin_strip 4.0
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+odb::dbBlockage_create [ord::get_db_block] [expr {round(($data_column - $keep_out - $pin_strip) * $dbu)}] \
+    [expr {round($margin * $dbu)}] [expr {round(($data_column - $keep_out) * $dbu)}] [expr {round($north * $dbu)}]
 
