@@ -45,7 +45,9 @@ set data_height [height_of [lindex $data 0]]
 set tag_width [width_of [lindex $tags 0]]
 set tag_height [height_of [lindex $tags 0]]
 set stack_pitch [expr {ceil($data_height / 0.27 - 1e-9) * 0.27}]
-set data_column [expr {$east - $keep_out - $data_width}]
+# the data macros snap east on the site grid, so that their keep-out reaches the core edge and leaves
+# no sliver of row, too narrow for its end caps, east of them
+set data_column [expr {ceil(($east - $keep_out - $data_width) / 0.054 - 1e-9) * 0.054}]
 set tag_column [expr {$data_column - 24.0 - $tag_width}]
 
 # each macro's bank is the number after "bank" in its instance name, and the data macro named "hi" or
