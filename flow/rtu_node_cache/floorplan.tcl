@@ -81,9 +81,11 @@ for {set bank 0} {$bank < 4} {incr bank} {
 # pin side of the data macros
 # each data macro has 523 pins on M4 along its west edge, on almost every track, and the capture
 # registers placed against them left the detailed router stalled at 5,500 violations. a strip of 4 um
-# more in front of the pins keeps cells back, so the pins can turn to M3 and M5 there
+# more in front of the pins keeps cells back, so the pins can turn to M3 and M5 there. it stops 0.27 um
+# short of the rows' ends, where the end caps stand
 set pin_strip 4.0
+set strip_east [expr {$data_column - $keep_out - 0.27}]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-odb::dbBlockage_create [ord::get_db_block] [expr {round(($data_column - $keep_out - $pin_strip) * $dbu)}] \
-    [expr {round($margin * $dbu)}] [expr {round(($data_column - $keep_out) * $dbu)}] [expr {round($north * $dbu)}]
+odb::dbBlockage_create [ord::get_db_block] [expr {round(($strip_east - $pin_strip) * $dbu)}] \
+    [expr {round($margin * $dbu)}] [expr {round($strip_east * $dbu)}] [expr {round($north * $dbu)}]
 
