@@ -145,9 +145,13 @@ each bank row to its lane.
        tenth of the tracks reserved the global route overflows 18,306 track units in the
        middle half of the height.
      - high
-     - Open. The response wires need about twice the vertical tracks that the outline
-       gives. A lower starting utilization of the node cache (about 25%), a lane shorter
-       than 90.72 um so that the node cache can be wider, or a response path of 256 bits in
-       two beats, which costs a cycle of hit latency, would each remove the overflow. Each
-       changes a figure of the specification, so none is made.
-     - node cache global-route congestion (run records, Node cache on a tall outline)
+     - Fixed in the floorplan. The node cache keeps the lane column's height and is
+       widened to 172.8 um, so that the wires across the cut fill at most 72% of the
+       vertical tracks (Floorplan, Node cache). Its starting utilization falls to 28.8%
+       against the specification's 48%, which stays listed as missed. The die does not
+       grow, since the lane column and the 3:2 aspect set it. The other remedies, a
+       shorter lane or a two-beat response that costs a cycle of hit latency, change the
+       lane's outline or a latency of the specification.
+     - node cache global route, 18,306 track units of overflow at 105 um and none at
+       172.8 um (run records, Node cache on a tall outline and Node cache at the
+       crossbar's width)

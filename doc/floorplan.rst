@@ -127,8 +127,8 @@ strip holds logic and is no plain channel. It takes what the die leaves over, fr
 core edge to the lanes. A strip of 11 um could not take the dispatch and leaf buffers,
 whose cells spilled across the die (run records, Top through scan and clock tree).
 
-With the present partitions (lane 269.568 by 90.72 um, node cache 105.408 by 380.16 um)
-the die is 596.16 by 397.44 um, and the west strip is 208 um wide.
+With the partitions at RTL freeze (lane 271.296 by 90.72 um, node cache 172.8 by
+380.16 um) the die is 596.16 by 397.44 um, and the west strip is 139 um wide.
 
 .. list-table::
    :header-rows: 1
@@ -251,9 +251,28 @@ Node cache
 
 The node cache is four bank rows of 94.5 um (350 rows), 380.16 um high with its margins
 (88 grid steps). Bank 0 is the northmost row and faces lane 0, and so on. A row holds
-the two data macros of its bank, stacked, 93.96 um on the row grid. The width follows
-from the starting utilization of 48%, as for the lane, and the twelve macros take
-12,721 um2.
+the two data macros of its bank, stacked, 93.96 um on the row grid. The twelve macros
+take 12,721 um2.
+
+The width is set by the crossbar, not by the starting utilization. Every horizontal cut
+between banks 1 and 2 is crossed by about 2,900 wires: a 512-bit line for each lane from
+a bank on the other side of the cut, the 512-bit fill and the requests. They run north
+and south on M3 west of the data macros, whose 33.25 um and keep-out block M1 to M4, and
+on M5 across the whole width, of which the straps take 6%. At the starting utilization
+of 48% the core was 103 um wide, and these wires with the cells' own wiring overflowed
+the middle rows' vertical tracks by 18,306 track units at global route (DR15, run records,
+Node cache on a tall outline). The cells' own wiring across the cut is taken as 2,200
+wires, and the width is chosen so that both fill at most 72% of the tracks:
+
+.. math::
+
+   w_{core} = \frac{(2900 + 2200) / 0.72 + 34.25 / 0.036}{1 / 0.036 + 0.94 / 0.048}
+   = 169.6\ \mu m,
+
+so the die is 172.8 um wide (100 grid steps) and the starting utilization is 28.8%,
+against the specification's 48%. The die's size does not change with it, because the lane
+column and the 3:2 aspect set the die (Outline), and the node cache takes part of the west
+strip.
 
 .. list-table::
    :header-rows: 1
@@ -262,21 +281,23 @@ from the starting utilization of 48%, as for the lane, and the twelve macros tak
      - place in the bank row
      - orientation
    * - low half of the line (``fakeram7_64x256``)
-     - upper, 1 um from the east core edge
+     - upper, 2 um from the east core edge
      - R0, pins west into the bank logic
    * - high half of the line (``fakeram7_64x256``)
      - lower, under the low half
      - R0, pins west into the bank logic
    * - tags (``fakeram_32x46``)
-     - 12 um west of the data macros, at the row's middle
+     - 24 um west of the data macros, at the row's middle
      - R0, pins west
 
 A macro's bank is the number after ``bank`` in its instance name, and the data macro
 named ``hi`` or ``high`` holds the high half. Both halves of the line are captured west
 of the data macros, so no line bit crosses a macro (design review, DR8). The crossbar
-and the bank logic fill the 68 um west of the data macros. Every horizontal cut between
-banks 1 and 2 is crossed by about 2,048 response wires and 512 fill wires, on M3 there
-and on M5 across the whole width, over the macros too.
+and the bank logic fill the 134 um west of the data macros. Each data macro has its 523
+pins on M4 along its west edge, on almost every track, and no cell is placed within 6 um
+of that edge (the 2 um keep-out and a strip of 4 um), so that the pins can turn to M3 and
+M5 there. With 1 um and the capture registers against the pins, the detailed router
+stalled at about 5,500 violations (run records, Node cache at the crossbar's width).
 
 The rows were first 49.14 um high, with the node cache 198.72 um high and 200.4 um wide
 below the L1 pins, the low half facing the crossbar at 40% of the core and the high half

@@ -155,3 +155,36 @@ entries from these times.
 
 ``BOX_TESTS_PER_CYCLE`` sets the number of child boxes that a lane tests a cycle (1 or
 2). Its value is chosen at the first synthesis and recorded in the run records.
+
+RTL freeze and outline
+----------------------
+
+The RTL is frozen at commit b55aced, the last commit that changes ``rtl/``. A later RTL
+change needs a reason from a report, a review finding or a failing test, and its commit
+names that reason.
+
+The outline is fixed with the RTL, as derived in the floorplan chapter (Floorplan,
+Outline, Lane and Node cache).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - outline
+     - starting utilization
+   * - top, ``isabelline_rtu``
+     - 596.16 by 397.44 um, 3:2
+     - partitions and channels
+   * - lane, ``rtu_lane``
+     - 271.296 by 90.72 um
+     - 53.7%, target 54%
+   * - node cache, ``rtu_node_cache``
+     - 172.8 by 380.16 um
+     - 28.8%, target 48%
+
+The lane's height follows from the 3:2 die and the lane column, and its width from the
+starting utilization of 54%. The node cache is as high as the lane column, so that each
+bank row faces its lane, and its width follows from the crossbar's wires across its
+middle rows. At 48% the node cache is 105 um wide and its crossbar overflows the vertical
+tracks (design review, DR15), so the node cache misses its starting utilization. The die
+is set by the lane column and the aspect, and the wider node cache does not enlarge it.

@@ -1,0 +1,65 @@
+Node cache at the crossbar's width
+==================================
+
+On the tall outline at the starting utilization of 48% the node cache was 105.4 um wide,
+and the crossbar's wires across the middle bank rows overflowed 18,306 track units at
+global route (Node cache on a tall outline). The outline keeps its height of 380.16 um,
+and its width now follows from the wires across the cut between banks 1 and 2 (Floorplan,
+Node cache): 172.8 um, a starting utilization of 28.8%. The die does not change. The run
+was made on commit 4bec0e2 (RTL of b55aced) at 8 threads, in a build folder of its own.
+
+.. code-block:: text
+
+   outline: 172.800 by 380.160 um, starting utilization 28.8%
+   [INFO GRT-0096] Final congestion report:
+   M3             2154120        883694           41.02%             0 /  0 /  0
+   M5             1692681        343902           20.32%             0 /  0 /  0
+   congestion: 0 overflowed tiles in all
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - 105.4 um, 48% (first pass)
+     - 172.8 um, 28.8%
+   * - ``7_place``, WNS at SS
+     - +1.8 ps
+     - -0.7 ps
+   * - ``9_cts``, WNS at SS, hold at SS and FF
+     - -24.1 ps, +21.8 ps, +4.7 ps
+     - -9.4 ps, +3.1 ps, -6.1 ps
+   * - global route, overflow
+     - 18,306 track units (a tenth of the tracks held back)
+     - none
+   * - M3 and M5 use at global route
+     - 72.7% and 58.5%
+     - 41.0% and 20.3%
+   * - ``10_groute`` after repair, WNS at SS, hold at SS and FF
+     - repair stopped after 27 minutes
+     - -0.5 ps, +0.4 ps, -9.8 ps (139 hold buffers)
+
+Detailed routing
+----------------
+
+The first detailed route of this outline fell from 31,728 violations after the first pass
+to 5,474 after the eighth, losing about 3% a pass from the fifth on, with shorts and
+end-of-line keep-outs spread over M2 to M5. It was stopped there (1 h 57 min, 18.4 GB at
+peak), so it left no report of where the violations lay.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 5844.
+   [INFO DRT-0199]   Number of violations = 5644.
+   [INFO DRT-0199]   Number of violations = 5474.
+   Viol/Layer          M2     V2     M3     V3     M4     V4     M5     V5     M6
+   Short              596     61    539     13    400     18    183      4     25
+   eolKeepOut         381      0    553      0    963      0    357      0     54
+
+The global route had no overflow, so the cause is local. Each data macro has 523 pins on
+M4 along its west edge, on almost every track, and the eight data macros form one column
+at the east edge. With a keep-out of 1 um the capture registers stood against those
+pins at a local density of up to 0.72 (in 8.64 um bins), and the tag macro, 12 um west,
+blocked the pins' M4 escape over 11 um of each row. The lane, whose ray-record macro is
+the same and which routes clean, keeps 2 um. The next run keeps cells 6 um back from the
+pin edge (the lane's 2 um keep-out and a placement blockage of 4 um) and puts the tag
+macros 24 um from the data pins.
