@@ -42,7 +42,7 @@ in for the kit's macros.
 Hand-made cases
 ---------------
 
-Four cases are not built from a scene. Their nodes are written directly by
+Five cases are not built from a scene. Their nodes are written directly by
 ``model/gen_cases.py``, with the node test vector generators of the reference model
 (ordinary, axis-parallel, tied, extreme, scaled and random nodes) and one more kind on
 coarse grids, whose origins are multiples of 1/8 or 1/16 and whose inverse directions
@@ -135,13 +135,23 @@ the exit changes a record.
        go to the four lanes. These 64 nodes are 16 for each bank, four times the MSHRs of
        a bank. Both groups start at the root.
 
+``wake`` holds four nodes, one in each bank, each with one leaf child whose box every
+ray hits. Every ray is a group of its own, and ray ``n`` starts at node ``n`` mod 4, so
+that the rays of one lane all start at the node of one bank and the lanes never meet in
+the crossbar. The bench offers them one at a time with ``ROOT`` written before each, and
+with the L1 latency set long enough for every ray to miss and park before the fill.
+
 ``nearest`` runs with the distance delay at zero or one cycle and ``leaf_ready`` always
 high, so that the three distances of a ray often arrive on consecutive cycles, before
 the lane has written the first one back.
 
 The ``tags`` case also offers every tag twice in a row after its first 20 rays, in a
 random order of tags. The second ray of each pair waits in the dispatch register for
-the first to retire, and most pairs miss the root, so that the wait is short.
+the first to retire, and most pairs miss the root, so that the wait is short. Then every
+tag is offered once more in rising, falling and rising order, each ray missing the root.
+Each tag then comes back after its own retire both before and after the retire of every
+other tag, so that a retire that frees the wrong tag leaves a tag in flight for good and
+the run stops at its time limit.
 
 Clocks and resets
 -----------------
@@ -219,6 +229,17 @@ Checks
        record of the ray before it is taken, and in the ``tags`` case the ray after it is
        taken at most 8 cycles after that record, which leaves margin over the registers of
        Top level, Ray dispatch (the bench measured 3)
+     - shader core
+   * - in ``wake``, the rays of each lane send their first records in slot order from the
+       lowest slot, because the woken rays are picked round robin from the slot after the
+       last grant, which is the lane's last ray (Lane, Scheduler and request launch)
+     - shader core
+   * - in ``wake``, a lane sends at most one leaf record for each end-of-ray record between
+       a ray's finish and its own end-of-ray record, and three more that may already wait in
+       the top's leaf buffer and output register, because the two kinds take turns and the
+       lowest finished slot goes first (Lane, Leaf unit). A ray counts as finished 12
+       cycles after its last distance is on the port (the bench measured at most one leaf
+       record more than end-of-ray records)
      - shader core
    * - every ray of a batch ends within 4,000 cycles plus 400 a ray and 100 a record
      - testbench
@@ -305,7 +326,9 @@ sets the models' random draws (1 unless given).
      - overflow, climb, tags
      - Stack overflow and backtracking to the root, in the ``overflow`` case and then
        in every ray slot with ``climb``. Then repeated tags are offered with no gap, so
-       that a repeated tag waits in the dispatch register, every tag once.
+       that a repeated tag waits in the dispatch register, every tag once. Last, the
+       first 256 and then the first 80 rays of ``wake``, so that the last grant of each
+       lane before the wake lies in its last group of eight slots and then in its third.
    * - ``+test=workload``
      - workload
      - Every ray in the fast setting after ``CLEAR_COUNTERS``, each with the tag that has
@@ -433,7 +456,8 @@ What is not checked
 * A fault run keeps its stuck bit in every BIST, so the clear of ``BIST_FAIL`` at the
   start of a BIST is seen only in the read while the second BIST runs.
 * The round-robin order among lanes, among a lane's ready rays and among its finished
-  rays is free at the ports, so a pick that is unfair but never starves is not seen.
+  rays is free at the ports, so a pick that is unfair but never starves is not seen,
+  except where every ray of a lane is woken together in ``wake``.
 * A fault that only slows the tile, such as a lost read-ahead in the node test feed,
   shows in ``node_visits_per_cycle`` alone, which sign-off judges as a goal and the
   bench does not fail on. The request rate of the lanes is checked only while every

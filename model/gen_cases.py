@@ -282,6 +282,15 @@ def tags():
             eye = [rng.uniform(-20, 20), 25.0, rng.uniform(-20, 20)]
             aim = [rng.gauss(0, 0.3), -1.0 if number % 8 == 0 else 1.0, rng.gauss(0, 0.3)]
             case.add(point(eye), direction(aim), tag=tag)
+
+    # Every tag once more in rising, falling and rising order, each ray missing the root,
+    # so that each tag is offered again after its retire both before and after the retire
+    # of every other tag.
+    for order in (range(256), range(255, -1, -1), range(256)):
+        for tag in order:
+            eye = [rng.uniform(-20, 20), 25.0, rng.uniform(-20, 20)]
+            aim = [rng.gauss(0, 0.3), 1.0, rng.gauss(0, 0.3)]
+            case.add(point(eye), direction(aim), tag=tag)
     return case
 
 
@@ -801,6 +810,26 @@ def spread(levels=4, warm_rays=64):
     return case
 
 
+def wake(rays_per_lane=64, seed=14):
+    """Four nodes, one in each bank, each with one leaf child whose box spans every ray.
+    Each ray is a group of its own, and ray n starts at node n mod 4, so that each lane's
+    rays park on one line in a bank of their own and one wake makes all of them ready
+    together, with no other request in the lane before it."""
+    case = Crafted('wake', CRAFTED_BASE_INDEX + 0x4000)
+    rng = random.Random(seed)
+    roots = []
+    for _ in range(LANES):
+        node = spanning_root(rng, 0, inner=0, leaf_counts=[rng.randint(1, 15)])
+        node.present = 1
+        node.leaf = 1
+        roots.append(case.node(node))
+    for number in range(LANES * rays_per_lane):
+        origin = [vectors.random_float(rng, -64.0, 64.0) for _ in range(3)]
+        inverse = [inverse_of(rng.gauss(0, 1)) for _ in range(3)]
+        case.group(roots[number % LANES], [(origin, inverse, 0, INFINITY, [])], copies=1)
+    return case
+
+
 def main(arguments):
     if len(arguments) != 1:
         sys.stderr.write('usage: %s OUT\n' % GENERATOR)
@@ -817,7 +846,7 @@ def main(arguments):
         sys.stderr.write('workload: estimated hit rate %.3f to %.3f is not inside 90.5%% to 94.5%%\n' % (low, high))
         return 1
 
-    for build in (directed, parallel, extreme, overflow, tags, boxes, nearest, climb, spread):
+    for build in (directed, parallel, extreme, overflow, tags, boxes, nearest, climb, spread, wake):
         case = build()
         summary.append((case.name, write_case(root, case), ''))
 

@@ -156,6 +156,8 @@ module isabelline_rtu_tb;
     .leaf_valid,
     .leaf_ready,
     .leaf_data,
+    .dist_valid,
+    .dist_data,
     .record_valid,
     .record_tag,
     .record_distance,
@@ -593,6 +595,41 @@ module isabelline_rtu_tb;
     next_case("nearest");
   endtask
 
+  // Each lane's rays park on one line in a bank of their own, with the L1 slow enough for
+  // every ray to join before the fill, and the wake makes them ready together. Each ray
+  // starts at its own root, so that it sends no request before it parks, and the last grant
+  // of each lane before the wake is its last ray (Lane, Scheduler and request launch). The
+  // first rays of the case are run, 64 or fewer for each lane.
+  task automatic woken_together(input int unsigned rays);
+    int unsigned taken_before;
+    longint unsigned limit;
+
+    load_case("wake");
+    invalidate();
+    register_write(CTRL, 1);
+    u_l1.latency_min = 30 * rays + 1000;
+    u_l1.latency_max = 30 * rays + 1000;
+    u_shader.woken_rays(0, rays);
+    for (int group = 0; group < rays; group++) begin
+      register_write(ROOT, group_line[group][63:32]);
+      taken_before = u_shader.taken;
+      u_shader.offer(group, 1);
+      limit = cycle + 1000;
+      while (u_shader.taken == taken_before && cycle < limit)
+        @(posedge clk);
+    end
+    $display("wake: the last ray was taken at cycle %0d, %0d fills so far", cycle, u_l1.fills);
+    limit = cycle + 20000;
+    while (!(u_shader.finished() && u_primitive.owes_nothing()) && cycle < limit)
+      @(posedge clk);
+    if (cycle >= limit)
+      miss($sformatf("wake: %0d of %0d rays in flight after the time limit", u_shader.in_flight, rays));
+    u_shader.woken_rays(0, 0);
+    $display("wake: after a ray finished, its lane sent at most %0d more leaf than end-of-ray records before its own",
+             u_shader.most_leaf_excess);
+    check_counters("after case wake");
+  endtask
+
   task automatic test_overflow();
     environment("normal");
     bring_up();
@@ -607,6 +644,10 @@ module isabelline_rtu_tb;
     u_shader.dispatch_bound = 0;
     $display("tags: the ray after a held one was taken at most %0d cycles after the tag retired",
              u_shader.longest_release);
+
+    // the last grant in the last group of slots and in the third
+    woken_together(256);
+    woken_together(80);
   endtask
 
   // NODE_HITS read at an axi_clk edge with the master's delays off, so that two such reads

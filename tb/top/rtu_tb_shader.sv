@@ -7,6 +7,8 @@ module rtu_tb_shader (
   input  logic         leaf_valid,
   output logic         leaf_ready,
   input  logic [63:0]  leaf_data,
+  input  logic         dist_valid,
+  input  logic [39:0]  dist_data,
   output logic         record_valid,
   output logic [7:0]   record_tag,
   output logic [31:0]  record_distance,
@@ -75,6 +77,29 @@ module rtu_tb_shader (
   longint unsigned offered_cycle = 0;
   int unsigned longest_release = 0;
   bit release_late = 0;
+
+  // Rays woken_first onward park on one line in each lane and are woken together, and
+  // each ends at its last distance. Consecutive rays go to the lanes in turn and take each
+  // lane's slots in order from the lowest. Woken rays are picked round robin from the slot
+  // after the last grant, which is the lane's last ray, so the first records of every fourth
+  // ray leave in slot order.
+  int unsigned woken_first = 0;
+  int unsigned woken_count = 0;
+  int unsigned order_last [4];
+  bit order_started [4];
+
+  // A finished ray's end-of-ray record and leaf records take turns, and finished rays go
+  // in slot order, so after the ray has finished its lane sends at most one leaf record
+  // for each end-of-ray record before its own. Three more may already wait in the top's
+  // leaf buffer and output register. The ray has finished 12 cycles after its last
+  // distance is on the port, with margin over the lane's latencies.
+  localparam int FINISHED_AFTER = 12;
+  localparam int LEAF_QUEUED = 3;
+  int unsigned distances_seen [MAX_RAYS];
+  longint unsigned finished_cycle [MAX_RAYS];
+  int unsigned leaf_after_finish [MAX_RAYS];
+  int unsigned end_after_finish [MAX_RAYS];
+  int most_leaf_excess = 0;
 
   initial begin
     ray_valid = 0;
@@ -157,6 +182,58 @@ module rtu_tb_shader (
     last_end_cycle = 0;
   endfunction
 
+  function automatic void woken_rays(input int unsigned first, input int unsigned count);
+    woken_first = first;
+    woken_count = count;
+    for (int lane = 0; lane < 4; lane++)
+      order_started[lane] = 0;
+    for (int unsigned ray = first; ray < first + count; ray++) begin
+      distances_seen[ray] = 0;
+      finished_cycle[ray] = 0;
+      leaf_after_finish[ray] = 0;
+      end_after_finish[ray] = 0;
+    end
+    if (count > 0)
+      most_leaf_excess = 0;
+  endfunction
+
+  function automatic bit woken(input int unsigned ray);
+    return ray >= woken_first && ray < woken_first + woken_count;
+  endfunction
+
+  // records of the ray's lane that leave after it has finished
+  function automatic void turns(input int unsigned ray, input bit end_record);
+    for (int unsigned other = woken_first + (ray - woken_first) % 4; other < woken_first + woken_count; other += 4) begin
+      if (finished_cycle[other] == 0 || finished_cycle[other] > cycle)
+        continue;
+      if (other == ray) begin
+        if (leaf_after_finish[ray] > end_after_finish[ray] + LEAF_QUEUED + 1)
+          miss($sformatf("ray %0d: its lane sent %0d leaf and %0d end-of-ray records after it finished, before its own",
+                         ray, leaf_after_finish[ray], end_after_finish[ray]));
+        if (int'(leaf_after_finish[ray]) - int'(end_after_finish[ray]) > most_leaf_excess)
+          most_leaf_excess = int'(leaf_after_finish[ray]) - int'(end_after_finish[ray]);
+        finished_cycle[ray] = 0;
+      end else if (end_record) begin
+        end_after_finish[other]++;
+      end else begin
+        leaf_after_finish[other]++;
+      end
+    end
+  endfunction
+
+  function automatic void woken_order(input int unsigned number);
+    int unsigned lane;
+    int unsigned slot;
+
+    lane = number % 4;
+    slot = number / 4;
+    if (slot != (order_started[lane] ? order_last[lane] + 1 : 0))
+      miss($sformatf("ray %0d (slot %0d of its lane) sent its first record after slot %0d", woken_first + number,
+                     slot, order_started[lane] ? int'(order_last[lane]) : -1));
+    order_started[lane] = 1;
+    order_last[lane] = slot;
+  endfunction
+
   function automatic bit finished();
     return next_ray >= end_ray && !ray_valid && in_flight == 0;
   endfunction
@@ -223,6 +300,16 @@ module rtu_tb_shader (
         ray_valid <= 0;
     end else begin
 
+      // last distance of a woken ray
+      if (dist_valid && tag_depth[dist_data[39:32]] > 0) begin
+        ray = head_ray(32'(dist_data[39:32]));
+        if (woken(ray)) begin
+          distances_seen[ray]++;
+          if (distances_seen[ray] + 1 == ray_records[ray])
+            finished_cycle[ray] = cycle + FINISHED_AFTER;
+        end
+      end
+
       // ray taken, after the one that waited for its tag has left the dispatch register
       if (ray_valid && ray_ready) begin
         push = 1;
@@ -267,6 +354,10 @@ module rtu_tb_shader (
           else if (leaf_data !== expected)
             miss($sformatf("ray %0d (tag %0d) record %0d is 0x%016h, expected 0x%016h",
                            ray, tag, position, leaf_data, expected));
+          if (!leaf_data[8] && position == 0 && woken(ray))
+            woken_order(ray - woken_first);
+          if (woken(ray))
+            turns(ray, leaf_data[8]);
           if (leaf_data[8]) begin
             if (position + 1 < ray_records[ray])
               miss($sformatf("ray %0d (tag %0d) ended after %0d of %0d records",
