@@ -42,7 +42,7 @@ in for the kit's macros.
 Hand-made cases
 ---------------
 
-Five cases are not built from a scene. Their nodes are written directly by
+Six cases are not built from a scene. Their nodes are written directly by
 ``model/gen_cases.py``, with the node test vector generators of the reference model
 (ordinary, axis-parallel, tied, extreme, scaled and random nodes) and one more kind on
 coarse grids, whose origins are multiples of 1/8 or 1/16 and whose inverse directions
@@ -140,6 +140,11 @@ ray hits. Every ray is a group of its own, and ray ``n`` starts at node ``n`` mo
 that the rays of one lane all start at the node of one bank and the lanes never meet in
 the crossbar. The bench offers them one at a time with ``ROOT`` written before each, and
 with the L1 latency set long enough for every ray to miss and park before the fill.
+
+``held`` has a root with two inner children. Below the first is a node whose four leaf
+children every ray hits, and below the second a chain of 16 nodes with one inner child
+each and no leaf child. The first 16 rays, four for each lane, send four leaf records
+each, and the other 32 walk the chain and end without a leaf record.
 
 ``nearest`` runs with the distance delay at zero or one cycle and ``leaf_ready`` always
 high, so that the three distances of a ray often arrive on consecutive cycles, before
@@ -274,6 +279,10 @@ Checks
      - testbench
    * - ``BIST_FAIL`` reads zero while a BIST runs, and holds the expected word after it
      - testbench
+   * - in ``held``, with ``leaf_ready`` held low, ``NODE_HITS`` reaches the case's node
+       visits, because the first rays' records take every leaf group of each lane and the
+       chain's nodes, which have no leaf children, need none (Lane, Node test feed)
+     - testbench (``random``)
    * - with the L1 stalled and most node requests retried, ``NODE_FETCHES`` rises by at
        least 95% of 2.4 a cycle, every ray stays in flight, and every ray ends once the
        L1 takes requests again
@@ -338,7 +347,8 @@ sets the models' random draws (1 unless given).
      - workload
      - 512 rays in the harsh setting, then 256 more in the normal setting with no gap
        between rays. Then, after an ``INVALIDATE``, the ``spread`` case in the fast
-       setting with the L1 stalled (Stalled L1).
+       setting with the L1 stalled (Stalled L1). Last, the ``held`` case in the normal
+       setting with ``leaf_ready`` held low until 3,000 cycles after its last ray is taken.
    * - ``+test=errors``
      - directed
      - The register access rules, then unknown-tag distances on idle ports in bursts of

@@ -830,6 +830,42 @@ def wake(rays_per_lane=64, seed=14):
     return case
 
 
+def held(leaf_rays=4, chain_rays=8, levels=16, seed=15):
+    """A root with two inner children side by side along x. Below the first is a node whose
+    four leaf children every ray hits, below the second a chain of nodes with one inner child
+    each and no leaf child, whose last node has no child. The first rays, four for each lane,
+    send four leaf records each and take every leaf group of their lane while the leaf port is
+    held. The others walk the chain and end without a leaf record."""
+    case = Crafted('held', CRAFTED_BASE_INDEX + 0x5000)
+    rng = random.Random(seed)
+    base = case.next_index()
+    root = node_format.Node()
+    root.present = 0x3
+    root.inner_base = base + 1
+    root.is_root = True
+    for slot in range(2):
+        root.lo[slot] = [16 * slot, 0, 0]
+        root.hi[slot] = [16 * slot + 15, 255, 255]
+    case.node(root)
+    leaves = spanning_root(rng, 0, inner=0, leaf_counts=[rng.randint(1, 15) for _ in range(4)])
+    leaves.is_root = False
+    leaves.parent = base
+    case.node(leaves)
+    for level in range(levels):
+        node = spanning_root(rng, base + 3 + level, inner=0x1)
+        node.present = 0x1 if level + 1 < levels else 0
+        node.leaf = 0
+        node.is_root = False
+        node.parent = base if level == 0 else base + 1 + level
+        node.parent_slot = 1 if level == 0 else 0
+        case.node(node)
+    along_z = [INFINITY, INFINITY, bits(1.0)]
+    rays = [([bits(8.0), bits(8.0), bits(-10.0)], along_z, 0, INFINITY, [])] * (LANES * leaf_rays)
+    rays += [([bits(24.0), bits(8.0), bits(-10.0)], along_z, 0, INFINITY, [])] * (LANES * chain_rays)
+    case.group(base, rays, copies=1)
+    return case
+
+
 def main(arguments):
     if len(arguments) != 1:
         sys.stderr.write('usage: %s OUT\n' % GENERATOR)
@@ -846,7 +882,7 @@ def main(arguments):
         sys.stderr.write('workload: estimated hit rate %.3f to %.3f is not inside 90.5%% to 94.5%%\n' % (low, high))
         return 1
 
-    for build in (directed, parallel, extreme, overflow, tags, boxes, nearest, climb, spread, wake):
+    for build in (directed, parallel, extreme, overflow, tags, boxes, nearest, climb, spread, wake, held):
         case = build()
         summary.append((case.name, write_case(root, case), ''))
 

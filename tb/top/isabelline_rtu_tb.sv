@@ -795,6 +795,38 @@ module isabelline_rtu_tb;
     check_counters("after the stall");
   endtask
 
+  // With the leaf port held, the first rays' records take every leaf group of each lane.
+  // The other rays walk a chain of nodes without leaf children, which need no group (Lane,
+  // Node test feed), so every node visit of the case still takes place.
+  task automatic held_leaf_port();
+    logic [31:0] hits;
+    longint unsigned limit;
+
+    load_case("held");
+    invalidate();
+    configure();
+    environment("normal");
+    clear_counters();
+    u_shader.leaf_hold = 1;
+    u_shader.offer(0, case_rays);
+    limit = cycle + 4000;
+    while ((u_shader.next_ray < u_shader.end_ray || ray_valid) && cycle < limit)
+      @(posedge clk);
+    clocks(3000);
+    register_read(NODE_HITS, hits);
+    $display("held: %0d of the case's %0d node visits with the leaf port held", hits, case_visits);
+    if (hits != case_visits)
+      miss($sformatf("held: NODE_HITS %0d with the leaf port held, the case has %0d node visits", hits,
+                     case_visits));
+    u_shader.leaf_hold = 0;
+    limit = cycle + 20000;
+    while (!(u_shader.finished() && u_primitive.owes_nothing()) && cycle < limit)
+      @(posedge clk);
+    if (cycle >= limit)
+      miss("held: the rays did not end after the leaf port was released");
+    check_counters("after the held leaf port");
+  endtask
+
   task automatic test_random();
     int unsigned harsh_rays;
     int unsigned more_rays;
@@ -814,6 +846,7 @@ module isabelline_rtu_tb;
     run_rays(harsh_rays % case_rays, more_rays);
     check_counters("after more traffic");
     stalled_requests();
+    held_leaf_port();
   endtask
 
   // unknown-tag distances, counted and flagged on consecutive cycles too
