@@ -144,7 +144,9 @@ with the L1 latency set long enough for every ray to miss and park before the fi
 ``held`` has a root with two inner children. Below the first is a node whose four leaf
 children every ray hits, and below the second a chain of 16 nodes with one inner child
 each and no leaf child. The first 16 rays, four for each lane, send four leaf records
-each, and the other 32 walk the chain and end without a leaf record.
+each, and the other 32 walk the chain and end without a leaf record. In each of four
+more groups of 64 rays the rays of one lane walk the chain, and the others miss the root's
+children and end at once.
 
 ``nearest`` runs with the distance delay at zero or one cycle and ``leaf_ready`` always
 high, so that the three distances of a ray often arrive on consecutive cycles, before
@@ -283,6 +285,12 @@ Checks
        visits, because the first rays' records take every leaf group of each lane and the
        chain's nodes, which have no leaf children, need none (Lane, Node test feed)
      - testbench (``random``)
+   * - in each later group of ``held``, ``NODE_HITS`` rises by at least 95% of one node
+       every 3.2 cycles over 400 cycles while one lane walks the chain alone, the node
+       test's sustained rate for nodes of one child (Node test, Latency and throughput),
+       because the feed can offer a node every second cycle (Lane, Node test feed). The
+       bench measured 0.311 to 0.312 a cycle in every lane
+     - testbench (``random``)
    * - with the L1 stalled and most node requests retried, ``NODE_FETCHES`` rises by at
        least 95% of 2.4 a cycle, every ray stays in flight, and every ray ends once the
        L1 takes requests again
@@ -347,8 +355,9 @@ sets the models' random draws (1 unless given).
      - workload
      - 512 rays in the harsh setting, then 256 more in the normal setting with no gap
        between rays. Then, after an ``INVALIDATE``, the ``spread`` case in the fast
-       setting with the L1 stalled (Stalled L1). Last, the ``held`` case in the normal
-       setting with ``leaf_ready`` held low until 3,000 cycles after its last ray is taken.
+       setting with the L1 stalled (Stalled L1). Last, the first group of the ``held``
+       case in the normal setting with ``leaf_ready`` held low until 3,000 cycles after its
+       last ray is taken, and its other groups in the fast setting.
    * - ``+test=errors``
      - directed
      - The register access rules, then unknown-tag distances on idle ports in bursts of
@@ -468,9 +477,9 @@ What is not checked
 * The round-robin order among lanes, among a lane's ready rays and among its finished
   rays is free at the ports, so a pick that is unfair but never starves is not seen,
   except where every ray of a lane is woken together in ``wake``.
-* A fault that only slows the tile, such as a lost read-ahead in the node test feed,
-  shows in ``node_visits_per_cycle`` alone, which sign-off judges as a goal and the
-  bench does not fail on. The request rate of the lanes is checked only while every
+* A fault that only slows the tile shows in ``node_visits_per_cycle`` alone, which
+  sign-off judges as a goal and the bench does not fail on, unless it slows a lane that
+  walks the chain of ``held`` alone, as a lost read-ahead in the node test feed does. The request rate of the lanes is checked only while every
   request is retried (Stalled L1), where a node-buffer entry held too long or lost for
   good lowers it.
 * A macro access that changes no data, such as a read while the BIST or ``test_mode``

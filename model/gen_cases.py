@@ -830,12 +830,14 @@ def wake(rays_per_lane=64, seed=14):
     return case
 
 
-def held(leaf_rays=4, chain_rays=8, levels=16, seed=15):
+def held(leaf_rays=4, chain_rays=8, paced_rays=16, levels=16, seed=15):
     """A root with two inner children side by side along x. Below the first is a node whose
     four leaf children every ray hits, below the second a chain of nodes with one inner child
-    each and no leaf child, whose last node has no child. The first rays, four for each lane,
-    send four leaf records each and take every leaf group of their lane while the leaf port is
-    held. The others walk the chain and end without a leaf record."""
+    each and no leaf child, whose last node has no child. In the first group, four rays for
+    each lane send four leaf records each and take every leaf group of their lane while the
+    leaf port is held, and the others walk the chain and end without a leaf record. In each
+    of the next four groups the rays of one lane walk the chain, and the others miss the
+    root's children and end at once."""
     case = Crafted('held', CRAFTED_BASE_INDEX + 0x5000)
     rng = random.Random(seed)
     base = case.next_index()
@@ -863,6 +865,10 @@ def held(leaf_rays=4, chain_rays=8, levels=16, seed=15):
     rays = [([bits(8.0), bits(8.0), bits(-10.0)], along_z, 0, INFINITY, [])] * (LANES * leaf_rays)
     rays += [([bits(24.0), bits(8.0), bits(-10.0)], along_z, 0, INFINITY, [])] * (LANES * chain_rays)
     case.group(base, rays, copies=1)
+    for lane in range(LANES):
+        rays = [([bits(24.0 if number % LANES == lane else 100.0), bits(8.0), bits(-10.0)], along_z, 0, INFINITY, [])
+                for number in range(LANES * paced_rays)]
+        case.group(base, rays, copies=1)
     return case
 
 

@@ -99,6 +99,7 @@ module isabelline_rtu_tb;
   int unsigned case_image_lines;
   int unsigned case_groups;
   logic [63:0] group_line [GROUPS_MAX];
+  logic [31:0] ray_visits [16384];
 
   // counts since the counters were last cleared
   int unsigned rays_at_clear;
@@ -485,6 +486,7 @@ module isabelline_rtu_tb;
         group_line[group] = {2{32'hd7d7_d7d7}};
       $readmemh({directory, "/groups.hex"}, group_line, 0, case_groups - 1);
     end
+    $readmemh({directory, "/visits.hex"}, ray_visits, 0, case_rays - 1);
     u_l1.load({directory, "/nodes.hex"}, case_image_base, case_image_lines);
     u_shader.load(directory, case_rays, case_records);
   endtask
@@ -607,8 +609,9 @@ module isabelline_rtu_tb;
     load_case("wake");
     invalidate();
     register_write(CTRL, 1);
-    u_l1.latency_min = 30 * rays + 1000;
-    u_l1.latency_max = 30 * rays + 1000;
+    u_axi.delay_max = 0;
+    u_l1.latency_min = 20 * rays + 1000;
+    u_l1.latency_max = 20 * rays + 1000;
     u_shader.woken_rays(0, rays);
     for (int group = 0; group < rays; group++) begin
       register_write(ROOT, group_line[group][63:32]);
@@ -796,34 +799,70 @@ module isabelline_rtu_tb;
   endtask
 
   // With the leaf port held, the first rays' records take every leaf group of each lane.
-  // The other rays walk a chain of nodes without leaf children, which need no group (Lane,
-  // Node test feed), so every node visit of the case still takes place.
+  // The other rays of the first group walk a chain of nodes without leaf children, which
+  // need no group (Lane, Node test feed), so every node visit of the group still takes place.
+  // In each later group the rays of one lane walk the chain alone, with every node cached,
+  // and the lane must test them at the node test's sustained rate, one node every 3.2
+  // cycles (Node test, Latency and throughput), less 5%.
   task automatic held_leaf_port();
     logic [31:0] hits;
+    logic [31:0] hits_open;
+    logic [31:0] hits_close;
+    longint unsigned open_cycle;
+    longint unsigned close_cycle;
     longint unsigned limit;
+    int unsigned requests;
+    int unsigned duration;
+    int unsigned visits;
+    int unsigned first;
+    real rate;
 
     load_case("held");
     invalidate();
     configure();
     environment("normal");
     clear_counters();
+    first = group_line[0][31:0];
+    visits = 0;
+    for (int ray = 0; ray < first; ray++)
+      visits += ray_visits[ray];
     u_shader.leaf_hold = 1;
-    u_shader.offer(0, case_rays);
+    u_shader.offer(0, first);
     limit = cycle + 4000;
     while ((u_shader.next_ray < u_shader.end_ray || ray_valid) && cycle < limit)
       @(posedge clk);
     clocks(3000);
     register_read(NODE_HITS, hits);
-    $display("held: %0d of the case's %0d node visits with the leaf port held", hits, case_visits);
-    if (hits != case_visits)
-      miss($sformatf("held: NODE_HITS %0d with the leaf port held, the case has %0d node visits", hits,
-                     case_visits));
+    $display("held: %0d of the first group's %0d node visits with the leaf port held", hits, visits);
+    if (hits != visits)
+      miss($sformatf("held: NODE_HITS %0d with the leaf port held, the first group has %0d node visits", hits,
+                     visits));
     u_shader.leaf_hold = 0;
     limit = cycle + 20000;
     while (!(u_shader.finished() && u_primitive.owes_nothing()) && cycle < limit)
       @(posedge clk);
     if (cycle >= limit)
       miss("held: the rays did not end after the leaf port was released");
+
+    environment("fast");
+    for (int group = 1; group < case_groups; group++) begin
+      u_shader.offer(first, group_line[group][31:0]);
+      while (u_shader.next_ray < u_shader.end_ray || ray_valid)
+        @(posedge clk);
+      clocks(100);
+      sample_hits(hits_open, open_cycle, requests, duration);
+      clocks(400);
+      sample_hits(hits_close, close_cycle, requests, duration);
+      rate = real'(hits_close - hits_open) / real'(close_cycle - open_cycle);
+      $display("held: group %0d, %0d node visits in %0d cycles, %0.3f a cycle", group, hits_close - hits_open,
+               close_cycle - open_cycle, rate);
+      if (rate < 0.95 / 3.2)
+        miss($sformatf("held: group %0d, one lane tested %0.3f nodes a cycle, less than 95%% of one in 3.2",
+                       group, rate));
+      while (!(u_shader.finished() && u_primitive.owes_nothing()))
+        @(posedge clk);
+      first += group_line[group][31:0];
+    end
     check_counters("after the held leaf port");
   endtask
 
