@@ -496,10 +496,10 @@ Results
 -------
 
 The twelve runs pass on the RTL of all three levels, built with Verilator 5.046 (``--binary
---timing``) and run through ``signoff run --only design,bench``. The runs take 28.1 s of
+--timing``) and run through ``signoff run --only design,bench``. The runs take 29.6 s of
 simulation together at the top, on a machine busy with other jobs. ``directed`` takes
-12.9 s, ``overflow`` 5.1 s and ``reset_sweep`` 3.2 s, and no other run takes more than
-1.9 s.
+11.6 s, ``overflow`` 9.0 s, ``random`` 2.4 s and ``reset_sweep`` 2.2 s, and no other run
+takes more than 1.1 s.
 
 .. list-table::
    :header-rows: 1
@@ -583,6 +583,26 @@ bench is at the stage given.
      - with Stalled L1, the leaves of ``climb`` and two plane rays a node in ``boxes``
      - 24 of 30
      - 19 of 20
+   * - ``isabelline_rtu``
+     - default
+     - before ``wake``, ``held`` and the last rounds of ``tags``
+     - 27 of 30
+     - 17 of 20
+   * - ``isabelline_rtu``
+     - default
+     - with ``wake``, ``held`` and the last rounds of ``tags``
+     - 30 of 30
+     - 20 of 20
+   * - ``rtu_lane``
+     - default
+     - before ``wake``, ``held`` and the last rounds of ``tags``
+     - 26 of 30
+     - 19 of 20
+   * - ``rtu_lane``
+     - default
+     - with ``wake``, ``held`` and the last rounds of ``tags``
+     - 27 of 30
+     - 20 of 20
 
 The four groups of cancelling rays in ``boxes`` came after the last of these runs. In
 the mutant simulation of its draw they catch a fault in the normalization of a near
@@ -592,16 +612,22 @@ that survived there, in the mutant simulation of the top's draw, and the mutants
 ``overflow`` run caught before are still caught with the new ``climb``, so that the top's
 draw stands at 28 of 30 and 17 of 20. Stalled
 L1 caught the node-buffer entry that was never freed after a hit and a woken ray whose
-request lost its woken flag, which left a line pinned and the tile busy. The survivors
-of the lane's two draws are these.
+request lost its woken flag, which left a line pinned and the tile busy.
 
-* The round-robin pick among a lane's ready rays (the default draw's comparison of the
-  last grant's group and its update, and the seed-2 draw's test of the same group).
-  Each still picks a ready ray whenever one is ready and an entry is free, so the
-  request rate under Stalled L1 does not change. The order among the rays of a lane is
-  free at the ports, because the records of different rays may interleave in any order
-  and the node cache answers a request alike whichever ray sends it. A bench would need
-  a model of the lane cycle by cycle to see the order in the L1 requests.
+The last rows were run with ``signoff run CONFIG --only bench,mutants`` and, at the top,
+``--only lock,design,bench,mutants``. ``wake`` catches the round-robin faults of both
+default draws, the lane's comparison of the last grant's group and its update and the
+top's comparison for another group, because every ray of a lane is woken at once and must
+be picked in slot order. Its turn check catches the top's leaf unit that never preferred
+an end-of-ray record. ``held`` catches the top's feed that made a node without leaf
+children wait for a leaf group, and, in its groups of one lane, the feed's two read-ahead
+faults, which held a lane to one node every four cycles. The last rounds of ``tags`` catch
+the top's in-flight map that cleared one tag on the retire of the tag 128 away, which left
+that tag in flight for good and stopped the run. The survivors of the lane's two draws are
+these.
+
+* The seed-2 draw's test of the last grant's group in the round-robin pick, which the
+  bench has not been run against since ``wake`` was added.
 * The NaN test of the right operand in the comparison of a returned distance with the
   ray's nearest one. That operand is the nearest distance written so far, or ``+inf``
   when there is none, and a distance is written only when the comparison finds it
@@ -627,9 +653,7 @@ of the lane's two draws are these.
 
 The seed-2 draw's control survivor wakes ray slot 33 on any wake. The ray then asks for
 its line before the fill, and the runs pass, so its records and the tile's idle state
-do not change, only the number of requests. The top's survivors are the feed's
-read-ahead and its leaf group wait, the leaf unit's turn between end-of-ray and leaf
-records (What is not checked), and the round-robin pick.
+do not change, only the number of requests.
 
 Node-cache testbench
 --------------------
