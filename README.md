@@ -31,7 +31,7 @@ fail on the node cache's first pass and on the insertion limit (see below).
 | node-cache cells | 42,000 | 36,552 at synthesis | 46bf381, `make rtu_node_cache-synth` |
 | top cells, own logic | 18,000 | 10,926 at synthesis | 46bf381, `make isabelline_rtu-synth` |
 | placed WNS at SS | no worse than -63 ps | lane +0.3, node cache +1.8 (tall outline), top +30.5 (node cache views of its clock tree) | 96b953d and 144ef4f, runs/runs.rst |
-| mutants caught | 26 of 30 and 14 of 20 | top 27 and 17, lane 26 and 19, node cache 29 and 20 | 0c0674b, CI |
+| mutants caught | 26 of 30 and 14 of 20 | top 30 and 20, lane 27 and 20, node cache 29 and 20 | 7aa7a9d for the top and lane (`signoff run --only bench,mutants`), 0c0674b for the node cache |
 | coverage, lines and branches | 90% | top (with the lanes and node cache) 98.9% and 98.0%, node cache alone 100% and 100% | 9f18ae5 and 46bf381, `signoff run --only coverage` |
 | clock insertion and skew | at most 595 and 100 ps | flat at SS: 520.8 to 744.8 ps, skew 224.1 ps (open); lanes' registers 521 to 628 ps, the node cache's 575 to 745 ps on its first routing pass | routed levels of 46364e1, 59f3ed5 and the node cache's first pass, Own checks, Flat timing |
 | SLVT cells | at most 35% | node cache 9.6% | runs/node_cache_backend.rst |
