@@ -42,7 +42,7 @@ in for the kit's macros.
 Hand-made cases
 ---------------
 
-Four cases are not built from a scene. Their nodes are written directly by
+Six cases are not built from a scene. Their nodes are written directly by
 ``model/gen_cases.py``, with the node test vector generators of the reference model
 (ordinary, axis-parallel, tied, extreme, scaled and random nodes) and one more kind on
 coarse grids, whose origins are multiples of 1/8 or 1/16 and whose inverse directions
@@ -135,13 +135,30 @@ the exit changes a record.
        go to the four lanes. These 64 nodes are 16 for each bank, four times the MSHRs of
        a bank. Both groups start at the root.
 
+``wake`` holds four nodes, one in each bank, each with one leaf child whose box every
+ray hits. Every ray is a group of its own, and ray ``n`` starts at node ``n`` mod 4, so
+that the rays of one lane all start at the node of one bank and the lanes never meet in
+the crossbar. The bench offers them one at a time with ``ROOT`` written before each, and
+with the L1 latency set long enough for every ray to miss and park before the fill.
+
+``held`` has a root with two inner children. Below the first is a node whose four leaf
+children every ray hits, and below the second a chain of 16 nodes with one inner child
+each and no leaf child. The first 16 rays, four for each lane, send four leaf records
+each, and the other 32 walk the chain and end without a leaf record. In each of four
+more groups of 64 rays the rays of one lane walk the chain, and the others miss the root's
+children and end at once.
+
 ``nearest`` runs with the distance delay at zero or one cycle and ``leaf_ready`` always
 high, so that the three distances of a ray often arrive on consecutive cycles, before
 the lane has written the first one back.
 
 The ``tags`` case also offers every tag twice in a row after its first 20 rays, in a
 random order of tags. The second ray of each pair waits in the dispatch register for
-the first to retire, and most pairs miss the root, so that the wait is short.
+the first to retire, and most pairs miss the root, so that the wait is short. Then every
+tag is offered once more in rising, falling and rising order, each ray missing the root.
+Each tag then comes back after its own retire both before and after the retire of every
+other tag, so that a retire that frees the wrong tag leaves a tag in flight for good and
+the run stops at its time limit.
 
 Clocks and resets
 -----------------
@@ -220,6 +237,17 @@ Checks
        taken at most 8 cycles after that record, which leaves margin over the registers of
        Top level, Ray dispatch (the bench measured 3)
      - shader core
+   * - in ``wake``, the rays of each lane send their first records in slot order from the
+       lowest slot, because the woken rays are picked round robin from the slot after the
+       last grant, which is the lane's last ray (Lane, Scheduler and request launch)
+     - shader core
+   * - in ``wake``, a lane sends at most one leaf record for each end-of-ray record between
+       a ray's finish and its own end-of-ray record, and three more that may already wait in
+       the top's leaf buffer and output register, because the two kinds take turns and the
+       lowest finished slot goes first (Lane, Leaf unit). A ray counts as finished 12
+       cycles after its last distance is on the port (the bench measured at most one leaf
+       record more than end-of-ray records)
+     - shader core
    * - every ray of a batch ends within 4,000 cycles plus 400 a ray and 100 a record
      - testbench
    * - an L1 request is line aligned, lies in the image, is not for a line already
@@ -253,6 +281,16 @@ Checks
      - testbench
    * - ``BIST_FAIL`` reads zero while a BIST runs, and holds the expected word after it
      - testbench
+   * - in ``held``, with ``leaf_ready`` held low, ``NODE_HITS`` reaches the case's node
+       visits, because the first rays' records take every leaf group of each lane and the
+       chain's nodes, which have no leaf children, need none (Lane, Node test feed)
+     - testbench (``random``)
+   * - in each later group of ``held``, ``NODE_HITS`` rises by at least 95% of one node
+       every 3.2 cycles over 400 cycles while one lane walks the chain alone, the node
+       test's sustained rate for nodes of one child (Node test, Latency and throughput),
+       because the feed can offer a node every second cycle (Lane, Node test feed). The
+       bench measured 0.311 to 0.312 a cycle in every lane
+     - testbench (``random``)
    * - with the L1 stalled and most node requests retried, ``NODE_FETCHES`` rises by at
        least 95% of 2.4 a cycle, every ray stays in flight, and every ray ends once the
        L1 takes requests again
@@ -305,7 +343,9 @@ sets the models' random draws (1 unless given).
      - overflow, climb, tags
      - Stack overflow and backtracking to the root, in the ``overflow`` case and then
        in every ray slot with ``climb``. Then repeated tags are offered with no gap, so
-       that a repeated tag waits in the dispatch register, every tag once.
+       that a repeated tag waits in the dispatch register, every tag once. Last, the
+       first 256 and then the first 80 rays of ``wake``, so that the last grant of each
+       lane before the wake lies in its last group of eight slots and then in its third.
    * - ``+test=workload``
      - workload
      - Every ray in the fast setting after ``CLEAR_COUNTERS``, each with the tag that has
@@ -315,7 +355,9 @@ sets the models' random draws (1 unless given).
      - workload
      - 512 rays in the harsh setting, then 256 more in the normal setting with no gap
        between rays. Then, after an ``INVALIDATE``, the ``spread`` case in the fast
-       setting with the L1 stalled (Stalled L1).
+       setting with the L1 stalled (Stalled L1). Last, the first group of the ``held``
+       case in the normal setting with ``leaf_ready`` held low until 3,000 cycles after its
+       last ray is taken, and its other groups in the fast setting.
    * - ``+test=errors``
      - directed
      - The register access rules, then unknown-tag distances on idle ports in bursts of
@@ -433,10 +475,11 @@ What is not checked
 * A fault run keeps its stuck bit in every BIST, so the clear of ``BIST_FAIL`` at the
   start of a BIST is seen only in the read while the second BIST runs.
 * The round-robin order among lanes, among a lane's ready rays and among its finished
-  rays is free at the ports, so a pick that is unfair but never starves is not seen.
-* A fault that only slows the tile, such as a lost read-ahead in the node test feed,
-  shows in ``node_visits_per_cycle`` alone, which sign-off judges as a goal and the
-  bench does not fail on. The request rate of the lanes is checked only while every
+  rays is free at the ports, so a pick that is unfair but never starves is not seen,
+  except where every ray of a lane is woken together in ``wake``.
+* A fault that only slows the tile shows in ``node_visits_per_cycle`` alone, which
+  sign-off judges as a goal and the bench does not fail on, unless it slows a lane that
+  walks the chain of ``held`` alone, as a lost read-ahead in the node test feed does. The request rate of the lanes is checked only while every
   request is retried (Stalled L1), where a node-buffer entry held too long or lost for
   good lowers it.
 * A macro access that changes no data, such as a read while the BIST or ``test_mode``
@@ -453,10 +496,10 @@ Results
 -------
 
 The twelve runs pass on the RTL of all three levels, built with Verilator 5.046 (``--binary
---timing``) and run through ``signoff run --only design,bench``. The runs take 28.1 s of
+--timing``) and run through ``signoff run --only design,bench``. The runs take 29.6 s of
 simulation together at the top, on a machine busy with other jobs. ``directed`` takes
-12.9 s, ``overflow`` 5.1 s and ``reset_sweep`` 3.2 s, and no other run takes more than
-1.9 s.
+11.6 s, ``overflow`` 9.0 s, ``random`` 2.4 s and ``reset_sweep`` 2.2 s, and no other run
+takes more than 1.1 s.
 
 .. list-table::
    :header-rows: 1
@@ -540,6 +583,26 @@ bench is at the stage given.
      - with Stalled L1, the leaves of ``climb`` and two plane rays a node in ``boxes``
      - 24 of 30
      - 19 of 20
+   * - ``isabelline_rtu``
+     - default
+     - before ``wake``, ``held`` and the last rounds of ``tags``
+     - 27 of 30
+     - 17 of 20
+   * - ``isabelline_rtu``
+     - default
+     - with ``wake``, ``held`` and the last rounds of ``tags``
+     - 30 of 30
+     - 20 of 20
+   * - ``rtu_lane``
+     - default
+     - before ``wake``, ``held`` and the last rounds of ``tags``
+     - 26 of 30
+     - 19 of 20
+   * - ``rtu_lane``
+     - default
+     - with ``wake``, ``held`` and the last rounds of ``tags``
+     - 27 of 30
+     - 20 of 20
 
 The four groups of cancelling rays in ``boxes`` came after the last of these runs. In
 the mutant simulation of its draw they catch a fault in the normalization of a near
@@ -549,16 +612,22 @@ that survived there, in the mutant simulation of the top's draw, and the mutants
 ``overflow`` run caught before are still caught with the new ``climb``, so that the top's
 draw stands at 28 of 30 and 17 of 20. Stalled
 L1 caught the node-buffer entry that was never freed after a hit and a woken ray whose
-request lost its woken flag, which left a line pinned and the tile busy. The survivors
-of the lane's two draws are these.
+request lost its woken flag, which left a line pinned and the tile busy.
 
-* The round-robin pick among a lane's ready rays (the default draw's comparison of the
-  last grant's group and its update, and the seed-2 draw's test of the same group).
-  Each still picks a ready ray whenever one is ready and an entry is free, so the
-  request rate under Stalled L1 does not change. The order among the rays of a lane is
-  free at the ports, because the records of different rays may interleave in any order
-  and the node cache answers a request alike whichever ray sends it. A bench would need
-  a model of the lane cycle by cycle to see the order in the L1 requests.
+The last rows were run with ``signoff run CONFIG --only bench,mutants`` and, at the top,
+``--only lock,design,bench,mutants``. ``wake`` catches the round-robin faults of both
+default draws, the lane's comparison of the last grant's group and its update and the
+top's comparison for another group, because every ray of a lane is woken at once and must
+be picked in slot order. Its turn check catches the top's leaf unit that never preferred
+an end-of-ray record. ``held`` catches the top's feed that made a node without leaf
+children wait for a leaf group, and, in its groups of one lane, the feed's two read-ahead
+faults, which held a lane to one node every four cycles. The last rounds of ``tags`` catch
+the top's in-flight map that cleared one tag on the retire of the tag 128 away, which left
+that tag in flight for good and stopped the run. The survivors of the lane's two draws are
+these.
+
+* The seed-2 draw's test of the last grant's group in the round-robin pick, which the
+  bench has not been run against since ``wake`` was added.
 * The NaN test of the right operand in the comparison of a returned distance with the
   ray's nearest one. That operand is the nearest distance written so far, or ``+inf``
   when there is none, and a distance is written only when the comparison finds it
@@ -584,9 +653,7 @@ of the lane's two draws are these.
 
 The seed-2 draw's control survivor wakes ray slot 33 on any wake. The ray then asks for
 its line before the fill, and the runs pass, so its records and the tile's idle state
-do not change, only the number of requests. The top's survivors are the feed's
-read-ahead and its leaf group wait, the leaf unit's turn between end-of-ray and leaf
-records (What is not checked), and the round-robin pick.
+do not change, only the number of requests.
 
 Node-cache testbench
 --------------------

@@ -99,6 +99,7 @@ module isabelline_rtu_tb;
   int unsigned case_image_lines;
   int unsigned case_groups;
   logic [63:0] group_line [GROUPS_MAX];
+  logic [31:0] ray_visits [16384];
 
   // counts since the counters were last cleared
   int unsigned rays_at_clear;
@@ -156,6 +157,8 @@ module isabelline_rtu_tb;
     .leaf_valid,
     .leaf_ready,
     .leaf_data,
+    .dist_valid,
+    .dist_data,
     .record_valid,
     .record_tag,
     .record_distance,
@@ -483,6 +486,7 @@ module isabelline_rtu_tb;
         group_line[group] = {2{32'hd7d7_d7d7}};
       $readmemh({directory, "/groups.hex"}, group_line, 0, case_groups - 1);
     end
+    $readmemh({directory, "/visits.hex"}, ray_visits, 0, case_rays - 1);
     u_l1.load({directory, "/nodes.hex"}, case_image_base, case_image_lines);
     u_shader.load(directory, case_rays, case_records);
   endtask
@@ -593,6 +597,42 @@ module isabelline_rtu_tb;
     next_case("nearest");
   endtask
 
+  // Each lane's rays park on one line in a bank of their own, with the L1 slow enough for
+  // every ray to join before the fill, and the wake makes them ready together. Each ray
+  // starts at its own root, so that it sends no request before it parks, and the last grant
+  // of each lane before the wake is its last ray (Lane, Scheduler and request launch). The
+  // first rays of the case are run, 64 or fewer for each lane.
+  task automatic woken_together(input int unsigned rays);
+    int unsigned taken_before;
+    longint unsigned limit;
+
+    load_case("wake");
+    invalidate();
+    register_write(CTRL, 1);
+    u_axi.delay_max = 0;
+    u_l1.latency_min = 20 * rays + 1000;
+    u_l1.latency_max = 20 * rays + 1000;
+    u_shader.woken_rays(0, rays);
+    for (int group = 0; group < rays; group++) begin
+      register_write(ROOT, group_line[group][63:32]);
+      taken_before = u_shader.taken;
+      u_shader.offer(group, 1);
+      limit = cycle + 1000;
+      while (u_shader.taken == taken_before && cycle < limit)
+        @(posedge clk);
+    end
+    $display("wake: the last ray was taken at cycle %0d, %0d fills so far", cycle, u_l1.fills);
+    limit = cycle + 20000;
+    while (!(u_shader.finished() && u_primitive.owes_nothing()) && cycle < limit)
+      @(posedge clk);
+    if (cycle >= limit)
+      miss($sformatf("wake: %0d of %0d rays in flight after the time limit", u_shader.in_flight, rays));
+    u_shader.woken_rays(0, 0);
+    $display("wake: after a ray finished, its lane sent at most %0d more leaf than end-of-ray records before its own",
+             u_shader.most_leaf_excess);
+    check_counters("after case wake");
+  endtask
+
   task automatic test_overflow();
     environment("normal");
     bring_up();
@@ -607,6 +647,10 @@ module isabelline_rtu_tb;
     u_shader.dispatch_bound = 0;
     $display("tags: the ray after a held one was taken at most %0d cycles after the tag retired",
              u_shader.longest_release);
+
+    // the last grant in the last group of slots and in the third
+    woken_together(256);
+    woken_together(80);
   endtask
 
   // NODE_HITS read at an axi_clk edge with the master's delays off, so that two such reads
@@ -754,6 +798,74 @@ module isabelline_rtu_tb;
     check_counters("after the stall");
   endtask
 
+  // With the leaf port held, the first rays' records take every leaf group of each lane.
+  // The other rays of the first group walk a chain of nodes without leaf children, which
+  // need no group (Lane, Node test feed), so every node visit of the group still takes place.
+  // In each later group the rays of one lane walk the chain alone, with every node cached,
+  // and the lane must test them at the node test's sustained rate, one node every 3.2
+  // cycles (Node test, Latency and throughput), less 5%.
+  task automatic held_leaf_port();
+    logic [31:0] hits;
+    logic [31:0] hits_open;
+    logic [31:0] hits_close;
+    longint unsigned open_cycle;
+    longint unsigned close_cycle;
+    longint unsigned limit;
+    int unsigned requests;
+    int unsigned duration;
+    int unsigned visits;
+    int unsigned first;
+    real rate;
+
+    load_case("held");
+    invalidate();
+    configure();
+    environment("normal");
+    clear_counters();
+    first = group_line[0][31:0];
+    visits = 0;
+    for (int ray = 0; ray < first; ray++)
+      visits += ray_visits[ray];
+    u_shader.leaf_hold = 1;
+    u_shader.offer(0, first);
+    limit = cycle + 4000;
+    while ((u_shader.next_ray < u_shader.end_ray || ray_valid) && cycle < limit)
+      @(posedge clk);
+    clocks(3000);
+    register_read(NODE_HITS, hits);
+    $display("held: %0d of the first group's %0d node visits with the leaf port held", hits, visits);
+    if (hits != visits)
+      miss($sformatf("held: NODE_HITS %0d with the leaf port held, the first group has %0d node visits", hits,
+                     visits));
+    u_shader.leaf_hold = 0;
+    limit = cycle + 20000;
+    while (!(u_shader.finished() && u_primitive.owes_nothing()) && cycle < limit)
+      @(posedge clk);
+    if (cycle >= limit)
+      miss("held: the rays did not end after the leaf port was released");
+
+    environment("fast");
+    for (int group = 1; group < case_groups; group++) begin
+      u_shader.offer(first, group_line[group][31:0]);
+      while (u_shader.next_ray < u_shader.end_ray || ray_valid)
+        @(posedge clk);
+      clocks(100);
+      sample_hits(hits_open, open_cycle, requests, duration);
+      clocks(400);
+      sample_hits(hits_close, close_cycle, requests, duration);
+      rate = real'(hits_close - hits_open) / real'(close_cycle - open_cycle);
+      $display("held: group %0d, %0d node visits in %0d cycles, %0.3f a cycle", group, hits_close - hits_open,
+               close_cycle - open_cycle, rate);
+      if (rate < 0.95 / 3.2)
+        miss($sformatf("held: group %0d, one lane tested %0.3f nodes a cycle, less than 95%% of one in 3.2",
+                       group, rate));
+      while (!(u_shader.finished() && u_primitive.owes_nothing()))
+        @(posedge clk);
+      first += group_line[group][31:0];
+    end
+    check_counters("after the held leaf port");
+  endtask
+
   task automatic test_random();
     int unsigned harsh_rays;
     int unsigned more_rays;
@@ -773,6 +885,7 @@ module isabelline_rtu_tb;
     run_rays(harsh_rays % case_rays, more_rays);
     check_counters("after more traffic");
     stalled_requests();
+    held_leaf_port();
   endtask
 
   // unknown-tag distances, counted and flagged on consecutive cycles too
