@@ -62,4 +62,27 @@ pins at a local density of up to 0.72 (in 8.64 um bins), and the tag macro, 12 u
 blocked the pins' M4 escape over 11 um of each row. The lane, whose ray-record macro is
 the same and which routes clean, keeps 2 um. The next run keeps cells 6 um back from the
 pin edge (the lane's 2 um keep-out and a placement blockage of 4 um) and puts the tag
-macros 24 um from the data pins.
+macros 24 um from the data pins (commit b2dec04).
+
+Two tries of that run stopped in detailed placement, because the blockage covered the end
+caps at the rows' ends (DPL-0033, 1,400 end caps counted outside any row). The strip now
+stops 0.27 um short of them. The third try placed and routed globally:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - keep-out 1 um, tag 12 um from the pins
+     - keep-out 2 um, strip 4 um, tag 24 um from the pins
+   * - ``7_place``, WNS at SS
+     - -0.7 ps
+     - +3.9 ps
+   * - ``10_groute`` after repair, WNS at SS, hold at SS and FF
+     - -0.5 ps, +0.4 ps, -9.8 ps
+     - -0.7 ps, +22.0 ps, +0.6 ps
+   * - overflow at global route
+     - none
+     - none
+   * - detailed route, violations after the first and second passes
+     - 31,728 and 15,562
+     - 33,415 and 15,001

@@ -192,6 +192,26 @@ and the global router's after it. DRC is the detailed router's violation count.
      - 153 after the thirteenth pass
      -
      -
+   * - ``rtu_lane``, frozen RTL, tie cells split, whole lane routed again after the ECO stage
+     - 4bec0e2
+     - ECO stage, detailed routing, final database, GDS, views and sign-off
+     - -28.1 (sign-off)
+     - -3.374 (sign-off)
+     - SS +17.7, TT -1.0, FF -23.0 ps (sign-off)
+     - 0 track units
+     - 0 after nine passes, and 0 after seven passes of the ECO route
+     - 14,788 routed
+     - 53.7%
+   * - ``rtu_node_cache``, 172.8 um wide, keep-out 1 um
+     - 4bec0e2
+     - detailed routing, stopped after eight passes
+     - -0.5 (global route)
+     - 0
+     - SS +0.4, FF -9.8 ps (global route)
+     - 0 track units
+     - 5,474 after the eighth pass
+     - 20,523 after global routing
+     - 28.8%
 
 The top's run through scan and its clock trunk with the lane's placed views, its
 global-route trials and its placement with the 87 um west strip (-60.8 ps, commit d8c1c88,
@@ -200,4 +220,5 @@ on the earlier partition views) are recorded in Top through scan and clock tree.
 The records that decided something are First synthesis, First placement, Top placement by region, Lane
 size and placed timing, Lane from placement to routing, Node cache from placement to
 detailed routing, Top through scan and clock tree (with Top on the tall node cache), Node
-cache on a tall outline, Lane rebuilt to closure and Sustained node visits per cycle.
+cache on a tall outline, Lane rebuilt to closure, Sustained node visits per cycle, Lane on
+the frozen RTL and Node cache at the crossbar's width.

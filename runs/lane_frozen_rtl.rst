@@ -1,0 +1,69 @@
+Lane on the frozen RTL
+======================
+
+The lane was built again on the frozen RTL (b55aced: the late dispatch write and the
+NODE_HITS count) with the flow of 4bec0e2, at 7 threads in a build folder of its own.
+Two flow changes came with it. The resizing stage gives each load of a constant its own
+tie cell, since one tie cell had driven 35 output buffers across the lane at up to 474 ps
+of slew. The ECO stage's detailed route now clears every signal wire and routes the lane
+again along its kept global-route guides, since a route of the touched nets alone had
+stopped three times on DRT-1231 at pins of unchanged cells beside new ones.
+
+.. code-block:: text
+
+   [INFO RSZ-0042] Inserted 46 tie TIELOx1_ASAP7_75t_L instances.
+   [INFO RSZ-0042] Inserted 32 tie TIEHIx1_ASAP7_75t_L instances.
+   eco route: wires of 80980 nets cleared
+   [INFO DRT-0199]   Number of violations = 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - WNS at SS
+     - hold at SS and FF
+     - note
+   * - ``7_place``
+     - +1.0 ps
+     - not judged
+     - 12,053 um2 of cells, 53.7% at the start
+   * - ``9_cts``
+     - -4.4 ps
+     - -4.2 and -34.9 ps
+     - 5,690 hold buffers
+   * - ``10_groute``
+     - -0.3 ps
+     - -15.9 and -42.2 ps
+     - no overflow, 451 hold buffers
+   * - ``11_route``
+     - -8.5 ps
+     - -18.7 and -44.9 ps
+     - 0 violations after 9 passes, 74 minutes
+   * - ``13_eco_route``, final
+     - -31.0 ps (TNS -3.99 ns)
+     - +17.7 and -24.1 ps
+     - 157 hold buffers and 275 delay cells; 0 violations after 7 passes, 57 minutes
+
+The whole-lane route after the ECO stage was clean, but timing at the dispatch inputs got
+worse. ``disp_data`` has 250 ps inside the lane (input budget 960 ps), and its hold is
+checked against the same reference register. The worst setup path after the ECO
+stage carries two delay cells for hold:
+
+.. code-block:: text
+
+   Startpoint: disp_data[102] (input port clocked by clk)
+   Endpoint: disp_q[102]$_DFFE_PN_
+     1363.1 v input external delay   (reference u_node_buffer.g_entry[2].node_register[386] at 403.1)
+      111.7 v hold2394/Y (HB4xp67_ASAP7_75t_R)        from hold repair after global routing
+       37.6 v hold_eco_25512011/Y (HB1xp67_ASAP7_75t_R)  from the ECO stage
+     1612.9 ^ disp_q[102]$_DFFE_PN_/CLK
+      -31.0   slack (VIOLATED)
+
+The cause is the clock tree. The reference register is a node-buffer register behind a
+clock gate, and ``disp_q`` hangs on the ungated register tree behind five delay buffers.
+At SS ``disp_q`` is clocked 41 ps before the reference (362 against 403 ps), and at FF
+72 ps after it (302 against 230 ps), so the hold repair at FF takes more than the setup
+margin at SS. The ECO stage inserts its delay cells for hold without checking setup at
+SS. The next step is to clock the port registers on the reference register's kind of
+branch, or to pick the reference from the port registers of each interface, so that hold
+at these inputs needs no delay cells.

@@ -8,14 +8,13 @@ levels: the lane partition (`rtu_lane`, placed four times), the node-cache parti
 (`rtu_node_cache`, four banks behind a 4x4 crossbar) and the top (`isabelline_rtu`), with 28
 SRAM macros.
 
-The design is not signed off. The RTL, benches, reference model and node-cache protocol
-models are complete and pass, and every level has been placed at full size. The lane has
-been routed to GDS and run through sign-off, which it misses only at its ports. The top has
-been routed to GDS on the new floorplan (a first pass). The node cache stands as high as
-the lane column, each bank row facing its lane, so that the top can route; on that outline
-the 4x4 crossbar overflows the node cache's vertical tracks at the starting utilization of
-48%, and its routing is a first pass. The project's flat timing and clock checks run and
-fail on the node cache's first pass and on the insertion limit (see below).
+The design is not signed off. The RTL is frozen (b55aced), and the benches, reference model
+and node-cache protocol models are complete and pass. The lane has been built on the frozen
+RTL to GDS and run through sign-off, which it passes but for slack at its ports. The node
+cache now takes the width that its crossbar needs (DR15): its global route has no overflow,
+and its detailed route is not clean yet. The top has been routed on the new floorplan as a
+first pass. The project's flat timing and clock checks run and fail on the node cache's
+first pass and on the insertion limit (see below).
 
 ![routed top](runs/isabelline_rtu_routed.png)
 
@@ -27,19 +26,20 @@ fail on the node cache's first pass and on the insertion limit (see below).
 | node-cache hit rate (workload) | 90 to 95% | 93.02% | 9791b6d, top bench `+test=workload` |
 | BIST, all 28 macros | at most 10,000 cycles | 1,301 cycles | 9791b6d, top bench `+test=bist` |
 | node-cache hit latency | at most 7 cycles | 7 | 46bf381, node-cache bench `+test=latency` |
-| lane cells | 48,000 (1.5 times allowed by sign-off) | 66,928 at synthesis (open) | 96b953d, runs/lane_rebuild.rst |
+| lane cells | 48,000 (1.5 times allowed by sign-off) | 67,222 at synthesis (open) | 4bec0e2, sign-off's size check, runs/lane_frozen_rtl.rst |
 | node-cache cells | 42,000 | 36,552 at synthesis | 46bf381, `make rtu_node_cache-synth` |
 | top cells, own logic | 18,000 | 10,926 at synthesis | 46bf381, `make isabelline_rtu-synth` |
-| placed WNS at SS | no worse than -63 ps | lane +0.3, node cache +1.8 (tall outline), top +30.5 (node cache views of its clock tree) | 96b953d and 144ef4f, runs/runs.rst |
+| placed WNS at SS | no worse than -63 ps | lane +1.0, node cache +3.9 (172.8 um), top +54.1 | 4bec0e2 and b2dec04, runs/runs.rst |
+| outline and starting utilization | 3:2 die; lane 54%, node cache 48% | die 596.16 by 397.44 um; lane 53.7%; node cache 28.8% (missed, DR15) | b2dec04, Specification, RTL freeze and outline |
 | mutants caught | 26 of 30 and 14 of 20 | top 30 and 20, lane 27 and 20, node cache 29 and 20 | 7aa7a9d for the top and lane (`signoff run --only bench,mutants`), 0c0674b for the node cache |
 | coverage, lines and branches | 90% | top (with the lanes and node cache) 98.9% and 98.0%, node cache alone 100% and 100% | 9f18ae5 and 46bf381, `signoff run --only coverage` |
 | clock insertion and skew | at most 595 and 100 ps | flat at SS: 520.8 to 744.8 ps, skew 224.1 ps (open); lanes' registers 521 to 628 ps, the node cache's 575 to 745 ps on its first routing pass | routed levels of 46364e1, 59f3ed5 and the node cache's first pass, Own checks, Flat timing |
 | SLVT cells | at most 35% | node cache 9.6% | runs/node_cache_backend.rst |
-| routed setup and hold slack | 0 | lane -32.8 ps setup at SS at one output, -32.6 ps hold at FF at the dispatch inputs (open); node cache on the tall outline -611.9 and -90.7 ps, its first routing pass without repair (open); top +44.9 ps setup at SS, -72.2 ps hold at FF, after a global route without repair (open) | sign-off runs of the lane of 96b953d and of 59f3ed5, runs/lane_rebuild.rst, runs/node_cache_tall.rst |
-| routing, DRC, IR drop, LVS, flat timing | clean, 3% | lane: routing, DRC and LVS pass in sign-off (96b953d); node cache: 106,982 router violations after one pass, 1,781 LVS shorts, IR 1.16% against the partition's 1%; top routed to GDS with 2,115 router violations after two passes, and a second build with repair left 153 after thirteen; flat timing -611.9 ps setup and -90.6 ps hold, inside the node cache (open) | runs/lane_rebuild.rst, runs/node_cache_tall.rst, runs/top_backend.rst |
+| routed setup and hold slack | 0 | lane -28.1 ps setup at SS at the dispatch inputs (216 endpoints) and -14.1 ps at one output, -23.0 ps hold at FF at the dispatch inputs (open); node cache on the tall outline -611.9 and -90.7 ps, its first routing pass without repair (open); top +44.9 ps setup at SS, -72.2 ps hold at FF, after a global route without repair (open) | sign-off runs of the lane of 4bec0e2 and of 59f3ed5, runs/lane_frozen_rtl.rst, runs/node_cache_tall.rst |
+| routing, DRC, IR drop, LVS, flat timing | clean, 3% | lane: routing, DRC, LVS, IR and electrical pass in sign-off (4bec0e2); node cache at 172.8 um: no overflow at global route, 5,474 router violations after eight passes of a stopped run (runs/node_cache_wide.rst); node cache: 106,982 router violations after one pass, 1,781 LVS shorts, IR 1.16% against the partition's 1%; top routed to GDS with 2,115 router violations after two passes, and a second build with repair left 153 after thirteen; flat timing -611.9 ps setup and -90.6 ps hold, inside the node cache (open) | runs/lane_frozen_rtl.rst, runs/node_cache_tall.rst, runs/top_backend.rst |
 
 Each run record in runs/ names its commit and says what was not run.
-The CI test command took 24 minutes on a clean checkout of 5d28a1a with an empty HOME, on a machine busy with routing.
+The CI test command took 26 minutes on a clean checkout of 00ca6f9 with an empty HOME, on a machine busy with routing.
 
 ## Layout of the repository
 
@@ -80,32 +80,25 @@ Debian's packages.
 
 ## Open items
 
-- The node cache's crossbar does not fit its outline. To let the top route, the node cache
-  now stands as high as the lane column (380 um), each bank row facing its lane; at the
-  starting utilization of 48% it is then 105 um wide, and the 2,048 response wires that
-  cross every horizontal cut overflow its vertical tracks (18,306 track units at global
-  route with a tenth reserved). The routed node cache is a first pass that gives the top its
-  views and GDS: 106,982 router violations after one pass and no repair with routed
-  parasitics (-611.9 ps at SS). A clean node cache needs a lower starting utilization
-  (about 25%) or shorter lanes; the requirement's 48% is kept here (Node cache on a tall
-  outline).
-- The lane, built again without the dispatch clock gate, misses sign-off only at its ports:
-  -32.8 ps setup at one output, hold at the dispatch inputs (up to -32.6 ps at FF) and the
-  slew of the constant leaf bits' buffers behind one tie cell. The ECO stage repairs the
-  first two, but its detailed route stopped on pins left without access beside new cells,
-  so the lane was finished from its routed stage (Lane rebuilt to closure). Flat, its
-  registers lie at 521 to 628 ps at SS, over the 595 ps insertion limit.
-- The top is routed on the new floorplan as a first pass: the global route without repair and
-  two passes of the detailed router leave 2,115 violations, hold misses up to 72.2 ps at FF
-  and a clock slew of 201.7 ps at the west strip's tree (Top clock tree and routing, Routed
-  top). Flat timing across the levels (``make checks-flat``) now runs to figures and fails:
-  -611.9 ps setup and -90.6 ps hold inside the node cache's first pass, and flat clock
-  insertion of 520.8 to 744.8 ps with 224.1 ps of skew at SS (Own checks, Flat timing).
-- The ECO stage after detailed routing (``make LEVEL-eco``) is part of the lane's chain; the
-  node cache and the top are still finished from their routed stage (Lane rebuilt to
-  closure).
-- The lane is 66,928 cells at synthesis, 2.8 times the estimate and above the
-  specification's 48,000. The outline is not frozen, and RTL freeze is not declared.
+- The node cache's width follows from its crossbar, so its starting utilization is 28.8%
+  against the specification's 48%, a listed miss of the floorplan check. At 48% and as
+  high as the lane column it was 105 um wide, and the crossbar overflowed its vertical
+  tracks (DR15). At 172.8 um the global route has no overflow, but the first detailed
+  route stalled at 5,474 violations after eight passes and was stopped; a second run keeps
+  cells 6 um from the data macros' pin edge (Node cache at the crossbar's width). The
+  routed node cache in use is still the tall outline's first pass.
+- The lane on the frozen RTL passes 25 sign-off checks (routing, DRC, LVS, IR, clocks,
+  electrical, gatesim, equiv, mutants) and misses slack at its ports: -28.1 ps setup at SS
+  and -23.0 ps hold at FF at the dispatch inputs, -14.1 ps at one BIST output. The dispatch
+  registers are clocked 41 ps before the port budgets' reference register at SS and 72 ps
+  after it at FF, so hold repair takes the setup margin (Lane on the frozen RTL).
+- The top is routed on the tall node cache's floorplan as a first pass (2,115 router
+  violations); a build on the wider node cache is in detailed routing. Flat timing across the
+  levels (``make checks-flat``) runs to figures and fails: -611.9 ps setup and -90.6 ps hold
+  inside the node cache's first pass, and flat clock insertion of 520.8 to 744.8 ps with
+  224.1 ps of skew at SS (Own checks, Flat timing).
+- The lane is 67,222 cells at synthesis, 2.8 times the estimate and above the
+  specification's 48,000, within sign-off's 1.5 times.
 - The workload's sustained rate is 1.008 node visits per cycle over the window in which the
   tile is full, within 1% of the node test's own ceiling of 1.015 at one box test a cycle.
   Over the whole run, with the cold start and the drain, it is 0.929 (Sustained node visits
