@@ -210,6 +210,16 @@ Results
    * - reset, scan netlist
      - the node cache's scan stage (``8_scan``)
      - pass, with ``scan_out`` unknown after reset
+   * - scan shift
+     - the routed lane of 4bec0e2 (``final``), 21 chains of 674 and 675 flops
+     - pass, 739 shift cycles
+   * - clock tree
+     - the routed lane of 4bec0e2 (``final``), extracted parasitics
+     - pass in both modes. Insertion is 298.3 to 395.1 ps with 96.8 ps of skew at SS,
+       and 215.2 to 292.0 ps with 76.7 ps at FF. 12.3% of the cells are SLVT.
+   * - reset, RTL and netlist
+     - the lane of 4bec0e2
+     - pass, no control output unknown
    * - flat timing
      - placed netlists (``7_place``), estimated parasitics, ideal clocks
      - fail, see below
