@@ -296,8 +296,7 @@ of the data macros, so no line bit crosses a macro (design review, DR8). The cro
 and the bank logic fill the 134 um west of the data macros. Each data macro has its 523
 pins on M4 along its west edge, on almost every track, and no cell is placed within 6 um
 of that edge (the 2 um keep-out and a strip of 4 um), so that the pins can turn to M3 and
-M5 there. With 1 um and the capture registers against the pins, the detailed router
-stalled at about 5,500 violations (run records, Node cache at the crossbar's width).
+M5 there.
 
 The rows were first 49.14 um high, with the node cache 198.72 um high and 200.4 um wide
 below the L1 pins, the low half facing the crossbar at 40% of the core and the high half

@@ -83,6 +83,16 @@ stops 0.27 um short of them. The third try placed and routed globally:
    * - overflow at global route
      - none
      - none
-   * - detailed route, violations after the first and second passes
-     - 31,728 and 15,562
-     - 33,415 and 15,001
+   * - detailed route, violations after the first to fourth passes
+     - 31,728, 15,562, 15,044 and 7,768
+     - 33,415, 15,001, 16,361 and 8,819
+
+The strip did not help the detailed router, so the capture registers at the pins were not
+the cause, and this run was stopped too. Both runs held back only a tenth of every track at
+global route, a setting made for the tall outline, where a fifth overflowed. The lane holds
+back the platform's quarter, and its route settings already say that a tenth left the
+detailed router far from convergence. The likely cause is that with a tenth the global
+router fills the guides up to nine tenths of the tracks in places, which leaves the
+detailed router too little room; no detailed route has shown it yet. The node cache now
+holds back a quarter, as the lane does (commit 9be697f). The strip and the tag
+macros' place are kept, since placement was no worse with them (+3.9 ps against -0.7 ps).

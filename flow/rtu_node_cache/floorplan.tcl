@@ -79,9 +79,8 @@ for {set bank 0} {$bank < 4} {incr bank} {
 }
 
 # pin side of the data macros
-# each data macro has 523 pins on M4 along its west edge, on almost every track, and the capture
-# registers placed against them left the detailed router stalled at 5,500 violations. a strip of 4 um
-# more in front of the pins keeps cells back, so the pins can turn to M3 and M5 there. it stops 0.27 um
+# each data macro has 523 pins on M4 along its west edge, on almost every track. a strip of 4 um more
+# in front of the pins keeps cells back, so the pins can turn to M3 and M5 there. it stops 0.27 um
 # short of the rows' ends, where the end caps stand
 set pin_strip 4.0
 set strip_east [expr {$data_column - $keep_out - 0.27}]

@@ -83,10 +83,12 @@ Debian's packages.
 - The node cache's width follows from its crossbar, so its starting utilization is 28.8%
   against the specification's 48%, a listed miss of the floorplan check. At 48% and as
   high as the lane column it was 105 um wide, and the crossbar overflowed its vertical
-  tracks (DR15). At 172.8 um the global route has no overflow, but the first detailed
-  route stalled at 5,474 violations after eight passes and was stopped; a second run keeps
-  cells 6 um from the data macros' pin edge (Node cache at the crossbar's width). The
-  routed node cache in use is still the tall outline's first pass.
+  tracks (DR15). At 172.8 um the global route has no overflow, but two detailed routes
+  stalled (5,474 violations after eight passes, and 8,819 after four with cells kept back
+  from the data macros' pins) and were stopped. Both held back only a tenth of the tracks at
+  global route, a setting made for the tall outline; the node cache now holds back a
+  quarter, as the lane does, and that route has not been run to its end (Node cache at the
+  crossbar's width). The routed node cache in use is still the tall outline's first pass.
 - The lane on the frozen RTL passes 25 sign-off checks (routing, DRC, LVS, IR, clocks,
   electrical, gatesim, equiv, mutants) and misses slack at its ports: -28.1 ps setup at SS
   and -23.0 ps hold at FF at the dispatch inputs, -14.1 ps at one BIST output. The dispatch
