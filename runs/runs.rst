@@ -212,6 +212,26 @@ and the global router's after it. DRC is the detailed router's violation count.
      - 5,474 after the eighth pass
      - 20,523 after global routing
      - 28.8%
+   * - ``rtu_node_cache``, 172.8 um wide, keep-out 2 um and a 4 um strip at the data pins
+     - b2dec04
+     - detailed routing, stopped after four passes
+     - -0.7 (global route)
+     - 0
+     - SS +22.0, FF +0.6 ps (global route)
+     - 0 track units
+     - 8,819 after the fourth pass
+     - 20,453 after global routing
+     - 28.8%
+   * - ``isabelline_rtu``, third build, on the wider node cache
+     - 4bec0e2
+     - detailed routing, in its tenth pass at the end of the session
+     - +6.5 (global route)
+     - 0
+     - SS +24.9, FF +7.1 ps (global route)
+     - 936 tiles on M3, 96 on M6
+     - 390 after the ninth pass
+     -
+     - 70.6% with the partitions
 
 The top's run through scan and its clock trunk with the lane's placed views, its
 global-route trials and its placement with the 87 um west strip (-60.8 ps, commit d8c1c88,

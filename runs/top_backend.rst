@@ -326,3 +326,38 @@ machine to the lane's sign-off run:
 The count settles near 150, so more passes alone will not clear it. The final stage, the
 GDS and the timing with extracted parasitics of this build were not reached, and where
 the last 153 violations lie was not read.
+
+Third build, on the node cache at the crossbar's width
+------------------------------------------------------
+
+The top was built again on commit 4bec0e2 from synthesis, with the node cache 172.8 um wide
+and the lane and node cache views of their clock-tree stages (``VIEWS_STAGE=9_cts``), at 6
+threads. The die stays 596.16 by 397.44 um, and the west strip narrows to 139 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup at SS (ps)
+     - hold (ps)
+   * - ``7_place``
+     - +54.1
+     - not judged
+   * - ``9_cts``
+     - -4.4
+     - SS +17.3, FF -3.4
+   * - ``10_groute``, after repair
+     - +6.5
+     - SS +24.9, FF +7.1
+
+The global route overflowed 936 tiles on M3 by one track each, all in tiles that overlap
+lanes 2 and 3, and 96 on M6. The detailed router, limited to twelve passes, left these
+violations after each of its first nine passes, and was in its tenth when this record was written:
+
+.. code-block:: text
+
+   16215 4339 2711 581 526 450 432 395 390
+
+Most of the first pass's violations were shorts on M6 (2,086), where the top's second set
+of M6 tracks lies half a pitch from the kit's. The final stage of this build was not
+reached.
