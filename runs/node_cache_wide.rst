@@ -96,3 +96,16 @@ router fills the guides up to nine tenths of the tracks in places, which leaves 
 detailed router too little room; no detailed route has shown it yet. The node cache now
 holds back a quarter, as the lane does (commit 9be697f). The strip and the tag
 macros' place are kept, since placement was no worse with them (+3.9 ps against -0.7 ps).
+
+With a quarter held back, the global route of the same placement (commit 9be697f) has no
+overflow either, with more room left on the layers that the crossbar uses:
+
+.. code-block:: text
+
+   M3             1827909        797240           43.61%             0 /  0 /  0
+   M5             1487434        434519           29.21%             0 /  0 /  0
+   congestion: 0 overflowed tiles in all
+   10_groute: SS worst setup slack -13.8 ps, worst hold slack 20.2 ps
+   10_groute: FF worst setup slack 69.8 ps, worst hold slack 2.5 ps
+
+Its detailed route was not run in this session.
