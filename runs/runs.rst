@@ -224,12 +224,12 @@ and the global router's after it. DRC is the detailed router's violation count.
      - 28.8%
    * - ``isabelline_rtu``, third build, on the wider node cache
      - 4bec0e2
-     - detailed routing, in its tenth pass at the end of the session
+     - detailed routing, in its eleventh pass at the end of the session
      - +6.5 (global route)
      - 0
      - SS +24.9, FF +7.1 ps (global route)
      - 936 tiles on M3, 96 on M6
-     - 390 after the ninth pass
+     - 344 after the tenth pass
      -
      - 70.6% with the partitions
 

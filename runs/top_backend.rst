@@ -352,11 +352,11 @@ threads. The die stays 596.16 by 397.44 um, and the west strip narrows to 139 um
 
 The global route overflowed 936 tiles on M3 by one track each, all in tiles that overlap
 lanes 2 and 3, and 96 on M6. The detailed router, limited to twelve passes, left these
-violations after each of its first nine passes, and was in its tenth when this record was written:
+violations after each of its first ten passes, and was in its eleventh when the session ended:
 
 .. code-block:: text
 
-   16215 4339 2711 581 526 450 432 395 390
+   16215 4339 2711 581 526 450 432 395 390 344
 
 Most of the first pass's violations were shorts on M6 (2,086), where the top's second set
 of M6 tracks lies half a pitch from the kit's. The final stage of this build was not
