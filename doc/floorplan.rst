@@ -88,11 +88,14 @@ The top places a partition exactly, without snapping, at a multiple of 1.728 um 
 and 4.32 um in y. These are the least common multiples of the site width (0.054 um)
 and the M5 and M7 track pitches (0.048 um and 0.064 um) in x, and of the row height
 (0.27 um) and the M4 track pitch (0.048 um) in y. Every partition pin on M4, M5 and M7
-then lies on a track of the top. M6's pitch of 0.064 um repeats only every 8.64 um, so an
-M6 pin of a partition on an odd step lies half a track off the kit's M6 tracks. The
-detailed router found no path into seven such pins of lanes 1 and 3 (DRT-0255), so the top
-has a second set of M6 tracks half a pitch up. The partitions' die sizes are multiples of
-the same grid, so that a stack of lanes stays on it.
+then lies on a track of the top. M6's pitch of 0.064 um meets the 4.32 um grid only every
+8.64 um, so an M6 pin of a partition on an odd step lies half a track off the kit's M6
+tracks. The detailed router found no path into seven such pins of lanes 1 and 3
+(DRT-0255). A second set of M6 tracks half a pitch up reached them, but gave 2,086 M6
+shorts in the first routing pass, since wires on the two sets stand half a pitch apart
+(run records, Top on the wider node cache). Every partition therefore stands on a
+multiple of 8.64 um in y, and the top has the kit's tracks only. The partitions' die sizes
+are multiples of the 1.728 um by 4.32 um grid.
 
 Every level keeps a core margin of 1.08 um (four rows) inside its die, and its rows
 use the site ``asap7sc7p5t``.
@@ -101,7 +104,8 @@ Outline
 -------
 
 The die is a 3:2 rectangle. Each lane faces the bank row of its number across the
-central channel, so that every wire between them crosses the channel straight. The node
+central channel, so that the wires between them cross the channel with at most one short
+turn. The node
 cache is therefore as high as the lane column, and with the strips above and below it
 sets the die's height:
 
@@ -122,7 +126,16 @@ fit when
    w_{lane} + w_{cache} + c_x + 2.16\ \mu m \le 1.5 H.
 
 Each plain channel is the widest multiple of the grid that is at most 12 um wide:
-:math:`c_x` = 10.368 um across and :math:`c_y` = 8.64 um between lanes 1 and 2. The west
+:math:`c_x` = 10.368 um across and :math:`c_y` = 8.64 um between lanes 1 and 2.
+
+The lanes' places level with the bank rows (``lane_offsets``) put lanes 1 and 3 on odd
+steps of 4.32 um. North of the middle channel the top moves each lane up, and south of it
+down, to the next multiple of 8.64 um that keeps the lanes apart: lane 0 up by 8.64 um,
+lane 1 up by 4.32 um, lane 2 in place and lane 3 down by 4.32 um. The middle channel
+becomes 12.96 um, lanes 0 and 1 and lanes 2 and 3 stand 4.32 um apart, the south strip
+below lane 3 is 7.56 um high, and lane 0 ends 3.24 um below the core's north edge. The
+node cache's ports stay level with the places facing the bank rows, so the wires of
+lanes 0, 1 and 3 turn by 8.64 or 4.32 um in the central channel. The west
 strip holds logic and is no plain channel. It takes what the die leaves over, from the
 core edge to the lanes. A strip of 11 um could not take the dispatch and leaf buffers,
 whose cells spilled across the die (run records, Top through scan and clock tree).
@@ -142,7 +155,7 @@ With the partitions at RTL freeze (lane 271.296 by 90.72 um, node cache 172.8 by
      - ``u_lane0`` at the north to ``u_lane3`` at the south, each touching the west
        strip, unmirrored, each level with its bank row
    * - middle channel
-     - between lanes 1 and 2, 8.64 um
+     - between lanes 1 and 2, 12.96 um
    * - central channel
      - between the lane column and the node cache, 10.368 um, with the clock trunk, the
        status registers and each lane's clock, reset, BIST and scan nets
@@ -151,14 +164,15 @@ With the partitions at RTL freeze (lane 271.296 by 90.72 um, node cache 172.8 by
    * - north strip
      - above the node cache, 7.56 um, the L1 pins and the L1 request registers
    * - south strip
-     - below the node cache (7.56 um) and the lane column (11.88 um): registers,
+     - below the node cache and the lane column (7.56 um): registers,
        AXI4-Lite slave, command unit, BIST controllers, reset pipeline, the clock trunk,
        and the clock, reset, AXI4-Lite and test pins within 100 um of the east edge
 
 The bank rows are 94.5 um apart and the lanes 90.72 um. The lane column stands where the
 mean of the lanes' centres meets the mean of the rows', so each lane is within 2.5 um of
-its row. The node cache places its ports to the lanes level with the lanes' own pins,
-from the lane's placed pins (Node cache). The flow stops with the width it needs when the
+its row before the top moves it onto M6's track period. The node cache places its ports to
+the lanes level with the lanes' own pins at those places, from the lane's placed pins
+(Node cache). The flow stops with the width it needs when the
 partitions do not fit. A die width can be forced for a trial run (``TOP_WIDTH``), and the
 floorplan check then fails on the aspect.
 
@@ -318,9 +332,8 @@ at the east edge. That outline could not meet the lanes at the top (Outline).
 Each ``laneI_X`` port goes on the layer of the lane's ``node_X`` pin, at the height that
 the lane's pin has in the top, with the lane's placed pins (``build/rtu_lane/4_pins.odb``)
 read in the pin stage. The lanes' places against the node cache come from one
-procedure that the top's floorplan uses too (``lane_offsets``). The top's lanes stand on
-the 4.32 um grid, and M6's tracks repeat every 8.64 um, so the M6 pins of lanes 1 and 3
-lie on the top's second set of M6 tracks (Placement grid).
+procedure that the top's floorplan uses too (``lane_offsets``), and the top then moves
+lanes 0, 1 and 3 by up to 8.64 um onto M6's track period (Placement grid, Outline).
 
 The port registers of the lanes, every flop that a ``laneI_*`` port reaches through at
 most two gates of one or two inputs (518 response and 32 request registers a lane), stand

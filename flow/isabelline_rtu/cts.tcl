@@ -193,6 +193,9 @@ proc spread {pins} {
 }
 
 # one more delay buffer in front of a tap, beside it
+# the nets between the delay buffers are routed as signal nets, on any layer and with the plain rule:
+# as clock nets each climbed to M6, and the south strip's 36 delay buffers left 709 Rect Only and 374
+# end-of-line violations on M2 after the first routing pass (Top on the tall node cache)
 proc pad {tap} {
     set block [ord::get_db_block]
     set inst [$block findInst $tap]
@@ -201,7 +204,7 @@ proc pad {tap} {
     lassign [centre_of $inst] x y
     insert_buffer -buffer_cell $::delay_buffer -load_pins [list $tap/A] -location [list $x $y] \
         -buffer_name $name -net_name ${name}_net
-    [[$inst findITerm A] getNet] setSigType CLOCK
+    [[$inst findITerm A] getNet] setSigType SIGNAL
     estimate_parasitics -placement
 }
 

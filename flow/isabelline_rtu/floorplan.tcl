@@ -15,7 +15,7 @@ set cache_height [height_of $cache]
 # the node cache, their 500 or so wires to the lanes crossed the node cache's outline and overflowed
 # 5,037 track units (Top on the tall node cache). partitions sit on a grid of 1.728 um by 4.32 um, so
 # each plain channel is the widest multiple of the grid up to 12 um: 10.368 um across and 8.64 um
-# between lanes 1 and 2
+# between lanes 1 and 2, which the lanes' steps below widen to 12.96 um
 set margin 1.08
 set keep_out 1.0
 set channel_x [expr {floor(12.0 / 1.728) * 1.728}]
@@ -41,31 +41,69 @@ initialize_floorplan -site asap7sc7p5t \
     -core_area [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]
 source $platform/openRoad/make_tracks.tcl
 
-# M6 repeats every 8.64 um and the partitions stand on steps of 4.32 um, so the M6 pins of lanes 1 and 3
-# lie half a track off the kit's M6 tracks, and the detailed router found no path into them (DRT-0255 at
-# seven pins). a second set of M6 tracks half a pitch up reaches them
-make_tracks M6 -x_offset 0.012 -x_pitch 0.048 -y_offset 0.048 -y_pitch 0.064
-
 # node cache, with the L1 pins above it
 place_partition $cache $cache_west $cache_south
 
 # lanes, stacked from north to south, each facing its bank row, with the middle channel between lanes 1
 # and 2
+# the kit's M6 tracks repeat every 0.064 um and so meet the 4.32 um grid only every 8.64 um. a lane 90.72 um
+# tall on an odd step has its M6 pins half a track off, where the detailed router found no path into seven
+# of them (DRT-0255), and a second set of M6 tracks half a pitch up gave 2,086 M6 shorts in the first
+# routing pass (Top on the wider node cache). each lane therefore stands on a multiple of 8.64 um: north of
+# the middle channel the lanes move up, south of it down, by the least that keeps them apart. the lanes'
+# wires to the node cache then turn by at most 8.64 um in the central channel
 set offsets [lane_offsets $lane_height]
+set period 8.64
+set lane_south [dict create]
+set floor_north [expr {$cache_south + [lindex $offsets 1]}]
+foreach number {1 0} {
+    set y [expr {max($cache_south + [lindex $offsets $number], $floor_north)}]
+    set y [expr {ceil($y / $period - 1e-9) * $period}]
+    dict set lane_south $number $y
+    set floor_north [expr {$y + $lane_height}]
+}
+set ceiling_south [expr {$cache_south + [lindex $offsets 2] + $lane_height}]
+foreach number {2 3} {
+    set y [expr {min($cache_south + [lindex $offsets $number], $ceiling_south - $lane_height)}]
+    set y [expr {floor($y / $period + 1e-9) * $period}]
+    dict set lane_south $number $y
+    set ceiling_south $y
+}
+if {[dict get $lane_south 0] + $lane_height > $height - $margin || [dict get $lane_south 3] < $margin} {
+    error "the lanes on steps of $period um leave the core: [dict values $lane_south]"
+}
 foreach lane $lanes {
     regexp {(\d+)$} [$lane getName] -> number
-    place_partition $lane $lane_west [expr {$cache_south + [lindex $offsets $number]}]
+    place_partition $lane $lane_west [dict get $lane_south $number]
+    puts [format "floorplan: [$lane getName] at %.2f um, %.2f um from its place facing the bank row" \
+        [dict get $lane_south $number] [expr {[dict get $lane_south $number] - $cache_south - [lindex $offsets $number]}]]
 }
 
 # the middle channel carries the west strip's wires and clock tap to the central channel, and takes no
 # logic. the placer spread 426 of the leaf arbiter's registers along it, and their tree then spanned
 # 280 to 692 ps. a soft blockage keeps global placement out and leaves it to the legalizer
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set middle_north [expr {round(($cache_south + [lindex $offsets 1]) * $dbu)}]
-set middle_south [expr {round(($cache_south + [lindex $offsets 2] + $lane_height) * $dbu)}]
+set middle_north [expr {round([dict get $lane_south 1] * $dbu)}]
+set middle_south [expr {round(([dict get $lane_south 2] + $lane_height) * $dbu)}]
 set blockage [odb::dbBlockage_create [ord::get_db_block] [expr {round($lane_west * $dbu)}] $middle_south \
     [expr {round(($lane_west + $lane_width) * $dbu)}] $middle_north]
 $blockage setSoft
+
+# the steps between lanes 0 and 1 and between lanes 2 and 3, and the sliver above lane 0, are kept from
+# global placement too. it put four status registers between lanes 2 and 3, which the tree then clocked
+# from the middle channel across a lane, 450 ps apart. they stay soft, since the legalizer found no place
+# for a repair buffer that the hard ones left there
+set slivers [list [dict get $lane_south 3] [dict get $lane_south 2] [dict get $lane_south 1] [dict get $lane_south 0] \
+    [dict get $lane_south 0] [expr {$height - $margin}]]
+foreach {lower upper} $slivers {
+    set bottom [expr {round(($lower + $lane_height) * $dbu)}]
+    set top [expr {round($upper * $dbu)}]
+    if {$top > $bottom} {
+        set blockage [odb::dbBlockage_create [ord::get_db_block] [expr {round($lane_west * $dbu)}] $bottom \
+            [expr {round(($lane_west + $lane_width) * $dbu)}] $top]
+        $blockage setSoft
+    }
+}
 
 # starting places of the top's own logic
 # the dispatch, leaf arbiter and distance broadcast feed the lanes' west edges from the west strip, the
@@ -85,7 +123,7 @@ set start_regions {
 }
 set start_box(west) [list $margin $margin [expr {$lane_west - $keep_out}] [expr {$height - $margin}]]
 set start_box(south) [list $lane_west $margin [expr {$lane_west + $lane_width + $channel_x}] \
-    [expr {$cache_south + [lindex $offsets 3] - $keep_out}]]
+    [expr {[dict get $lane_south 3] - $keep_out}]]
 set start_box(north) [list [expr {[$cache_box xMin] / double($dbu)}] [expr {[$cache_box yMax] / double($dbu) + $keep_out}] \
     [expr {$width - $margin}] [expr {$height - $margin}]]
 set start_box(channel) [list [expr {$lane_west + $lane_width + $keep_out}] $margin \
