@@ -361,3 +361,58 @@ violations after each of its first ten passes, and was in its eleventh when the 
 Most of the first pass's violations were shorts on M6 (2,086), where the top's second set
 of M6 tracks lies half a pitch from the kit's. The final stage of this build was not
 reached.
+
+Fourth build, lanes on M6's track period
+----------------------------------------
+
+The third build's first routing pass had 2,086 shorts on M6, between wires on the kit's M6
+tracks and on the second set half a pitch up that reached the M6 pins of lanes 1 and 3. Its
+first pass also left 709 Rect Only violations in the first build's report, most on the tap
+delay chains and the trunk. The fourth build (commit 51693ea, 6 threads) changes four things:
+
+* Every lane stands on a multiple of 8.64 um, where the kit's M6 tracks meet the 4.32 um
+  grid, and the second M6 track set is gone. Lane 0 moves up 8.64 um, lane 1 up 4.32 um and
+  lane 3 down 4.32 um. The middle channel widens to 12.96 um and the south strip below
+  lane 3 narrows to 7.56 um.
+* The new steps between lanes 0 and 1 and between lanes 2 and 3 take soft blockages. In a
+  trial without them the placer put four status registers between lanes 2 and 3, and the
+  tree, which clocked them from the middle channel across lane 2, put them 258 to 712 ps
+  apart. Hard blockages left a repair buffer without a legal place (DPL-0036).
+* The nets of the delay chains in front of the taps are signal nets.
+* A quarter of every track is held back at global route, as in the partitions.
+
+The lanes' views are now those of their routed final stage, and the node cache's those of
+its clock-tree stage at 172.8 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup at SS (ps)
+     - hold (ps)
+   * - ``7_place``
+     - +18.8
+     - not judged
+   * - ``9_cts``
+     - +5.6
+     - SS +16.2, FF -6.5
+   * - ``10_groute``, after repair
+     - +9.9
+     - SS +25.7, FF +1.2
+
+The trunk reaches the partitions' clock pins at 236.8 to 248.1 ps at SS, and the taps are
+padded to the partitions' mean register arrival of 566.8 ps. The global route overflowed
+105 tiles, all in the south strip under the node cache (x 488 to 498 um), where the AXI4-Lite
+slave, the node cache's BIST controller and the south tap crowd a strip 7.56 um high. With
+the clock nets still held to M6 and M7, the detailed router left these violations after
+each pass, and was stopped after the eleventh:
+
+.. code-block:: text
+
+   7235 1985 1450 391 305 272 259 226 222 217 200
+
+Shorts on M6 fell to 163 in the first pass. What was left after the seventh pass was almost
+all Rect Only, on M5 (117), M2 (66) and M4 (21), and the count fell by about five a pass.
+Every register's clock pin below the taps was routed up to M6, through a stack of vias
+over the cells, so the clock nets now take the top's own clock layers, M4 to M7, and the
+global and detailed routes were run again from the clock-tree stage.

@@ -14,7 +14,7 @@ set hold_margin 10
 # the top runs on four threads
 set_thread_count 4
 
-# the top's clock nets route on M6 and M7, and are estimated on M7, the more resistive of the two
+# the trunk is estimated on M7, the more resistive of the two layers that it takes
 set clock_wire_layer M7
 set_wire_rc -clock -layer $clock_wire_layer
 

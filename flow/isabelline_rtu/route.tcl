@@ -6,7 +6,3 @@
 # lanes 2 and 3 (Top on the tall node cache)
 set layer_adjustment 0.25
 set congestion_iterations 5
-
-# clock nets on M6 and M7, the trunk's layers
-# the router takes one layer range for all clock nets, so the trees below the taps climb to them too
-set_routing_layers -signal $signal_layers -clock M6-M7
