@@ -366,9 +366,10 @@ Fourth build, lanes on M6's track period
 ----------------------------------------
 
 The third build's first routing pass had 2,086 shorts on M6, between wires on the kit's M6
-tracks and on the second set half a pitch up that reached the M6 pins of lanes 1 and 3. Its
-first build's report also held 709 Rect Only violations, about half of them on the tap
-delay chains, the taps and the trunk. The fourth build (commit 51693ea, 6 threads) changes four things:
+tracks and on the second set half a pitch up that reached the M6 pins of lanes 1 and 3. The
+first build's report held 709 Rect Only violations, about half of them on the tap delay
+chains, the taps and the trunk. The fourth build (commit 51693ea, 6 threads) changes four
+things:
 
 * Every lane stands on a multiple of 8.64 um, where the kit's M6 tracks meet the 4.32 um
   grid, and the second M6 track set is gone. Lane 0 moves up 8.64 um, lane 1 up 4.32 um and
