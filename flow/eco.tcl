@@ -23,6 +23,7 @@ foreach corner {SS TT FF} {
 read_constraints
 source flow/$level/place.tcl
 source flow/$level/cts.tcl
+source flow/$level/route.tcl
 report_clocked_stage 12_before_eco
 report_clock_slew
 
@@ -76,6 +77,14 @@ dict for {name slow} $slow_nets {
     puts [format "eco: %d of the %d loads of %s behind clkbuf_eco_%d at (%.1f, %.1f)" \
         [llength $group] [llength $loads] $name $split $x $y]
     incr split
+}
+
+# setup inside the level
+# a level that asks for it gets setup repair by sizing and threshold swaps. new buffers need guides that
+# the routed nets lack (RSZ-0075), so rebuffering is left out
+if {[info exists eco_setup_repair] && $eco_setup_repair} {
+    repair_timing -setup -setup_margin $eco_setup_repair_margin -skip_buffering -skip_gate_cloning \
+        -skip_buffer_removal -repair_tns 100
 }
 
 # setup at the output ports

@@ -18,7 +18,7 @@ define run_stage
 endef
 
 ROUTED_STAGE_rtu_lane := 13_eco_route
-ROUTED_STAGE_rtu_node_cache := 11_route
+ROUTED_STAGE_rtu_node_cache := 13_eco_route
 ROUTED_STAGE_isabelline_rtu := 11_route
 export ROUTED_STAGE_rtu_lane ROUTED_STAGE_rtu_node_cache ROUTED_STAGE_isabelline_rtu
 
@@ -60,9 +60,9 @@ build/$(1)/10_groute.odb: build/$(1)/9_cts.odb flow/groute.tcl flow/$(1)/route.t
 build/$(1)/11_route.odb: build/$(1)/10_groute.odb flow/route.tcl
 	$$(call run_stage,$(1),route,11_route)
 
-# repair after detailed routing, in the lane's chain; the node cache and the top are finished from
-# their routed stage (ECO stage on the routed lane)
-build/$(1)/12_eco.odb: build/$(1)/11_route.odb flow/eco.tcl
+# repair after detailed routing, in the partitions' chain; the top is finished from its routed stage
+# (ECO stage on the routed lane)
+build/$(1)/12_eco.odb: build/$(1)/11_route.odb flow/eco.tcl flow/$(1)/route.tcl
 	$$(call run_stage,$(1),eco,12_eco)
 
 build/$(1)/13_eco_route.odb: build/$(1)/12_eco.odb flow/eco_route.tcl

@@ -5,3 +5,11 @@
 # crossbar's width)
 set layer_adjustment 0.25
 set congestion_iterations 30
+
+# setup after routing
+# the BIST command inputs reach the data macros' collars across the whole partition, and those registers
+# are clocked about 60 ps before the port budgets' reference, so the paths miss setup by up to 25 ps once
+# routed. sizing in the ECO stage took the worst from -25.3 to -24.3 ps, since most of the delay is the
+# wire from the input buffer
+set eco_setup_repair 1
+set eco_setup_repair_margin 10
