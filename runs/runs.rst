@@ -232,6 +232,36 @@ and the global router's after it. DRC is the detailed router's violation count.
      - 344 after the tenth pass
      -
      - 70.6% with the partitions
+   * - ``rtu_node_cache``, 172.8 um wide, a quarter of the tracks held back
+     - 9be697f
+     - routed in 13 passes, final stage and sign-off
+     - -25.3 (final), -24.8 (sign-off)
+     - -0.078
+     - SS +11.3, FF -5.1 ps (final), FF -5.3 ps (sign-off)
+     - 0 track units
+     - 0 after the last pass, sign-off's DRC clean
+     - 7,575
+     - 28.8%
+   * - ``rtu_node_cache``, the same after the ECO stage
+     - 9fa28e5
+     - ECO stage, routed again in 10 passes, final stage and part of sign-off
+     - -10.8 (final), -10.2 (sign-off)
+     - -0.029
+     - SS +16.9, FF -5.6 ps (final), FF -5.0 ps (sign-off)
+     - 0 track units
+     - 0 after the last pass
+     -
+     - 28.8%
+   * - ``isabelline_rtu``, fourth build, lanes on M6's track period
+     - 1138198
+     - detailed routing limited to five passes, final stage and GDS
+     - -100.1 (final)
+     - -0.346
+     - SS -42.0, FF -22.1 ps (final)
+     - 108 tiles in the south strip
+     - 201 after the fifth pass
+     -
+     - 70.6% with the partitions
 
 The top's run through scan and its clock trunk with the lane's placed views, its
 global-route trials and its placement with the 87 um west strip (-60.8 ps, commit d8c1c88,

@@ -73,7 +73,7 @@ Debian's packages.
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make model` | runs the Murphi models (outside CI) |
 | `make place` | synthesis, floorplan, power grid, pins and placement of every level |
-| `make LEVEL-route`, `make LEVEL-final` | scan insertion, clock tree, global and detailed routing, then the final database and GDS of one level (`FIRST_PASS=1` leaves out the repair after global routing and `ROUTE_ITERATIONS=N` stops the router after N passes, as in the node cache's first pass). The partitions' final stage reads their ECO stage (`make rtu_lane-eco`, `make rtu_node_cache-eco`), and `ROUTED_STAGE_rtu_lane=11_route` finishes a partition from detailed routing instead |
+| `make LEVEL-route`, `make LEVEL-final` | scan insertion, clock tree, global and detailed routing, then the final database and GDS of one level (`FIRST_PASS=1` leaves out the repair after global routing and `ROUTE_ITERATIONS=N` stops the router after N passes, as in the node cache's first pass). The partitions' final stage reads their ECO stage (`make rtu_lane-eco`, `make rtu_node_cache-eco`), and `ROUTED_STAGE_rtu_lane=11_route` (or `ROUTED_STAGE_rtu_node_cache`) finishes a partition from detailed routing instead |
 | `make LEVEL-views`, `make runs/LEVEL_routed.png` | a level's hand-off views, each corner in a session of its own, and the picture of its routed layout |
 | `make signoff` | every level from a clean checkout to GDS and views, partitions before the top, then `signoff run` at each level and the project's own checks (hours; outside CI) |
 | `make checks` | the project's own checks: four-state reset, scan shift, clock tree and flat timing (Project checks) |
@@ -83,12 +83,13 @@ Debian's packages.
 - The node cache's width follows from its crossbar, so its starting utilization is 28.8%
   against the specification's 48%, a listed miss of the floorplan check. At 48% and as
   high as the lane column it was 105 um wide, and the crossbar overflowed its vertical
-  tracks (DR15). At 172.8 um the global route has no overflow, but two detailed routes
-  stalled (5,474 violations after eight passes, and 8,819 after four with cells kept back
-  from the data macros' pins) and were stopped. Both held back only a tenth of the tracks at
-  global route, a setting made for the tall outline; the node cache now holds back a
-  quarter, as the lane does, and that route has not been run to its end (Node cache at the
-  crossbar's width). The routed node cache in use is still the tall outline's first pass.
+  tracks (DR15). At 172.8 um, with a quarter of the tracks held back at global route, it
+  routes clean in 13 passes, and its sign-off run passes routing, DRC, LVS, IR, power,
+  equivalence and the benches. It misses -24.8 ps of setup at SS on the BIST command
+  inputs, whose collar registers are clocked 61 ps before the port budgets' reference,
+  -9.2 ps at the busy output, -5.3 ps of hold at FF on scan inputs, and the clock-pin slew
+  limit at 55 pins (87.8 ps at TT). The ECO stage now also runs in the node cache (Node
+  cache at the crossbar's width).
 - The lane on the frozen RTL passes 25 sign-off checks (routing, DRC, LVS, IR, clocks,
   electrical, gatesim, equiv, mutants) and misses slack at its ports: -28.1 ps setup at SS
   and -23.0 ps hold at FF at the dispatch inputs, -14.1 ps at one BIST output. The dispatch
