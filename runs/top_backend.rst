@@ -417,3 +417,35 @@ all Rect Only, on M5 (117), M2 (66) and M4 (21), and the count fell by about fiv
 Every register's clock pin below the taps was routed up to M6, through a stack of vias
 over the cells, so the clock nets now take the top's own clock layers, M4 to M7, and the
 global and detailed routes were run again from the clock-tree stage.
+
+With the clock nets on M4 to M7 the first pass left 7,747 violations. For lack of time in
+the session this route was limited to five passes (``ROUTE_ITERATIONS=4``, 9 threads, 65
+minutes):
+
+.. code-block:: text
+
+   7747 1918 1274 248 201
+
+Of the 201 left, 123 are Rect Only, 72 of them on M2. Their nets are named in the router's
+report: the delay chains in front of the taps (33 on ``axi_clk_tap``'s, 18 on the south
+tap's, 21 on the central channel's) and the trunk's nets at double width (39). The pad
+stage puts every delay buffer of a tap at the tap's centre, so the legalizer abuts them,
+and each short net between two abutting buffers is patched on M2. The next build should
+space those buffers apart. The 21 shorts on M6 lie at lane 3's east pins (x 411 um), where
+the turned wires to the node cache meet them.
+
+The final stage, with the lanes' routed views and the node cache's views after its ECO
+stage, read:
+
+.. code-block:: text
+
+   final: SS worst setup slack -100.1 ps, worst hold slack -42.0 ps
+   final: TT worst setup slack 131.9 ps, worst hold slack -21.5 ps
+   final: FF worst setup slack 226.0 ps, worst hold slack -22.1 ps
+   clock slew: worst 161.6 ps over the corners loaded, at u_reset/north_rst_n$_DFF_P_/CLK
+
+The worst setup path runs from ``l1_fill_data[45]`` into the node cache through two
+``HB4xp67`` delay cells (228 ps) that hold repair put in after global routing, against the
+node cache's clock-tree views. Against the node cache's final views the same delay costs
+setup at SS. The cause inside the views was not read. The top's sign-off run was not
+started in this session.
