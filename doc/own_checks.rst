@@ -302,3 +302,35 @@ top's at 539 to 615 ps, and the node cache's at 575 to 745 ps, so its own tree (
 526 ps inside it) sets the skew. 12.1% of the cells are SLVT.
 
 The scan check of the lane and the top has not been run.
+
+Fourth build of the top
+-----------------------
+
+Flat timing and the flat clock check were run again on the top's fourth build (commit
+1138198, five routing passes), linked with the lane of commit 4bec0e2 and the node cache
+after its ECO stage (commit 9fa28e5), both routed clean. Every driver with a load carries
+parasitics. Both checks fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - worst setup slack (ps)
+     - worst hold slack (ps)
+   * - ``func``
+     - SS
+     - -161.1
+     - -3.3
+
+The worst setup path runs from ``l1_fill_data[45]`` through the two delay cells that the
+top's hold repair put in against the node cache's clock-tree views, into the fill buffer's
+beat register. Across the lanes' ports setup has 328.1 to 497.0 ps at SS and hold 102.1
+to 117.5 ps, so the lanes' interface is met. The worst hold path at SS is a scan hop from
+``scan_in[101]`` into the top's L1 request counter.
+
+The flat clock check gives ``clk`` 577.3 to 692.9 ps of insertion and 115.7 ps of skew at
+SS, against 595 ps and 100 ps, and ``axi_clk`` 592.5 to 607.7 ps. 12.6% of the cells are
+SLVT. The trunk reaches the partitions' clock pins at 236.8 to 248.1 ps, and the lane's
+own tree spans about 300 to 395 ps at SS, so the lanes set the insertion.
+

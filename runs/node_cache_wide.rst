@@ -154,3 +154,57 @@ from the tall outline are removed, which the run asks for:
 
 The DRC ran on 141 of the die's 702 windows, as sign-off draws them. The pending rows now
 hold the misses of this run, and the figures in runs/signoff.csv are this run's.
+
+ECO stage
+---------
+
+The node cache now finishes through the ECO stage, as the lane does (commit 9fa28e5). The
+stage split five clock leaf nets whose far registers were over 60 ps of slew, added 138
+buffers for slew, 85 hold buffers and 28 delay cells, and sized 16 cells for setup. Sizing
+took the worst setup path from -25.3 to -24.3 ps. Rebuffering was also tried there and
+added nothing, since new buffers on the routed nets find no guides (RSZ-0075), so it is
+left out. Every signal net was then routed again along its guides, clean after 10 passes
+(82 minutes at 4 threads beside the top's route):
+
+.. code-block:: text
+
+   20975 4753 4785 479 215 179 8 3 3 0
+   final: SS worst setup slack -10.8 ps, worst hold slack 16.9 ps
+   final: FF worst setup slack 69.0 ps, worst hold slack -5.6 ps
+   clock slew: worst 105.6 ps over the corners loaded, at u_fill.beat_data[97]$_SDFF_PN0_/CLK
+
+The new route took the BIST command paths to -10.2 ps in sign-off. A part of sign-off was
+run on this database (``--only`` lock, structure, equiv, gatesim, parasitics, electrical,
+slack, corners, clocks, exceptions, constrained, sdc, placement, grid, routing, lvs and
+record), leaving out the benches, coverage, mutants, power, IR and DRC, which passed on the
+database before the ECO stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - before the ECO stage
+     - after it
+   * - setup at SS
+     - -24.8 ps, 4 endpoints
+     - -10.2 ps, 4 endpoints
+   * - setup at the outputs
+     - -9.2 ps at ``busy``
+     - met
+   * - hold at FF
+     - -5.3 ps, 28 endpoints
+     - -5.0 ps, 12 endpoints (``l1_fill_data`` into the fill buffer)
+   * - slew over 320 ps at SS
+     - 43 pins, worst 419.7 ps
+     - one pin, 320.1 ps
+   * - clock-pin slew over 60 ps at TT
+     - 55 pins, worst 87.8 ps
+     - 30 pins, worst 99.3 ps at ``u_fill.beat_data``
+   * - LVS
+     - clean
+     - clean
+
+The fill buffer's leaf net got slower in the new route and was not split, because the ECO
+stage judges the slew before routing again. The project's scan shift check passes on the
+routed node cache before the ECO stage (14 chains), and its clock check alone gives 281.7 to
+375.9 ps of insertion and 94.3 ps of skew at SS, 185.0 to 268.6 ps at FF, and 11.9% SLVT.

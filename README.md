@@ -11,10 +11,11 @@ SRAM macros.
 The design is not signed off. The RTL is frozen (b55aced), and the benches, reference model
 and node-cache protocol models are complete and pass. The lane has been built on the frozen
 RTL to GDS and run through sign-off, which it passes but for slack at its ports. The node
-cache now takes the width that its crossbar needs (DR15): its global route has no overflow,
-and its detailed route is not clean yet. The top has been routed on the new floorplan as a
-first pass. The project's flat timing and clock checks run and fail on the node cache's
-first pass and on the insertion limit (see below).
+cache takes the width that its crossbar needs (DR15), routes clean, and passes sign-off's
+routing, DRC, LVS and IR checks; it misses a few picoseconds of slack and the clock-pin
+slew limit. The top's fourth build stands every lane on M6's track period and has been
+routed in five passes to GDS with 201 router violations left. The project's flat timing
+and clock checks run on it and fail (see below).
 
 ![routed top](runs/isabelline_rtu_routed.png)
 
@@ -33,10 +34,10 @@ first pass and on the insertion limit (see below).
 | outline and starting utilization | 3:2 die; lane 54%, node cache 48% | die 596.16 by 397.44 um; lane 53.7%; node cache 28.8% (missed, DR15) | b2dec04, Specification, RTL freeze and outline |
 | mutants caught | 26 of 30 and 14 of 20 | top 30 and 20, lane 27 and 20, node cache 29 and 20 | 7aa7a9d for the top and lane (`signoff run --only bench,mutants`), 0c0674b for the node cache |
 | coverage, lines and branches | 90% | top (with the lanes and node cache) 98.9% and 98.0%, node cache alone 100% and 100% | 9f18ae5 and 46bf381, `signoff run --only coverage` |
-| clock insertion and skew | at most 595 and 100 ps | flat at SS: 520.8 to 744.8 ps, skew 224.1 ps (open); lanes' registers 521 to 628 ps, the node cache's 575 to 745 ps on its first routing pass | routed levels of 46364e1, 59f3ed5 and the node cache's first pass, Own checks, Flat timing |
-| SLVT cells | at most 35% | node cache 9.6% | runs/node_cache_backend.rst |
-| routed setup and hold slack | 0 | lane -28.1 ps setup at SS at the dispatch inputs (216 endpoints) and -14.1 ps at one output, -23.0 ps hold at FF at the dispatch inputs (open); node cache on the tall outline -611.9 and -90.7 ps, its first routing pass without repair (open); top +44.9 ps setup at SS, -72.2 ps hold at FF, after a global route without repair (open) | sign-off runs of the lane of 4bec0e2 and of 59f3ed5, runs/lane_frozen_rtl.rst, runs/node_cache_tall.rst |
-| routing, DRC, IR drop, LVS, flat timing | clean, 3% | lane: routing, DRC, LVS, IR and electrical pass in sign-off (4bec0e2); node cache at 172.8 um: no overflow at global route, 5,474 router violations after eight passes of a stopped run (runs/node_cache_wide.rst); node cache: 106,982 router violations after one pass, 1,781 LVS shorts, IR 1.16% against the partition's 1%; top routed to GDS with 2,115 router violations after two passes, and a second build with repair left 153 after thirteen; flat timing -611.9 ps setup and -90.6 ps hold, inside the node cache (open) | runs/lane_frozen_rtl.rst, runs/node_cache_tall.rst, runs/top_backend.rst |
+| clock insertion and skew | at most 595 and 100 ps | flat at SS: 577.3 to 692.9 ps, skew 115.7 ps (open); node cache alone 281.7 to 375.9 ps (9be697f), lane alone 298.3 to 395.1 ps (4bec0e2) | top's fourth build (1138198) with the lane of 4bec0e2 and the node cache of 9fa28e5, Own checks, Fourth build of the top |
+| SLVT cells | at most 35% | flat 12.6%, node cache 11.9%, lane 12.3% | the same runs |
+| routed setup and hold slack | 0 | lane -28.1 ps setup at SS at the dispatch inputs (216 endpoints) and -14.1 ps at one output, -23.0 ps hold at FF at the dispatch inputs (open); node cache after its ECO stage -10.2 ps setup at SS on the BIST command inputs and -5.0 ps hold at FF (open); flat across the levels -161.1 ps setup at SS into the node cache's fill inputs and -3.3 ps hold (open) | sign-off runs of the lane of 4bec0e2 and the node cache of 9fa28e5, flat timing of the top's fourth build, runs/lane_frozen_rtl.rst, runs/node_cache_wide.rst |
+| routing, DRC, IR drop, LVS | clean, 3% | lane: routing, DRC, LVS, IR and electrical pass in sign-off (4bec0e2); node cache at 172.8 um: routed clean in 13 passes, routing, DRC, LVS and IR pass in sign-off (9be697f), routed clean again after the ECO stage with LVS clean (9fa28e5); top: 201 router violations after five passes of its fourth build, no sign-off run (open) | runs/lane_frozen_rtl.rst, runs/node_cache_wide.rst, runs/top_backend.rst |
 
 Each run record in runs/ names its commit and says what was not run.
 The CI test command took 26 minutes on a clean checkout of 00ca6f9 with an empty HOME, on a machine busy with routing.
@@ -85,29 +86,35 @@ Debian's packages.
   high as the lane column it was 105 um wide, and the crossbar overflowed its vertical
   tracks (DR15). At 172.8 um, with a quarter of the tracks held back at global route, it
   routes clean in 13 passes, and its sign-off run passes routing, DRC, LVS, IR, power,
-  equivalence and the benches. It misses -24.8 ps of setup at SS on the BIST command
-  inputs, whose collar registers are clocked 61 ps before the port budgets' reference,
-  -9.2 ps at the busy output, -5.3 ps of hold at FF on scan inputs, and the clock-pin slew
-  limit at 55 pins (87.8 ps at TT). The ECO stage now also runs in the node cache (Node
-  cache at the crossbar's width).
+  equivalence and the benches. The ECO stage now also runs in the node cache. After it the
+  node cache misses -10.2 ps of setup at SS on the BIST command inputs, whose collar
+  registers are clocked about 60 ps before the port budgets' reference, -5.0 ps of hold at
+  FF on the L1 fill inputs, one pin's slew limit by 0.1 ps, and the clock-pin slew limit at
+  30 pins (99.3 ps at TT). That run left out the benches, mutants, power, IR and DRC (Node
+  cache at the crossbar's width, ECO stage).
 - The lane on the frozen RTL passes 25 sign-off checks (routing, DRC, LVS, IR, clocks,
   electrical, gatesim, equiv, mutants) and misses slack at its ports: -28.1 ps setup at SS
   and -23.0 ps hold at FF at the dispatch inputs, -14.1 ps at one BIST output. The dispatch
   registers are clocked 41 ps before the port budgets' reference register at SS and 72 ps
   after it at FF, so hold repair takes the setup margin (Lane on the frozen RTL).
-- The top is routed on the tall node cache's floorplan as a first pass (2,115 router
-  violations); a build on the wider node cache is in detailed routing. Flat timing across the
-  levels (``make checks-flat``) runs to figures and fails: -611.9 ps setup and -90.6 ps hold
-  inside the node cache's first pass, and flat clock insertion of 520.8 to 744.8 ps with
-  224.1 ps of skew at SS (Own checks, Flat timing).
+- The top's fourth build (Fourth build, lanes on M6's track period) stands every lane on
+  a multiple of 8.64 um, so that every partition pin lies on the kit's M6 tracks, and its
+  first routing pass fell from 16,215 violations to 7,747. Its route was limited to five
+  passes for time and left 201 violations, 123 of them Rect Only on the taps' abutting
+  delay buffers and the trunk's double-width nets. Its final report reads -100.1 ps setup
+  at SS on the L1 fill inputs, where the repair after global routing put in delay cells
+  against the node cache's clock-tree views, and -42.0 ps hold. Flat timing across the
+  levels gives -161.1 ps setup at SS into the node cache and -3.3 ps hold, with the
+  lanes' ports met, and flat insertion of 577.3 to 692.9 ps with 115.7 ps of skew at SS
+  (Own checks, Fourth build of the top).
 - The lane is 67,222 cells at synthesis, 2.8 times the estimate and above the
   specification's 48,000, within sign-off's 1.5 times.
 - The workload's sustained rate is 1.008 node visits per cycle over the window in which the
   tile is full, within 1% of the node test's own ceiling of 1.015 at one box test a cycle.
   Over the whole run, with the cold start and the drain, it is 0.929 (Sustained node visits
   per cycle).
-- The top has no finished sign-off run. A run on the routed top passed eleven checks and
-  failed structure and crossings, both now mended, before the kernel ended it for memory
-  in its DRC windows; routing, power, IR, DRC, LVS and timing were not reached (Top through
-  scan and clock tree, Names, sign-off run and a second routing pass).
+- The top has no finished sign-off run. A run on an earlier routed top passed eleven checks
+  before the kernel ended it for memory in its DRC windows, and none was started on the
+  fourth build (Top through scan and clock tree, Names, sign-off run and a second routing
+  pass).
 - Sign-off's own runs and their misses are in signoff/pending.
