@@ -93,9 +93,9 @@ then lies on a track of the top. M6's pitch of 0.064 um meets the 4.32 um grid o
 tracks. The detailed router found no path into seven such pins of lanes 1 and 3
 (DRT-0255). A second set of M6 tracks half a pitch up reached them, but gave 2,086 M6
 shorts in the first routing pass, since wires on the two sets stand half a pitch apart
-(run records, Top on the wider node cache). Every partition therefore stands on a
-multiple of 8.64 um in y, and the top has the kit's tracks only. The partitions' die sizes
-are multiples of the 1.728 um by 4.32 um grid.
+(run records, Third build, on the node cache at the crossbar's width). Every partition
+therefore stands on a multiple of 8.64 um in y, and the top has the kit's tracks only.
+The partitions' die sizes are multiples of the 1.728 um by 4.32 um grid.
 
 Every level keeps a core margin of 1.08 um (four rows) inside its die, and its rows
 use the site ``asap7sc7p5t``.
@@ -105,9 +105,8 @@ Outline
 
 The die is a 3:2 rectangle. Each lane faces the bank row of its number across the
 central channel, so that the wires between them cross the channel with at most one short
-turn. The node
-cache is therefore as high as the lane column, and with the strips above and below it
-sets the die's height:
+turn. The node cache is therefore as high as the lane column, and with the strips above
+and below it sets the die's height:
 
 .. math::
 
@@ -135,7 +134,9 @@ lane 1 up by 4.32 um, lane 2 in place and lane 3 down by 4.32 um. The middle cha
 becomes 12.96 um, lanes 0 and 1 and lanes 2 and 3 stand 4.32 um apart, the south strip
 below lane 3 is 7.56 um high, and lane 0 ends 3.24 um below the core's north edge. The
 node cache's ports stay level with the places facing the bank rows, so the wires of
-lanes 0, 1 and 3 turn by 8.64 or 4.32 um in the central channel. The west
+lanes 0, 1 and 3 turn by 8.64 or 4.32 um in the central channel. Soft blockages keep
+global placement out of the two 4.32 um steps and the sliver above lane 0, as out of the
+middle channel. The west
 strip holds logic and is no plain channel. It takes what the die leaves over, from the
 core edge to the lanes. A strip of 11 um could not take the dispatch and leaf buffers,
 whose cells spilled across the die (run records, Top through scan and clock tree).

@@ -49,9 +49,9 @@ place_partition $cache $cache_west $cache_south
 # the kit's M6 tracks repeat every 0.064 um and so meet the 4.32 um grid only every 8.64 um. a lane 90.72 um
 # tall on an odd step has its M6 pins half a track off, where the detailed router found no path into seven
 # of them (DRT-0255), and a second set of M6 tracks half a pitch up gave 2,086 M6 shorts in the first
-# routing pass (Top on the wider node cache). each lane therefore stands on a multiple of 8.64 um: north of
-# the middle channel the lanes move up, south of it down, by the least that keeps them apart. the lanes'
-# wires to the node cache then turn by at most 8.64 um in the central channel
+# routing pass (Third build, on the node cache at the crossbar's width). each lane therefore stands on a
+# multiple of 8.64 um: north of the middle channel the lanes move up, south of it down, by the least that
+# keeps them apart. the lanes' wires to the node cache then turn by at most 8.64 um in the central channel
 set offsets [lane_offsets $lane_height]
 set period 8.64
 set lane_south [dict create]
