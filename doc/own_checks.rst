@@ -322,6 +322,10 @@ parasitics. Both checks fail.
      - SS
      - -161.1
      - -3.3
+   * - ``func``
+     - FF
+     - +177.9
+     - -19.0
 
 The worst setup path runs from ``l1_fill_data[45]`` through the two delay cells that the
 top's hold repair put in against the node cache's clock-tree views, into the fill buffer's
@@ -329,8 +333,10 @@ beat register. Across the lanes' ports setup has 328.1 to 497.0 ps at SS and hol
 to 117.5 ps, so the lanes' interface is met. The worst hold path at SS is a scan hop from
 ``scan_in[101]`` into the top's L1 request counter.
 
-The flat clock check gives ``clk`` 577.3 to 692.9 ps of insertion and 115.7 ps of skew at
-SS, against 595 ps and 100 ps, and ``axi_clk`` 592.5 to 607.7 ps. 12.6% of the cells are
+The worst hold path at FF runs from the AXI4-Lite slave's write register to
+``scan_out[98]``. The flat clock check gives ``clk`` 577.3 to 692.9 ps of insertion and
+115.7 ps of skew at SS, and 379.1 to 517.7 ps with 138.6 ps of skew at FF, against 595 ps
+and 100 ps, and ``axi_clk`` 592.5 to 607.7 ps at SS. 12.6% of the cells are
 SLVT. The trunk reaches the partitions' clock pins at 236.8 to 248.1 ps, and the lane's
 own tree spans about 300 to 395 ps at SS, so the lanes set the insertion.
 

@@ -203,8 +203,13 @@ database before the ECO stage:
    * - LVS
      - clean
      - clean
+   * - routing
+     - clean
+     - clean
 
-The fill buffer's leaf net got slower in the new route and was not split, because the ECO
+That run passed 14 checks, among them routing, LVS, equivalence, gatesim and record, and
+missed slack, clocks and electrical as in the table (58 minutes at 4 cores). The fill
+buffer's leaf net got slower in the new route and was not split, because the ECO
 stage judges the slew before routing again. The project's scan shift check passes on the
 routed node cache before the ECO stage (14 chains), and its clock check alone gives 281.7 to
 375.9 ps of insertion and 94.3 ps of skew at SS, 185.0 to 268.6 ps at FF, and 11.9% SLVT.

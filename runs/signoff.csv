@@ -19,15 +19,15 @@ rtu_lane,synth_cells,67222
 rtu_lane,timed_endpoints,58389
 rtu_lane,wire_length_um,579476
 rtu_node_cache,bench_hit_latency_cycles,7
-rtu_node_cache,cell_area_um2,7575.4
+rtu_node_cache,cell_area_um2,7597.8
 rtu_node_cache,core_area_um2,64502
 rtu_node_cache,die_area_um2,65692
 rtu_node_cache,excepted_endpoints,28
 rtu_node_cache,exceptions,4
-rtu_node_cache,hold_slack_ns,-0.005265
+rtu_node_cache,hold_slack_ns,-0.004995
 rtu_node_cache,period_ns,1.25
 rtu_node_cache,power_mw,72.14
-rtu_node_cache,setup_slack_ns,-0.02476
+rtu_node_cache,setup_slack_ns,-0.010207
 rtu_node_cache,synth_cells,36414
 rtu_node_cache,timed_endpoints,43426
-rtu_node_cache,wire_length_um,1.2042e+06
+rtu_node_cache,wire_length_um,1.2035e+06
