@@ -208,7 +208,7 @@ database before the ECO stage:
      - clean
 
 That run passed 14 checks, among them routing, LVS, equivalence, gatesim and record, and
-missed slack, clocks and electrical as in the table (58 minutes at 4 cores). The fill
+missed slack, clocks and electrical as in the table (55 minutes at 4 cores). The fill
 buffer's leaf net got slower in the new route and was not split, because the ECO
 stage judges the slew before routing again. The project's scan shift check passes on the
 routed node cache before the ECO stage (14 chains), and its clock check alone gives 281.7 to
