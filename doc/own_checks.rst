@@ -301,7 +301,7 @@ at SS, and 328.5 to 553.4 ps at FF, against the specification's 595 ps and 100 p
 top's at 539 to 615 ps, and the node cache's at 575 to 745 ps, so its own tree (356 to
 526 ps inside it) sets the skew. 12.1% of the cells are SLVT.
 
-The scan check of the lane and the top has not been run.
+The scan check of the lane and the top had not been run then.
 
 Fourth build of the top
 -----------------------
@@ -340,3 +340,7 @@ and 100 ps, and ``axi_clk`` 592.5 to 607.7 ps at SS. 12.6% of the cells are
 SLVT. The trunk reaches the partitions' clock pins at 236.8 to 248.1 ps, and the lane's
 own tree spans about 300 to 395 ps at SS, so the lanes set the insertion.
 
+The scan check of the top with both partitions passes on this build: 102 chains of 141 to
+675 flops shift as mapped in 739 cycles. The node cache's own check passes on its routed
+database before the ECO stage (14 chains), and the lane's on its routed database of commit
+4bec0e2 (Lane on the frozen RTL).
