@@ -87,7 +87,10 @@ The chain map of a level is ``build/LEVEL/scan_chains.csv``, which
 ``scripts/scan_map.tcl`` traces from the level's database (``make scan-map``). It has a
 row for each scan input, with the scan input, where its chain ends, the chain's length
 in flops, its clock, and its first and last flop. A chain that ends anywhere but at a
-scan output fails the check. At the top, a chain that enters a partition continues on
+scan output fails the check. ``make scan-map`` also joins the three maps into
+``runs/scan_chains.csv``, which is committed. Its present rows come from the lane of commit
+4bec0e2, the node cache of commit 9fa28e5 and the top's fourth build (commit 1138198).
+At the top, a chain that enters a partition continues on
 that partition's chain from its own map, and its output keeps the offset at which the
 partition's scan ports are wired to the top's (Test, Scan). The netlists are the flow's
 final netlists, or with ``CHECK_STAGE`` set, netlists written from that stage's
