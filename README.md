@@ -40,7 +40,7 @@ and clock checks run on it and fail (see below).
 | routing, DRC, IR drop, LVS | clean, 3% | lane: routing, DRC, LVS, IR and electrical pass in sign-off (4bec0e2); node cache at 172.8 um: routed clean in 13 passes, routing, DRC, LVS and IR pass in sign-off (9be697f), routed clean again after the ECO stage with LVS clean (9fa28e5); top: 201 router violations after five passes of its fourth build, no sign-off run (open) | runs/lane_frozen_rtl.rst, runs/node_cache_wide.rst, runs/top_backend.rst |
 
 Each run record in runs/ names its commit and says what was not run.
-The CI test command took 26 minutes on a clean checkout of 00ca6f9 with an empty HOME, on a machine busy with routing.
+The CI test command took 14 minutes on a clean checkout of 8a6a6ca with an empty HOME.
 
 ## Layout of the repository
 
