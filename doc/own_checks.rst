@@ -329,6 +329,10 @@ parasitics. Both checks fail.
      - FF
      - +177.9
      - -19.0
+   * - ``shift``
+     - SS
+     - +2,793.1
+     - -41.7
 
 The worst setup path runs from ``l1_fill_data[45]`` through the two delay cells that the
 top's hold repair put in against the node cache's clock-tree views, into the fill buffer's
@@ -337,7 +341,10 @@ to 117.5 ps, so the lanes' interface is met. The worst hold path at SS is a scan
 ``scan_in[101]`` into the top's L1 request counter.
 
 The worst hold path at FF runs from the AXI4-Lite slave's write register to
-``scan_out[98]``. The flat clock check gives ``clk`` 577.3 to 692.9 ps of insertion and
+``scan_out[98]``. In the shift mode the worst hold path at SS runs from ``scan_en`` into
+the AXI4-Lite slave's write register (-215.9 ps in all). The flow's hold repair holds
+``scan_en`` low by case analysis, so it does not time these paths. The flat clock check
+gives ``clk`` 577.3 to 692.9 ps of insertion and
 115.7 ps of skew at SS, and 379.1 to 517.7 ps with 138.6 ps of skew at FF, against 595 ps
 and 100 ps, and ``axi_clk`` 592.5 to 607.7 ps at SS. 12.6% of the cells are
 SLVT. The trunk reaches the partitions' clock pins at 236.8 to 248.1 ps, and the lane's
