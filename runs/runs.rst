@@ -271,4 +271,5 @@ The records that decided something are First synthesis, First placement, Top pla
 size and placed timing, Lane from placement to routing, Node cache from placement to
 detailed routing, Top through scan and clock tree (with Top on the tall node cache), Node
 cache on a tall outline, Lane rebuilt to closure, Sustained node visits per cycle, Lane on
-the frozen RTL and Node cache at the crossbar's width.
+the frozen RTL, Node cache at the crossbar's width and the top's Fourth build, lanes on
+M6's track period.
