@@ -113,9 +113,12 @@ drives faster than the larger ``BUFx24``.
 The arrivals are estimated from the placement of the top with the partitions' placed views,
 with the top's clock wires on M7.
 
-The trunk's nets have a non-default rule of double width and double spacing, and the
-top's clock nets route on M6 and M7 only. The router takes one layer range for all clock
-nets, so the trees below the taps climb to M6 and M7 as well.
+The trunk's nets have a non-default rule of double width and double spacing. The top's
+clock nets route on M4 to M7. The router takes one layer range for all clock nets, and
+with M6 and M7 alone every register's clock pin below the taps was reached by a stack of
+vias from M6, which left Rect Only violations on M2 to M5 (run records, Fourth build,
+lanes on M6's track period). The nets between the delay buffers in front of a tap are
+signal nets.
 
 Top registers
 -------------
