@@ -114,10 +114,9 @@ The arrivals are estimated from the placement of the top with the partitions' pl
 with the top's clock wires on M7.
 
 The trunk's nets have a non-default rule of double width and double spacing. The top's
-clock nets route on M4 to M7. The router takes one layer range for all clock nets, and
-with M6 and M7 alone every register's clock pin below the taps was reached by a stack of
-vias from M6, which left Rect Only violations on M2 to M5 (run records, Fourth build,
-lanes on M6's track period). The nets between the delay buffers in front of a tap are
+clock nets route on M4 to M7. The router takes one layer range for all clock nets, so
+with M6 and M7 alone the trees below the taps climbed to M6 at every register (run
+records, Fourth build, lanes on M6's track period). The nets between the delay buffers in front of a tap are
 signal nets.
 
 Top registers

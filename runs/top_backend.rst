@@ -416,7 +416,8 @@ Shorts on M6 fell to 163 in the first pass. What was left after the seventh pass
 all Rect Only, on M5 (117), M2 (66) and M4 (21), and the count fell by about five a pass.
 Every register's clock pin below the taps was routed up to M6, through a stack of vias
 over the cells, so the clock nets now take the top's own clock layers, M4 to M7, and the
-global and detailed routes were run again from the clock-tree stage.
+global and detailed routes were run again from the clock-tree stage. That did not lower
+the Rect Only count, whose causes the router's report named only once this route ended.
 
 With the clock nets on M4 to M7 the first pass left 7,747 violations. For lack of time in
 the session this route was limited to five passes (``ROUTE_ITERATIONS=4``, 9 threads, 65
