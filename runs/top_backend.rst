@@ -417,7 +417,7 @@ all Rect Only, on M5 (117), M2 (66) and M4 (21), and the count fell by about fiv
 Every register's clock pin below the taps was routed up to M6, through a stack of vias
 over the cells, so the clock nets now take the top's own clock layers, M4 to M7, and the
 global and detailed routes were run again from the clock-tree stage. That did not lower
-the Rect Only count, whose causes the router's report named only once this route ended.
+the Rect Only count. The next route's report names their nets (below).
 
 With the clock nets on M4 to M7 the first pass left 7,747 violations. For lack of time in
 the session this route was limited to five passes (``ROUTE_ITERATIONS=4``, 9 threads, 65
