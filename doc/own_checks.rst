@@ -333,6 +333,10 @@ parasitics. Both checks fail.
      - SS
      - +2,793.1
      - -41.7
+   * - ``shift``
+     - FF
+     - +4,034.2
+     - -14.0
 
 The worst setup path runs from ``l1_fill_data[45]`` through the two delay cells that the
 top's hold repair put in against the node cache's clock-tree views, into the fill buffer's
