@@ -26,8 +26,12 @@ report_stage 10_before_repair
 # all repair to the ECO stage after detailed routing, for a quick first pass: in the node cache,
 # repair_design took 45 minutes here and repair_timing ran over 40 without finishing
 if {!([info exists ::env(FIRST_PASS)] && $::env(FIRST_PASS))} {
+    # a level may ask for a wider slew margin here than at placement (groute_slew_margin)
+    if {![info exists groute_slew_margin]} {
+        set groute_slew_margin $slew_margin
+    }
     unset_case_analysis [get_ports {scan_en test_mode}]
-    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    repair_design -slew_margin $groute_slew_margin -cap_margin $cap_margin
     if {$test_ports_held} {
         set_case_analysis 0 [get_ports {scan_en test_mode}]
     }

@@ -6,3 +6,10 @@
 # lanes 2 and 3 (Top on the tall node cache)
 set layer_adjustment 0.25
 set congestion_iterations 5
+
+# repair after global routing
+# the extracted wires gave up to 1.63 times the slew that the global route's estimate gave on the long
+# nets from the lanes' outputs to the leaf return, which run about 145 um on M3 (fifth build: 236 ps
+# estimated, 384 ps extracted at lane_leaf_data[4], against the limit of 320 ps), and 1.3 times on the
+# input ports' buffers. the repair after global routing therefore aims at 60% of the limit
+set groute_slew_margin 40
