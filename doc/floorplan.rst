@@ -454,9 +454,9 @@ a buffer put in front of a scan input there took a box-tester path of the lane t
 once routed. What it leaves is repaired in the ECO stage after detailed routing, with the
 extracted wiring, by a delay cell in front of the failing loads alone, grown while setup
 keeps the same 40 ps. Both partitions run that stage, and the top is finished from its
-routed stage (ECO stage on the routed lane). In the node cache the ECO stage also repairs
-setup by sizing and threshold swaps, without new buffers, whose nets would have no guides
-on the routed database.
+routed stage (ECO stage on the routed lane). In both partitions the ECO stage also
+repairs setup by sizing and threshold swaps, without new buffers, whose nets would have no
+guides on the routed database.
 
 The clock slew limit of the specification is 60 ps at the register clock pins at TT. The
 final stage reports the worst slew at those pins over its three corners, which is the
