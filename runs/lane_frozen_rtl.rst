@@ -159,3 +159,82 @@ at the clock-tree stage adds only ``HB4xp67`` cells, without a setup margin, and
 6,000 of its 9,000 delay cells sit on scan links between registers under different clock
 gates. A setup margin for that repair, as the later stages have, or delay cells grown from
 the smallest size as in the ECO stage, would let the column sit closer to the reference.
+
+Routed with the column branch
+-----------------------------
+
+The lane was routed from that global route (``10_groute`` of the column branch's build,
+whose flow files behave as those of commit 3242b41 at the lane) with the flow of 3242b41,
+at 6 threads in a build folder of its own, and finished through the ECO stage, GDS and
+views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup at SS (ps)
+     - hold (ps)
+     - worst clock-pin slew over SS, TT and FF (ps)
+   * - ``12_before_eco`` (routed and extracted)
+     - -13.8
+     - SS -2.9, TT -7.9, FF -16.0
+     - 126.2
+   * - ``final`` after the ECO stage
+     - -12.9
+     - SS -6.5, TT -5.7, FF -3.4
+     - 89.4
+
+The detailed route converged in seven passes (57 minutes, peak 13.6 GB) and the ECO
+stage's route of every signal net in eight (62 minutes, peak 12.4 GB):
+
+.. code-block:: text
+
+   route      27605 4339 3000 64 5 5 0
+   ECO route  27688 4181 3032 80 4 3 3 0
+
+The ECO stage split 12 leaf nets of the slot table's small clock gates, each of 26
+registers behind one leaf buffer, whose registers reached 126.2 ps of clock-pin slew at SS,
+put 49 delay cells in front of hold misses and grew one output flop. After its route of
+every signal net the worst clock-pin slew is still 89.4 ps at SS, at
+``u_slot_table.g_slot[44].index_register[11]``, over the specification's 60 ps at TT. A
+small gate's registers can lie far apart in the slot table, and one leaf buffer at their
+centre then drives long leaf wires.
+
+The worst setup paths at SS run from the node buffer's delay entry into the slot table's
+state, through about 1,175 ps of logic whose weak gates drive up to 240 ps of slew
+(``AND3x1`` on 15 fF). The worst hold paths at SS are the dispatch inputs: the column's
+registers are clocked at about 339 ps at SS, 44 ps after the port budgets' reference
+register picked from the extracted arrivals (``u_slot_table.g_slot[18].index_register[17]``
+at 295.4 ps), where the clock stage's estimate had them 25 to 35 ps before the mean.
+
+A sign-off run on this database was started beside the top's and was stopped by the
+kernel for memory after its LVS check, before any timing check. The lane's sign-off and
+views of 4bec0e2 stay the lane's record.
+
+Trial: setup sizing in the ECO stage, and a route of the touched nets alone
+---------------------------------------------------------------------------
+
+A second ECO stage ran on the same ``11_route``, in a scratch folder, with two changes to
+the flow:
+
+* setup repair by sizing and threshold swaps in the ECO stage, as in the node cache
+  (``eco_setup_repair``). Before the route it found 16 failing endpoints at SS and resized
+  17 cells (6 larger, 11 to a faster threshold), which left the worst at +4.0 ps, within
+  the repair's margin of 10 ps, at ``leaf_data[14]``. This change is kept in the lane's
+  route settings.
+* the nets of the 845 unchanged cells that abut the 240 new or changed cells cleared
+  besides the touched ones (2,489 nets in all), and a detailed route of those nets alone,
+  each attempt that stops with DRT-1231 repeated with the named cell's nets cleared too.
+
+The route of the cleared nets alone left 8,264 violations after its first pass and 542
+after its second, then stopped 25 minutes in with
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_slot_table.g_slot\[45\].index_register\[13\]$_DFF_P_/SI does not have access point
+
+on a register that the ECO stage had not moved. The second attempt, with that cell's nets
+cleared too, was stopped in its second pass to leave the machine to the top's sign-off
+run and the flat checks. The flow keeps the route of every signal net after the ECO stage.
+The stop came in the router's third pass, at a pin of a net that had kept its wires; why
+that pin had no access point then was not found.
