@@ -201,9 +201,15 @@ arrivals, estimated from placement. They are estimates, because no view had a tr
 Routing
 -------
 
-Global routing holds a tenth of every track back for the detailed router, as in the node
-cache. The top crosses a partition only on M7, so every east-west wire between its regions
-runs in a channel.
+Global routing holds a quarter of every track back for the detailed router, as in the
+partitions. The top crosses a partition only on M7, so every east-west wire between its
+regions runs in a channel.
+
+The repair after global routing aims at 60% of the slew limit, where the partitions aim at
+80%. On the fifth build the extracted wires gave up to 1.63 times the slew that the global
+route's estimate gave on the nets from the lanes' leaf outputs to the leaf return, which run
+about 145 um on M3, and 1.3 times at the input ports' buffers, so that 54 pins ended over
+the limit at SS (run records, Sign-off of the fifth build).
 
 Power sources
 -------------
