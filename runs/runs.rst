@@ -282,6 +282,27 @@ and the global router's after it. DRC is the detailed router's violation count.
      - 0 after the ninth pass
      -
      - 71% with the partitions
+   * - ``rtu_lane``, routed with the column branch
+     - 3242b41
+     - detailed routing in seven passes, ECO stage and its route in eight, final stage, GDS
+       and views
+     - -12.9 (final)
+     - -0.038
+     - SS -6.5, TT -5.7, FF -3.4 ps (final)
+     - 0
+     - 0 after the eighth pass
+     -
+     -
+   * - ``isabelline_rtu``, sixth build, far registers and a wider slew margin
+     - b12097f
+     - detailed routing in eleven passes, final stage and GDS
+     - +44.2 (final)
+     - 0
+     - SS +6.8, FF +0.8 ps (final)
+     - 119 tiles in the south strip
+     - 0 after the eleventh pass
+     -
+     -
 
 The top's run through scan and its clock trunk with the lane's placed views, its
 global-route trials and its placement with the 87 um west strip (-60.8 ps, commit d8c1c88,
@@ -292,4 +313,5 @@ size and placed timing, Lane from placement to routing, Node cache from placemen
 detailed routing, Top through scan and clock tree (with Top on the tall node cache), Node
 cache on a tall outline, Lane rebuilt to closure, Sustained node visits per cycle, Lane on
 the frozen RTL, Node cache at the crossbar's width, and the top's Fourth build, lanes on
-M6's track period, and Fifth build, delay chains spread out.
+M6's track period, Fifth build, delay chains spread out, and Sixth build, far registers
+and a wider slew margin.

@@ -539,3 +539,102 @@ input without any bound across the two clocks. The exception now covers only ``c
 registers (commit 52ac003); the path then has about 1,000 ps of setup slack at SS.
 ``signoff run signoff/isabelline_rtu.toml --only constrained`` with that constraint file,
 on the same database, passed 19 of 19 items.
+
+Sixth build, far registers and a wider slew margin
+--------------------------------------------------
+
+The sixth build starts again from global placement (commit b12097f, 8 threads), since the
+narrowed false path from ``scan_in`` changed the constraint file that placement reads. The
+partitions' views are those of the fifth build. Against the fifth build it has:
+
+* the far-register rule of the clock stage (commit 908e644): 7 registers over 50 um from
+  their leaf buffer moved to copies of it;
+* the test ports free in every repair stage of the top (commit d9bd439), so that hold
+  repair times ``scan_en``;
+* the functional false path from ``scan_in`` to ``clk``'s registers only (commit 52ac003);
+* repair after global routing aimed at 60% of the slew limit in place of 80% (commit
+  b12097f). It found 481 nets over that aim and put 480 buffers on 357 of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup at SS (ps)
+     - hold (ps)
+   * - ``9_cts``
+     - +20.8
+     - SS +15.8, FF +9.0
+   * - ``10_groute``, after repair
+     - +4.6
+     - SS +31.4, FF +7.5
+   * - ``final``
+     - +44.2
+     - SS +6.8, TT +10.6, FF +0.8
+
+At the clock stage the taps' registers arrive at these times at SS, against the
+partitions' mean register arrival of 589.7 ps:
+
+.. code-block:: text
+
+   clk_tap_west           571.7 to 634.4 ps, mean 587.3 ps
+   clk_tap_south          586.5 to 607.6 ps, mean 597.0 ps
+   clk_tap_channel_north  597.6 to 623.0 ps, mean 600.7 ps
+   clk_tap_channel_south  582.7 to 593.9 ps, mean 588.8 ps
+   axi_clk_tap            595.3 to 601.2 ps, mean 598.8 ps
+
+The global route overflowed 119 tiles, again in the south strip under the node cache. The
+detailed router converged without a pass limit in eleven passes (54 minutes, peak 14.6
+GB):
+
+.. code-block:: text
+
+   7108 1405 915 32 2 1 1 1 1 1 0
+
+The final stage's report has no hold miss at any corner; the worst clock-pin slew over the
+corners loaded is 60.4 ps, at ``u_registers/rays_done[31]``. Six pins remain over the slew
+limit at SS, worst 337.6 ps at ``wire1709/A``. Four of them are the inputs of repeaters in
+the south strip, each driven by a repeater in the central channel at about 115 um of
+height, about 177 um away along the channel and the strip; their global-route estimates
+were already 254 to 291 ps, over the repair's aim, and the repair left them. The other two
+are a hold delay cell in the south strip, ``u_registers/hold2925``, and its load,
+``u_registers/_1921_``, about 57 um away in the central channel.
+
+Sign-off of the sixth build
+---------------------------
+
+``signoff run signoff/isabelline_rtu.toml -j 8`` ran on the sixth build's final database
+(commit b12097f, with the pending rows of the fifth build), beside a lane ECO route and the
+project's flat checks, and took 3 hours 44 minutes (DRC 13,369 s from the start of the run).
+
+.. code-block:: text
+
+   PASS  size, structure, equiv, design, rtl, bench, coverage, gatesim, crossings, placement,
+         mutants, grid, macros, lvs, power, parasitics, corners, ir, exceptions, constrained,
+         sdc, and slack and clocks but for their stale pending rows
+   OPEN  electrical   slew/func/SS: 6 pins over; worst wire1709/A 0.3376 ns (at most 0.32)
+                      slew/func/TT: 3 pins over; slew/func/FF: 2 pins over, worst wire1709/A 0.3257 ns
+   FAIL  drc          rule/M6.W.3: 2 of 'M6 vertical width may not be an even integer multiple of its
+                      minimum width' at (414.13, 84.37) and (413.69, 84.37); 480 of the die's 2400 windows
+   FAIL  levels       rtu_lane, rtu_node_cache: no run of its own has judged this GDS
+   ERROR record       runs/signoff.csv has no row for isabelline_rtu
+   FAIL  slack, clocks: only their pending rows of the fifth build, under which nothing fails
+
+Setup and hold are met at every corner in both modes, port skew and the clock-pin slew
+limit too, so the pending rows of the fifth build for hold, port skew and clock slew are
+removed. The six slew pins are those of the flow's final report: the extracted route gives
+the four south-strip repeaters' inputs 14 to 29% more slew than the global route's
+estimate, which had already put them over the repair's aim of 192 ps; the repair after
+global routing left them as they were, for a reason not yet found.
+
+It is the top's first sign-off run with a DRC verdict. The two markers stand in the central
+channel at the height of the south channel tap's delay chain, where the clock trunk runs.
+The trunk's rule gives M6 and M7 twice the minimum width, and the deck's M6.W.3 and M7.W.3
+bar a wire end whose width is an even multiple of the minimum. The markers lie 0.44 um
+apart at one height, likely the two ends of a short east-west M6 wire of double width; the
+net was not identified. The deck ran on a fifth of the die's windows, so
+other ends of the trunk on M6 and M7 may break the same rules. The trunk's rule is to be
+changed before the next build.
+
+The levels check asks for clean sign-off runs of the lane and the node cache on the GDS
+files that the top places, found in the top's build folder; neither partition is clean
+yet. The record check asks for a run with ``--record``, which this run was not.
