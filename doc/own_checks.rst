@@ -407,3 +407,49 @@ registers come 54 to 62 ps before the lanes' on average.
 
 The scan check of the top with both partitions passes on this build: 102 chains of 141 to
 675 flops shift as mapped in 739 cycles.
+
+Sixth build of the top
+----------------------
+
+The flat checks were run on the top's sixth build (commit b12097f, routed clean in eleven
+passes), with the same lane (4bec0e2) and node cache (after its ECO stage, 9fa28e5) as the
+fifth build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - worst setup slack (ps)
+     - worst hold slack (ps)
+   * - ``func``
+     - SS
+     - -9.1
+     - +16.0
+   * - ``func``
+     - FF
+     - +188.6
+     - -1.3
+   * - ``shift``
+     - SS
+     - +2,742.7
+     - +8.1
+   * - ``shift``
+     - FF
+     - +4,050.1
+     - -1.3
+
+The setup miss at SS is the same path inside lane 2 as on the fifth build, from its node
+buffer into its slot table (-9.1 ps, -36.4 ps in all); the lane was not rebuilt. The hold
+miss at FF is one endpoint, lane 0's reset input from the top's reset register
+``u_reset/lane_rst_n[0]`` (-1.3 ps). The shift paths from ``scan_en`` into the AXI4-Lite
+slave, -29.1 ps on the fifth build, are met, since the flow's hold repair now times them.
+Across the lanes' ports setup has at least 367.8 ps at SS, and across the node cache's
+22.4 ps (``l1_req_ready``). Hold across the lanes' ports at FF ranges from -1.3 ps (lane 0)
+to +11.1 ps.
+
+The flat clock check in the functional mode gives ``clk`` 566.7 to 682.4 ps of insertion
+with 115.7 ps of skew at SS, and 363.0 to 507.2 ps with 144.2 ps at FF, against 595 and 100
+ps; the earliest register is in the node cache and the latest in lane 1's slot table, so
+the lanes' own trees still set both figures. ``axi_clk`` spans 579.0 to 594.6 ps at SS.
+12.6% of the cells are SLVT.

@@ -13,9 +13,10 @@ and node-cache protocol models are complete and pass. The lane has been built on
 RTL to GDS and run through sign-off, which it passes but for slack at its ports. The node
 cache takes the width that its crossbar needs (DR15), routes clean, and passes sign-off's
 routing, DRC, LVS and IR checks; it misses a few picoseconds of slack and the clock-pin
-slew limit. The top's fourth build stands every lane on M6's track period and has been
-routed in five passes to GDS with 201 router violations left. The project's flat timing
-and clock checks run on it and fail (see below).
+slew limit. The top's sixth build routes clean and, with the partitions' views, meets
+setup, hold, port skew and the clock-pin slew limit in sign-off; six pins miss the slew
+limit. Its first DRC verdict finds two markers of one rule on the clock trunk's double-width
+wires. The project's flat timing and clock checks run on it and fail (see below).
 
 ![routed top](runs/isabelline_rtu_routed.png)
 
@@ -34,10 +35,10 @@ and clock checks run on it and fail (see below).
 | outline and starting utilization | 3:2 die; lane 54%, node cache 48% | die 596.16 by 397.44 um; lane 53.7%; node cache 28.8% (missed, DR15) | b2dec04, Specification, RTL freeze and outline |
 | mutants caught | 26 of 30 and 14 of 20 | top 30 and 20, lane 27 and 20, node cache 29 and 20 | 7aa7a9d for the top and lane (`signoff run --only bench,mutants`), 0c0674b for the node cache |
 | coverage, lines and branches | 90% | top (with the lanes and node cache) 98.9% and 98.0%, node cache alone 100% and 100% | 9f18ae5 and 46bf381, `signoff run --only coverage` |
-| clock insertion and skew | at most 595 and 100 ps | flat at SS: 577.3 to 692.9 ps, skew 115.7 ps (open); node cache alone 281.7 to 375.9 ps (9be697f), lane alone 298.3 to 395.1 ps (4bec0e2) | top's fourth build (1138198) with the lane of 4bec0e2 and the node cache of 9fa28e5, Own checks, Fourth build of the top |
+| clock insertion and skew | at most 595 and 100 ps | flat at SS: 566.7 to 682.4 ps, skew 115.7 ps (open); node cache alone 281.7 to 375.9 ps (9be697f), lane alone 298.3 to 395.1 ps (4bec0e2) | top's sixth build (b12097f) with the lane of 4bec0e2 and the node cache of 9fa28e5, Own checks, Sixth build of the top |
 | SLVT cells | at most 35% | flat 12.6%, node cache 11.9%, lane 12.3% | the same runs |
-| routed setup and hold slack | 0 | lane -28.1 ps setup at SS at the dispatch inputs (216 endpoints) and -14.1 ps at one output, -23.0 ps hold at FF at the dispatch inputs (open); node cache after its ECO stage -10.2 ps setup at SS on the BIST command inputs and -5.0 ps hold at FF (open); top alone with the partitions' views: setup met, -3.7 ps hold at FF at one endpoint (open); flat across the levels -9.1 ps setup at SS inside lane 2, -5.7 ps hold at FF, and -29.1 ps hold at SS in the shift mode (open) | sign-off runs of the lane of 4bec0e2, the node cache of 9fa28e5 and the top's fifth build (6d4d644), flat timing of the fifth build, runs/lane_frozen_rtl.rst, runs/node_cache_wide.rst, runs/top_backend.rst |
-| routing, DRC, IR drop, LVS | clean, 3% | lane: routing, DRC, LVS, IR and electrical pass in sign-off (4bec0e2); node cache: routed clean after its ECO stage, and its full sign-off run passes routing, DRC, LVS and IR, with 0.97% of drop (9fa28e5); top: routed clean in nine passes, routing, LVS and IR pass in sign-off, DRC not finished (open) | runs/lane_frozen_rtl.rst, runs/node_cache_wide.rst, runs/top_backend.rst |
+| routed setup and hold slack | 0 | lane -28.1 ps setup at SS at the dispatch inputs (216 endpoints) and -14.1 ps at one output, -23.0 ps hold at FF at the dispatch inputs (open); node cache after its ECO stage -10.2 ps setup at SS on the BIST command inputs and -5.0 ps hold at FF (open); top alone with the partitions' views: setup and hold met at every corner in both modes; flat across the levels -9.1 ps setup at SS inside lane 2 and -1.3 ps hold at FF at lane 0's reset input (open) | sign-off runs of the lane of 4bec0e2, the node cache of 9fa28e5 and the top's sixth build (b12097f), flat timing of the sixth build, runs/lane_frozen_rtl.rst, runs/node_cache_wide.rst, runs/top_backend.rst |
+| routing, DRC, IR drop, LVS | clean, 3% | lane: routing, DRC, LVS, IR and electrical pass in sign-off (4bec0e2); node cache: routed clean after its ECO stage, and its full sign-off run passes routing, DRC, LVS and IR, with 0.97% of drop (9fa28e5); top: routed clean in eleven passes, routing, LVS and IR pass in sign-off, DRC finds 2 M6.W.3 markers on the clock trunk in a fifth of the die's windows (open, sixth build b12097f) | runs/lane_frozen_rtl.rst, runs/node_cache_wide.rst, runs/top_backend.rst |
 
 Each run record in runs/ names its commit and says what was not run.
 The CI test command took 14 minutes on a clean checkout of 51a7511 with an empty HOME.
@@ -99,20 +100,26 @@ Debian's packages.
   after it at FF, so hold repair takes the setup margin (Lane on the frozen RTL). The
   lane's clock hook now gives the dispatch column a branch of its own, which at the clock
   tree stage takes every delay cell off the dispatch inputs (setup -0.5 ps at SS, hold
-  -19.4 ps at FF); the lane has not yet been routed with it (Clock tree with a branch for
-  the dispatch column).
-- The top's fifth build spreads the taps' delay buffers along their lines and keeps the
-  trunk's double width on M6 and M7 only, and it routes clean in nine passes. Its first
-  sign-off run (Sign-off of the fifth build) meets setup, misses hold by 3.7 ps at FF at
-  one scan hop, the slew limit at 54 pins at SS, the port skew limit by 0.4 to 4.6 ps at
-  one register, the clock-pin slew limit at 15 pins, and a crossing left without a bound by
-  a false path, now narrowed in the constraints. Its DRC windows had not finished when
-  the run was stopped, so DRC has no verdict at the top. Flat timing across the levels
-  gives -9.1 ps setup at SS inside lane 2 and -5.7 ps hold at FF, with the lanes' ports
-  met, and flat insertion of 567.4 to 686.0 ps with 118.6 ps of skew at SS, where the
-  lanes' own trees arrive about 30 ps after the rest (Own checks, Fifth build of the
-  top). The flow now times the shift paths from ``scan_en`` in its hold repair at the top
-  and gives a far register a leaf buffer of its own; the fifth build predates both.
+  -19.4 ps at FF) (Clock tree with a branch for the dispatch column).
+- The top's sixth build gives each register far from its leaf buffer a buffer of its own,
+  times the shift paths from ``scan_en`` in its hold repair, and aims its repair after
+  global routing at 60% of the slew limit. It routes clean in eleven passes. Its full
+  sign-off run (Sign-off of the sixth build) passes slack, clocks, constrained, sdc,
+  exceptions, LVS, IR and power, and misses the slew limit at six pins, worst 337.6 ps at
+  SS: four repeaters in the south strip, each about 177 um from its driver in the central
+  channel, and a hold delay cell there. DRC finds two M6.W.3 markers in the central
+  channel: the clock trunk's rule gives M6 and M7 twice the minimum width, an even multiple
+  that the deck bars at a wire's end, so the rule must change. The levels check waits for
+  clean runs of both partitions, and the record check for a run with ``--record``. Flat
+  timing across the levels gives -9.1 ps setup at SS inside lane 2 and -1.3 ps hold at FF at
+  lane 0's reset input, with the shift paths from ``scan_en`` now met, and flat insertion
+  of 566.7 to 682.4 ps with 115.7 ps of skew at SS, which the lanes' own trees set (Own
+  checks, Sixth build of the top).
+- The lane routed with the dispatch column's own branch (Routed with the column branch)
+  ends at -12.9 ps of setup at SS inside the lane and -6.5 ps of hold at SS at the dispatch
+  inputs, and its slot table's small clock gates leave 89.4 ps of clock-pin slew at SS. The
+  ECO stage now sizes gates for setup in the lane too; a route of the touched nets alone
+  after the ECO stage stopped on DRT-1231, so that stage still routes every net again.
 - The lane is 67,222 cells at synthesis, 2.8 times the estimate and above the
   specification's 48,000, within sign-off's 1.5 times.
 - The workload's sustained rate is 1.008 node visits per cycle over the window in which the
