@@ -453,3 +453,6 @@ with 115.7 ps of skew at SS, and 363.0 to 507.2 ps with 144.2 ps at FF, against 
 ps; the earliest register is in the node cache and the latest in lane 1's slot table, so
 the lanes' own trees still set both figures. ``axi_clk`` spans 579.0 to 594.6 ps at SS.
 12.6% of the cells are SLVT.
+
+The scan check of the top with both partitions passes on this build: 102 chains shift as
+mapped.
