@@ -453,10 +453,14 @@ functional ones too. After global routing it therefore keeps 40 ps of setup slac
 a buffer put in front of a scan input there took a box-tester path of the lane to -87 ps
 once routed. What it leaves is repaired in the ECO stage after detailed routing, with the
 extracted wiring, by a delay cell in front of the failing loads alone, grown while setup
-keeps the same 40 ps. Both partitions run that stage, and the top is finished from its
-routed stage (ECO stage on the routed lane). In both partitions the ECO stage also
-repairs setup by sizing and threshold swaps, without new buffers, whose nets would have no
-guides on the routed database.
+keeps the same 40 ps. Every level runs that stage (ECO stage on the routed lane). In both
+partitions the ECO stage also repairs setup by sizing and threshold swaps, without new
+buffers, whose nets would have no guides on the routed database. After it, every signal
+net is routed again along its kept guides, since a route of the touched nets alone stopped
+with ``DRT-1231`` at pins beside new cells that had no access point left. The clock nets
+keep their wires there, as the tree was balanced on them and the ECO stage has already
+cleared those that it touched: routed again, the node cache's worst clock-pin slew over
+the corners went from 93.4 ps to 105.6 ps (Node cache at the crossbar's width).
 
 The clock slew limit of the specification is 60 ps at the register clock pins at TT. The
 final stage reports the worst slew at those pins over its three corners, which is the
