@@ -459,8 +459,15 @@ buffers, whose nets would have no guides on the routed database. After it, every
 net is routed again along its kept guides, since a route of the touched nets alone stopped
 with ``DRT-1231`` at pins beside new cells that had no access point left. The clock nets
 keep their wires there, as the tree was balanced on them and the ECO stage has already
-cleared those that it touched: routed again, the node cache's worst clock-pin slew over
-the corners went from 93.4 ps to 105.6 ps (Node cache at the crossbar's width).
+cleared those that it touched.
+
+The ECO stage also mends the clock-pin slew limit. A leaf net with pins over 60 ps at the
+slowest corner gets a second buffer for the loads within 15 um of those pins. Where they
+are three quarters of the net or more, such a buffer only adds a stage: 30 of the 31 loads
+of a node-cache leaf net 94 um tall, behind a ``BUFx12f``, came out at 107.3 ps (Node
+cache at the crossbar's width). A net like that, driven by a buffer, is cut instead into
+parts at most 40 um wide and high together, by halving the longer side at the median load,
+and each part but the one nearest the buffer gets a copy of it on the same input net.
 
 The clock slew limit of the specification is 60 ps at the register clock pins at TT. The
 final stage reports the worst slew at those pins over its three corners, which is the

@@ -39,8 +39,48 @@ global_route -start_incremental
 # clock pin slew
 # a leaf net whose far registers are over the specification's 60 ps gets a second buffer for the loads
 # within 15 um of them, placed at their centre. the limit applies at the typical corner, and it is
-# met here at the slowest one loaded, about 5 ps worse
+# met here at the slowest one loaded, about 5 ps worse. where those loads are three quarters of the net
+# or more, a buffer in front of them only adds a stage: 30 of the 31 loads of a node-cache leaf net
+# 94 um tall behind a BUFx12f came out at 107.3 ps (Node cache at the crossbar's width). such a net
+# driven by a buffer is cut into parts within the leaf reach instead, and each part but the one nearest
+# the buffer gets a copy of it, on the same input net
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set leaf_reach 40.0
+
+# a leaf net's loads in parts whose box is at most the reach in width and height together, by halving
+# the longer side of the box at the median load
+proc leaf_parts {iterms reach} {
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $iterms] < 2 || $width + $height <= $reach} {
+        return [list $iterms]
+    }
+    set order [lsort -integer -indices [expr {$width >= $height ? $xs : $ys}]]
+    set half [expr {[llength $iterms] / 2}]
+    set low [lmap index [lrange $order 0 $half-1] {lindex $iterms $index}]
+    set high [lmap index [lrange $order $half end] {lindex $iterms $index}]
+    concat [leaf_parts $low $reach] [leaf_parts $high $reach]
+}
+
+proc centre_of_part {iterms} {
+    set x 0.0
+    set y 0.0
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] inst_x inst_y
+        set x [expr {$x + $inst_x / double([llength $iterms])}]
+        set y [expr {$y + $inst_y / double([llength $iterms])}]
+    }
+    list $x $y
+}
+
+set cut_nets {}
 set slow_nets [dict create]
 foreach pin [all_registers -clock_pins] {
     if {[get_property $pin slew_max] > 60.0} {
@@ -65,6 +105,44 @@ dict for {name slow} $slow_nets {
                 break
             }
         }
+    }
+    set leaf [[sta::sta_to_db_pin [get_pins -of_objects $net -filter "direction == output"]] getInst]
+    if {4 * [llength $group] >= 3 * [llength $loads] && [string match BUF* [[$leaf getMaster] getName]]} {
+        set leaf_net [[$leaf findITerm Y] getNet]
+        set input_net [[$leaf findITerm A] getNet]
+        set parts [leaf_parts [lmap load $loads {sta::sta_to_db_pin $load}] [expr {$leaf_reach * $dbu}]]
+        lassign [$leaf getLocation] leaf_x leaf_y
+        set nearest inf
+        foreach part $parts {
+            lassign [centre_of_part $part] x y
+            set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+            if {$distance < $nearest} {
+                set nearest $distance
+                set kept $part
+            }
+        }
+        foreach part $parts {
+            if {$part eq $kept} {
+                continue
+            }
+            set copy [odb::dbInst_create $block [$leaf getMaster] clkbuf_eco_$split]
+            set copy_net [odb::dbNet_create $block clknet_eco_$split]
+            $copy_net setSigType CLOCK
+            [$copy findITerm A] connect $input_net
+            [$copy findITerm Y] connect $copy_net
+            foreach iterm $part {
+                $iterm disconnect
+                $iterm connect $copy_net
+            }
+            lassign [centre_of_part $part] x y
+            $copy setLocation [expr {round($x)}] [expr {round($y)}]
+            $copy setPlacementStatus PLACED
+            puts [format "eco: %d of the %d loads of %s behind clkbuf_eco_%d, a copy of its buffer, at (%.1f, %.1f)" \
+                [llength $part] [llength $loads] $name $split [expr {$x / $dbu}] [expr {$y / $dbu}]]
+            incr split
+        }
+        lappend cut_nets $leaf_net
+        continue
     }
     if {[llength $group] == [llength $loads]} {
         puts "eco: every load of $name is near one over the clock slew limit, so the net is left as it is"
@@ -206,6 +284,10 @@ foreach inst [$block getInsts] {
             dict set touched [$net getName] $net
         }
     }
+}
+# a cut leaf net keeps its buffer and some of its loads, and the loads that left it are unchanged cells
+foreach net $cut_nets {
+    dict set touched [$net getName] $net
 }
 dict for {name net} $touched {
     set wire [$net getWire]
