@@ -237,3 +237,44 @@ pending rows, with the figures of the partial run above:
 The ECO stage judges clock slew before it routes the signal nets again. It split five leaf
 nets then, and the fill buffer's leaf net crossed the limit only in the new route, so it was
 not split. A second round of the stage on this database would see it.
+
+Second ECO round
+----------------
+
+The ECO stage and its route were run again on the same routed database (11_route of commit
+9fa28e5; the flow's changes since then leave the node cache's earlier stages as they were),
+at 6 threads beside the top's and the lane's routes.
+
+With the clock nets keeping their wires in the ECO route (commit 2f62dff), the stage made
+the same edits as before, and every other signal net was routed again, clean after nine
+passes (82 minutes):
+
+.. code-block:: text
+
+   20783 2202 1173 77 34 31 31 7 0
+   final: SS worst setup slack -12.6 ps, worst hold slack 18.1 ps
+   final: TT worst setup slack 41.2 ps, worst hold slack 5.0 ps
+   final: FF worst setup slack 68.2 ps, worst hold slack -5.7 ps
+   clock slew: worst 107.3 ps over the corners loaded, at u_fill.beat_data[97]$_SDFF_PN0_/CLK
+
+So the route of the clock nets was not the cause, and the explanation in Full sign-off after
+the ECO stage, that the fill buffer's leaf net crossed the limit only in the new route, was
+wrong. A look at the databases shows it. ``u_fill.beat_data[97]`` hangs on
+``clknet_leaf_163_clk_regs``, a leaf of 31 registers whose pins span 11.8 by 93.7 um, and
+the stage put 30 of them behind a new ``BUFx12f``, in series with the leaf's ``BUFx16f``.
+The new net was as long as the old one, behind a weaker buffer one stage later. Two other
+leaves got the same edit (30 of 31 loads each).
+
+The stage now cuts such a net instead (commit 8e1d501): where the loads near the slow pins
+are three quarters of the net or more and a buffer drives it, the loads are halved along
+the longer side of their box until each part spans at most 40 um in width and height
+together, and each part but the one nearest the buffer gets a copy of the buffer on the
+same input net. On this database that made 13 copies on the three long leaves, and left the
+two leaves with 3 slow loads each to the old edit:
+
+.. code-block:: text
+
+   eco: 15 of the 31 loads of clknet_leaf_165_clk_regs behind clkbuf_eco_0, a copy of its buffer, at (119.2, 231.9)
+   eco: 15 of the 31 loads of clknet_leaf_163_clk_regs behind clkbuf_eco_5, a copy of its buffer, at (120.7, 285.9)
+   eco: 3 of the 31 loads of clknet_leaf_154_clk_regs behind clkbuf_eco_10 at (71.1, 289.3)
+   eco: 293 cells new or changed, 567 nets routed again

@@ -75,7 +75,7 @@ Debian's packages.
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make model` | runs the Murphi models (outside CI) |
 | `make place` | synthesis, floorplan, power grid, pins and placement of every level |
-| `make LEVEL-route`, `make LEVEL-final` | scan insertion, clock tree, global and detailed routing, then the final database and GDS of one level (`FIRST_PASS=1` leaves out the repair after global routing and `ROUTE_ITERATIONS=N` stops the router after N passes, as in the node cache's first pass). The partitions' final stage reads their ECO stage (`make rtu_lane-eco`, `make rtu_node_cache-eco`), and `ROUTED_STAGE_rtu_lane=11_route` (or `ROUTED_STAGE_rtu_node_cache`) finishes a partition from detailed routing instead |
+| `make LEVEL-route`, `make LEVEL-final` | scan insertion, clock tree, global and detailed routing, then the final database and GDS of one level (`FIRST_PASS=1` leaves out the repair after global routing and `ROUTE_ITERATIONS=N` stops the router after N passes, as in the node cache's first pass). Each level's final stage reads its ECO stage (`make LEVEL-eco`), and `ROUTED_STAGE_LEVEL=11_route` (for example `ROUTED_STAGE_rtu_lane=11_route`) finishes a level from detailed routing instead |
 | `make LEVEL-views`, `make runs/LEVEL_routed.png` | a level's hand-off views, each corner in a session of its own, and the picture of its routed layout |
 | `make signoff` | every level from a clean checkout to GDS and views, partitions before the top, then `signoff run` at each level and the project's own checks (hours; outside CI) |
 | `make checks` | the project's own checks: four-state reset, scan shift, clock tree and flat timing (Project checks) |
