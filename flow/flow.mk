@@ -19,7 +19,7 @@ endef
 
 ROUTED_STAGE_rtu_lane := 13_eco_route
 ROUTED_STAGE_rtu_node_cache := 13_eco_route
-ROUTED_STAGE_isabelline_rtu := 11_route
+ROUTED_STAGE_isabelline_rtu := 13_eco_route
 export ROUTED_STAGE_rtu_lane ROUTED_STAGE_rtu_node_cache ROUTED_STAGE_isabelline_rtu
 
 define level_rules

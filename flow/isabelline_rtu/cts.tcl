@@ -479,15 +479,18 @@ proc build_clock_tree {} {
     dict set taps axi_clk_tap $registers
     puts "cts: axi_clk_tap feeds [llength $registers] registers"
 
-    # the trunk's nets route at double spacing, and at double width on M6 and M7 only
+    # the trunk's nets route at double spacing and the plain width
     # at double width on every layer, joints between a wide wire and a plain via enclosure or pin broke
     # the rectangles-only rule: 36 Rect Only violations on the trunk after five passes of the fourth
     # build, 6 on M2, 12 on M4 and 18 on M5, none on M6 or M7. that build's trunk reached the partition
-    # clock pins about 28 ps sooner than one at the plain width on every layer
+    # clock pins about 28 ps sooner than one at the plain width on every layer. at double width on M6
+    # and M7 alone, a short M6 piece of the sixth build broke M6.W.3, under which a wire's width there
+    # may not be an even multiple of the minimum; the deck also wants each via on M5 to M7 as wide as
+    # the wire across it (V5.M6.AUX.2, V6.M7.AUX.2), which only the plain width gives
     # the last hop to a partition clock pin is routed as a signal net, on any layer and with the plain
     # rule, because the M6 pins of lanes 1 and 3 lie half a track off the top's first M6 tracks
     set tap_nets [lmap tap [dict keys $taps] {string cat $tap _net}]
-    create_ndr -name clock_trunk -width {M1:M5 *1 M6:M7 *2} -spacing *2
+    create_ndr -name clock_trunk -width *1 -spacing *2
     foreach net $::trunk_nets {
         if {[string match clk_leaf_* [$net getName]]} {
             $net setSigType SIGNAL
