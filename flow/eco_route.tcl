@@ -8,10 +8,18 @@ set_layers
 
 # every signal net is routed again along its kept guides
 # a route of the touched nets alone stopped with DRT-1231 at pins of unchanged cells beside new cells,
-# on different pins in each of three attempts
+# on different pins in each of three attempts. the clock nets keep their wires, since the tree was
+# balanced on them and the ECO stage has already cleared the ones that it touched. routed again, the
+# node cache's fill buffer leaf came out at 105.6 ps of clock-pin slew over the corners loaded, against
+# 93.4 ps at the worst pin before the ECO stage (Node cache at the crossbar's width)
 set cleared 0
+set kept 0
 foreach net [[ord::get_db_block] getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {[$net getSigType] eq "CLOCK"} {
+        incr kept
         continue
     }
     set wire [$net getWire]
@@ -20,7 +28,7 @@ foreach net [[ord::get_db_block] getNets] {
         incr cleared
     }
 }
-puts "eco route: wires of $cleared nets cleared"
+puts "eco route: wires of $cleared nets cleared, $kept clock nets kept"
 set route_args {}
 if {[info exists ::env(ROUTE_ITERATIONS)]} {
     set route_args [list -droute_end_iter $::env(ROUTE_ITERATIONS)]
