@@ -113,9 +113,12 @@ drives faster than the larger ``BUFx24``.
 The arrivals are estimated from the placement of the top with the partitions' placed views,
 with the top's clock wires on M7.
 
-The trunk's nets have a non-default rule of double spacing on every layer and double
-width on M6 and M7. At double width on every layer, the joints between wide wires and
-plain vias or pins broke the rectangles-only rule of M2 to M5. The top's clock nets route
+The trunk's nets have a non-default rule of double spacing at the plain width. At double
+width on every layer, the joints between wide wires and plain vias or pins broke the
+rectangles-only rule of M2 to M5. At double width on M6 and M7 alone, a short M6 piece
+broke M6.W.3, under which a wire's width on M6 or M7 may not be an even multiple of the
+minimum (Sign-off of the sixth build), and the deck also wants each via from M5 to M7 as
+wide as the wire that it lands on. The top's clock nets route
 on M4 to M7. The router takes one layer range for all clock nets, so with M6 and M7 alone
 the trees below the taps climbed to M6 at every register (run records, Fourth build, lanes
 on M6's track period). The delay buffers in front of a tap stand evenly spaced on the line
@@ -209,7 +212,11 @@ The repair after global routing aims at 60% of the slew limit, where the partiti
 80%. On the fifth build the extracted wires gave up to 1.63 times the slew that the global
 route's estimate gave on the nets from the lanes' leaf outputs to the leaf return, which run
 about 145 um on M3, and 1.3 times at the input ports' buffers, so that 54 pins ended over
-the limit at SS (run records, Sign-off of the fifth build).
+the limit at SS (run records, Sign-off of the fifth build). At 60%, six pins were still
+over it on the sixth build, four of them repeaters in the south strip about 177 um from
+their drivers in the central channel (run records, Sign-off of the sixth build). The top
+therefore finishes through the ECO stage, as the partitions do, whose repair reads the
+extracted wires.
 
 Power sources
 -------------
