@@ -202,8 +202,19 @@ foreach entry $output_paths {
 # the hold margin is the flow's own, and every corner loaded is repaired. a partition's functional mode
 # holds the test ports by case analysis, under which repair_design leaves their nets alone, so the case
 # is lifted for this repair: the clock-gate clones on scan_en had slews of 408 ps
+# a net whose pins the setup repair moved has global routes that no longer reach them, and
+# repair_design then stops with RSZ-0074 (the lane's ECO stage after its clock clusters). the changed
+# nets are then routed globally again and the repair runs once more
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin 10 -cap_margin 10
+if {[catch {repair_design -slew_margin 10 -cap_margin 10} message]} {
+    if {![string match *RSZ-0074* $message]} {
+        error $message
+    }
+    puts "eco: repair_design stopped with $message, so the changed nets are routed globally again"
+    global_route -end_incremental -allow_congestion
+    global_route -start_incremental
+    repair_design -slew_margin 10 -cap_margin 10
+}
 if {$test_ports_held} {
     set_case_analysis 0 [get_ports {scan_en test_mode}]
 }

@@ -638,3 +638,57 @@ changed before the next build.
 The levels check asks for clean sign-off runs of the lane and the node cache on the GDS
 files that the top places, found in the top's build folder; neither partition is clean
 yet. The record check asks for a run with ``--record``, which this run was not.
+
+Seventh build, the trunk at the plain width and an ECO stage
+------------------------------------------------------------
+
+The seventh build starts again from the clock tree, on the sixth build's placed scan
+database (8 threads, beside the node cache's second ECO round and the lane's route). The
+partitions' views are still those of the fifth build. Against the sixth build it has:
+
+* the trunk's rule at double spacing and the plain width on every layer (commit 18b3edd),
+  for the two M6.W.3 markers;
+* the ECO stage after detailed routing, as in the partitions (commit 18b3edd), for the six
+  slew pins, with its route keeping the clock nets' wires (commit 2f62dff). Its database
+  is bit for bit the one that the ECO stage of commit 8e1d501 gives, which was run again
+  from the same routed database to check that its cut of long leaf nets leaves the top as
+  it was.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup at SS (ps)
+     - hold (ps)
+   * - ``9_cts``
+     - +20.8
+     - SS +15.8, FF +9.0
+   * - ``10_groute``, after repair
+     - +4.5
+     - SS +31.4, FF +7.5
+   * - ``11_route``, extracted (the ECO stage's first report)
+     - +44.2
+     - SS +6.8, TT +10.5, FF +0.7
+   * - ``final``, after the ECO stage
+     - +47.9
+     - SS +27.2, TT +15.9, FF +7.1
+
+The global route again overflowed 119 tiles in the south strip. The detailed router
+converged in eleven passes (74 minutes beside the other two runs):
+
+.. code-block:: text
+
+   7107 1408 918 32 2 1 1 1 1 1 0
+
+The ECO stage found 9 nets over the slew aim and put 7 buffers on 8 of them, put 8 of the
+29 loads of ``clknet_leaf_4_clk_tap_south_net`` behind a second buffer for clock-pin slew,
+and added 94 hold buffers for the flow's 10 ps hold margin; 104 cells were new or changed.
+Its route cleared 17,603 signal nets, kept the 183 clock nets, and converged in fifteen
+passes (88 minutes):
+
+.. code-block:: text
+
+   7601 1416 949 30 2 2 1 1 1 1 1 1 1 2 0
+
+The final report's worst clock-pin slew over the corners loaded is 62.1 ps, at
+``u_node_cache_bist/second``, against 60 ps at TT.
