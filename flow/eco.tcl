@@ -161,12 +161,8 @@ dict for {name slow} $slow_nets {
 # a level that asks for it gets setup repair by sizing and threshold swaps. new buffers need guides that
 # the routed nets lack (RSZ-0075), so rebuffering is left out
 if {[info exists eco_setup_repair] && $eco_setup_repair} {
-    set pin_args {}
-    if {[info exists ::env(ECO_KEEP_PINS)]} {
-        set pin_args -skip_pin_swap
-    }
     repair_timing -setup -setup_margin $eco_setup_repair_margin -skip_buffering -skip_gate_cloning \
-        -skip_buffer_removal -repair_tns 100 {*}$pin_args
+        -skip_buffer_removal -repair_tns 100
 }
 
 # setup at the output ports
@@ -206,19 +202,22 @@ foreach entry $output_paths {
 # the hold margin is the flow's own, and every corner loaded is repaired. a partition's functional mode
 # holds the test ports by case analysis, under which repair_design leaves their nets alone, so the case
 # is lifted for this repair: the clock-gate clones on scan_en had slews of 408 ps
-# after the setup repair swapped the pins of a gate, repair_design stopped with RSZ-0074 on the net of
-# one of its inputs, whose global route reached one of its ten pins, and it stopped there again after
-# the changed nets were routed globally anew (the lane's ECO stage after its clock clusters). the stage
-# then runs again in a session of its own, with the setup repair leaving pins as they are
+# repair_design stopped with RSZ-0074 on a net of the lane whose global route reached one of its ten
+# pins, with the setup repair's pin swaps and without them, and after the changed nets were routed
+# globally again (ECO stage of the lane after its clock clusters). every net is then routed globally
+# anew and the repair runs once more. the ECO route clears every signal net's wires anyway
 unset_case_analysis [get_ports {scan_en test_mode}]
 if {[catch {repair_design -slew_margin 10 -cap_margin 10} message]} {
-    if {![string match *RSZ-0074* $message] || [info exists ::env(ECO_KEEP_PINS)]} {
+    if {![string match *RSZ-0074* $message]} {
         error $message
     }
-    puts "eco: repair_design stopped with $message, so the stage runs again without pin swaps"
-    set ::env(ECO_KEEP_PINS) 1
-    exec [info nameofexecutable] -no_init -exit flow/eco.tcl >@ stdout 2>@ stderr
-    exit
+    puts "eco: repair_design stopped with $message, so every net is routed globally anew"
+    global_route -end_incremental -allow_congestion
+    set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+    global_route -congestion_iterations $congestion_iterations -allow_congestion \
+        -congestion_report_file $build/reports/congestion_eco_full.rpt
+    global_route -start_incremental
+    repair_design -slew_margin 10 -cap_margin 10
 }
 if {$test_ports_held} {
     set_case_analysis 0 [get_ports {scan_en test_mode}]
