@@ -202,28 +202,8 @@ foreach entry $output_paths {
 # the hold margin is the flow's own, and every corner loaded is repaired. a partition's functional mode
 # holds the test ports by case analysis, under which repair_design leaves their nets alone, so the case
 # is lifted for this repair: the clock-gate clones on scan_en had slews of 408 ps
-# repair_design stopped with RSZ-0074 on a net of the lane whose global route reached one of its ten
-# pins, with the setup repair's pin swaps and without them, after the changed nets were routed globally
-# again, and after every net was (ECO stage of the lane after its clock clusters). such a net, named in
-# the stage's log (flow.mk), is left as it is, and the repair runs again, at most ten times
 unset_case_analysis [get_ports {scan_en test_mode}]
-set untouched {}
-while {[catch {repair_design -slew_margin 10 -cap_margin 10} message]} {
-    set log [open $build/12_eco.log]
-    set text [read $log]
-    close $log
-    set nets [regexp -all -inline {RSZ-0074\] Failed to build tree from global routes for pin '[^']*' and net '([^']+)'} $text]
-    set name [lindex $nets end]
-    if {![string match *RSZ-0074* $message] || $name eq "" || $name in $untouched || [llength $untouched] >= 10} {
-        error $message
-    }
-    lappend untouched $name
-    set_dont_touch [get_nets $name]
-    puts "eco: repair_design stopped with RSZ-0074 at net $name, which it now leaves as it is"
-}
-if {[llength $untouched]} {
-    unset_dont_touch [get_nets $untouched]
-}
+repair_design -slew_margin 10 -cap_margin 10
 if {$test_ports_held} {
     set_case_analysis 0 [get_ports {scan_en test_mode}]
 }

@@ -238,3 +238,73 @@ cleared too, was stopped in its second pass to leave the machine to the top's si
 run and the flat checks. The flow keeps the route of every signal net after the ECO stage.
 The stop came in the router's third pass, at a pin of a net that had kept its wires; why
 that pin had no access point then was not found.
+
+Clock clusters behind the small gates
+-------------------------------------
+
+In the lane routed with the column branch, the slot table's small clock gates each drove
+their 26 registers through one leaf buffer, and those registers lie far apart: on that
+build's clock tree database, 76 of the 195 small gates' leaf nets spanned over 40 um in
+width and height together, the widest 49.4 by 24.6 um and the tallest 40.2 by 29.4 um. The clock hook
+now gives a small gate one leaf buffer for each cluster of its registers within 35 um
+(width and height together), found by k-means, and makes a gate with more than one leaf
+buffer an ``ICGx4`` (commit 1662e27). At 25 um the clusters came to 577 leaf buffers, at
+35 um to 399 and at 40 um to 346, on the same database.
+
+The lane was built again from its clock tree on the placed database of that build (clock
+tree at 8 threads, global and detailed route at 4, beside the top's seventh build and the
+node cache's second ECO round). The first try of the clock stage, with the RTL's ``ICGx1``
+driving up to five leaf buffers, put the slowest small gate's registers at 435.5 ps at SS,
+and the target arrival with it, so that 1,509 delay buffers went in; it was stopped, and
+the gate is now an ``ICGx4`` there:
+
+.. code-block:: text
+
+   cts: 195 small gates drive 400 leaf buffers
+   cts: leaf groups from 247.8 to 292.3 ps (95th percentile 276.4 ps), small gates from 239.1 to 320.4 ps,
+        gates up to 346.4 ps (u_node_test.g_record\[4\].u_gate.u_icg_west)
+   cts: 513 groups from 333.1 to 373.7 ps, 611 delay buffers
+   cts: dispatch column, candidate 3, SS -35.1 to -25.2 ps from the mean of 325.3 ps
+   cts: dispatch column, candidate 3, FF -36.6 to -31.1 ps from the mean of 211.8 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup at SS (ps)
+     - hold (ps)
+     - worst clock-pin slew (ps)
+   * - ``9_cts``
+     - -1.8
+     - SS -6.9, FF -19.2
+     -
+   * - ``10_groute``, after repair
+     - -5.1
+     - SS -12.9, FF -23.2
+     -
+   * - ``11_route``, extracted (the ECO stage's first report)
+     - -13.2
+     - SS -11.5, TT -13.5, FF -19.8
+     - 42.6, over the corners loaded
+
+The global route had no overflow, and the detailed route converged in seven passes (126
+minutes at 4 threads, peak 13.2 GB):
+
+.. code-block:: text
+
+   27924 4323 2987 111 2 2 0
+
+The worst clock-pin slew on the routed lane fell from 126.2 ps to 42.6 ps over the corners
+loaded; the slot table's registers are no longer the worst.
+
+The ECO stage then stopped in ``repair_design`` with
+
+.. code-block:: text
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin '_110102_/Y' and net '_058346_'
+   at grid (172425, 32775): found route to 1 pins, expected 10
+
+on a net from a ``BUFx3`` to ten ``OR4x1`` inputs. It stopped there the same way without
+the setup repair's one pin swap, after the changed nets were routed globally again, and
+after every net was. The cause was not found. The stage now leaves such a net as it is and
+repairs the rest (commit in the run below).
