@@ -304,7 +304,18 @@ The ECO stage then stopped in ``repair_design`` with
    [ERROR RSZ-0074] Failed to build tree from global routes for pin '_110102_/Y' and net '_058346_'
    at grid (172425, 32775): found route to 1 pins, expected 10
 
-on a net from a ``BUFx3`` to ten ``OR4x1`` inputs. It stopped there the same way without
-the setup repair's one pin swap, after the changed nets were routed globally again, and
-after every net was. The cause was not found. The stage now leaves such a net as it is and
-repairs the rest (commit in the run below).
+on a net from a ``BUFx3`` to ten ``OR4x1`` inputs, after the setup repair had resized 25
+cells and swapped the pins of one, which took the worst setup path to +10.3 ps. Three ways
+round it were tried, each as a commit of the ECO stage and each taken out again
+(7b373b2):
+
+* the changed nets routed globally again (3c8ee21), and then the stage run again without
+  pin swaps (9979394): it stopped on the same net;
+* every net routed globally anew (40aa921): it stopped on the same net;
+* the net left as it was and the repair run again (ceac516): it stopped on a new net each
+  time, ten in all, each between 1 and 10 pins, all over the lane.
+
+So the global routes that the repair reads reach only one pin of many nets of this lane,
+which the node cache's and the top's ECO stages did not meet, nor the lane's in the build
+before. The cause was not found. The lane's routed database of this build is kept for the
+next session; the lane of 4bec0e2 stays the lane of record.
