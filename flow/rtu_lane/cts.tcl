@@ -23,9 +23,17 @@ set delay_step 27.0
 # a gate whose registers lie in two groups further apart than this gets a copy for the far group
 set gate_split 50.0
 
-# a gate of at most this many registers drives them through one leaf buffer
+# a gate of at most this many registers drives them through leaf buffers of its own, one for each cluster
+# of its registers within the reach. one leaf buffer for the 26 registers of a slot-table entry, spread
+# over up to 49 by 29 um, gave 89.4 ps of clock-pin slew at SS once routed, against the limit of 60 ps
+# at TT (Lane on the frozen RTL)
+# at 35 um the 195 small gates take 400 leaf buffers. a gate with more than one drives them as a
+# stronger cell of its kind: as the RTL's ICGx1, the slowest small gate's registers arrived at 435.5 ps
+# at SS at the clock tree stage, against 288.3 ps with one leaf buffer each, and as ICGx4 at 320.4 ps
 set small_gate 30
 set leaf_buffer BUFx16f_ASAP7_75t_SL
+set leaf_reach 35.0
+set strong_gate ICGx4_ASAP7_75t_R
 
 # dispatch column
 # the dispatch input registers fill a column at the west edge, 270 um from the clock pin. on the tree
@@ -244,8 +252,11 @@ proc build_clock_tree {} {
         }
     }
 
-    # a small gate drives one leaf buffer among its registers and stands beside it, a larger one gets a tree
+    # a small gate drives a leaf buffer at the centre of each cluster of its registers and stands at the
+    # centre of its leaf buffers, a larger one gets a tree
     set gated_nets {}
+    set small_leaves 0
+    set small_gates 0
     foreach gate $gates {
         set net [[$gate findITerm GCLK] getNet]
         set iterms {}
@@ -258,20 +269,27 @@ proc build_clock_tree {} {
             lappend gated_nets [$net getName]
             continue
         }
-        set x 0.0
-        set y 0.0
-        foreach iterm $iterms {
-            lassign [centre_of [$iterm getInst]] register_x register_y
-            set x [expr {$x + $register_x / [llength $iterms]}]
-            set y [expr {$y + $register_y / [llength $iterms]}]
-            $iterm disconnect
+        incr small_gates
+        set centres {}
+        foreach cluster [leaf_clusters $iterms] {
+            lassign [mean_of [lmap iterm $cluster {centre_of [$iterm getInst]}]] x y
+            foreach iterm $cluster {
+                $iterm disconnect
+            }
+            set leaf [add_buffer $::leaf_buffer clk_gated_leaf_[incr leaves] $net $x $y]
+            foreach iterm $cluster {
+                $iterm connect $leaf
+            }
+            lappend centres [list $x $y]
+            incr small_leaves
         }
-        set leaf [add_buffer $::leaf_buffer clk_gated_leaf_[incr leaves] $net $x $y]
-        foreach iterm $iterms {
-            $iterm connect $leaf
+        if {[llength $centres] > 1} {
+            $gate swapMaster [[ord::get_db] findMaster $::strong_gate]
         }
+        lassign [mean_of $centres] x y
         $gate setLocation [micron [expr {$x - 2.0}]] [micron $y]
     }
+    puts "cts: $small_gates small gates drive $small_leaves leaf buffers"
 
     # root at the pin, fixed so that the tree builder leaves it there
     lassign [centre_of $port] pin_x pin_y
@@ -298,6 +316,62 @@ proc build_clock_tree {} {
     [$block findInst clk_gate_root] setPlacementStatus PLACED
     balance_clock_tree
     build_column_branch
+}
+
+# clusters of registers, each within the leaf reach (width and height of its bounding box together).
+# the clusters come from k-means with Manhattan distance, for the fewest clusters that keep the reach,
+# seeded at even steps along the longer side of the registers' box
+proc leaf_clusters {iterms} {
+    set points [lmap iterm $iterms {centre_of [$iterm getInst]}]
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set order [lsort -real -indices [lmap point $points {lindex $point $axis}]]
+    set count [llength $points]
+    for {set k 1} {$k <= $count} {incr k} {
+        set centres {}
+        for {set index 0} {$index < $k} {incr index} {
+            lappend centres [lindex $points [lindex $order [expr {int(($index + 0.5) * $count / $k)}]]]
+        }
+        for {set round 0} {$round < 20} {incr round} {
+            set members [lrepeat [llength $centres] {}]
+            for {set index 0} {$index < $count} {incr index} {
+                lassign [lindex $points $index] x y
+                set nearest inf
+                set chosen 0
+                for {set centre 0} {$centre < [llength $centres]} {incr centre} {
+                    lassign [lindex $centres $centre] centre_x centre_y
+                    set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+                    if {$distance < $nearest} {
+                        set nearest $distance
+                        set chosen $centre
+                    }
+                }
+                lset members $chosen [concat [lindex $members $chosen] $index]
+            }
+            set members [lsearch -all -inline -not -exact $members {}]
+            set moved [lmap indices $members {mean_of [lmap index $indices {lindex $points $index}]}]
+            if {$moved eq $centres} {
+                break
+            }
+            set centres $moved
+        }
+        set within 1
+        foreach indices $members {
+            set cluster_xs [lmap index $indices {lindex $xs $index}]
+            set cluster_ys [lmap index $indices {lindex $ys $index}]
+            if {[tcl::mathfunc::max {*}$cluster_xs] - [tcl::mathfunc::min {*}$cluster_xs] + \
+                [tcl::mathfunc::max {*}$cluster_ys] - [tcl::mathfunc::min {*}$cluster_ys] > $::leaf_reach} {
+                set within 0
+                break
+            }
+        }
+        if {$within} {
+            break
+        }
+    }
+    lmap indices $members {lmap index $indices {lindex $iterms $index}}
 }
 
 proc compare_y {a b} {
