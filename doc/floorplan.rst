@@ -439,6 +439,27 @@ nearest register that no clock gate drives, fed from that leaf buffer's input. A
 on a leaf net itself it made the node cache's macros about 80 ps later than the
 registers.
 
+The lane builds its tree in a hook of its own, because most of its registers sit behind
+the RTL's 220 clock gates, which the tree builder balances only coarsely against the free
+registers:
+
+- A gate whose registers lie in two groups more than 50 um apart along the lane gets a
+  copy for the far group.
+- A gate of at most 30 registers drives a leaf buffer at the centre of each cluster of its
+  registers, where a cluster spans at most 35 um in width and height together. A gate with
+  more than one leaf buffer becomes an ``ICGx4``. The 26 registers of a slot-table entry
+  are spread over up to 49 by 29 um, and one leaf buffer for them gave 89.4 ps of
+  clock-pin slew at SS once routed (run records, Routed with the column branch).
+- The larger gates get trees from the tree builder, and are fed in clusters by buffers of
+  their own, from the clock pin and along a line of repeaters through the middle of the
+  lane.
+- Every group of registers, behind one gate or one leaf buffer, gets delay buffers in front
+  of it until it reaches one target arrival at SS.
+- The dispatch input registers in the column at the west edge get a branch of their own
+  with regular-threshold cells, which slow down more from FF to SS than wire does, so that
+  the column leads the mean arrival by at least 30 ps at FF and its inputs need no hold
+  delay cells.
+
 Once the tree is built, the constraints are read again with the clock propagated, so
 that every port budget counts from the registers' mean clock arrival (Port budgets).
 Setup is then repaired at SS and hold at SS and FF, both corners in one session with
