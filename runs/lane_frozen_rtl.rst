@@ -313,9 +313,9 @@ round it were tried, each as a commit of the ECO stage and each taken out again
   pin swaps (9979394): it stopped on the same net;
 * every net routed globally anew (40aa921): it stopped on the same net;
 * the net left as it was and the repair run again (ceac516): it stopped on a new net each
-  time, ten in all, each between 1 and 10 pins, all over the lane.
+  time, ten in all, with 2 to 10 pins each, all over the lane.
 
 So the global routes that the repair reads reach only one pin of many nets of this lane,
 which the node cache's and the top's ECO stages did not meet, nor the lane's in the build
-before. The cause was not found. The lane's routed database of this build is kept for the
-next session; the lane of 4bec0e2 stays the lane of record.
+before. The cause was not found, and this build has no final database; the lane of 4bec0e2
+stays the lane of record.
