@@ -278,3 +278,18 @@ two leaves with 3 slow loads each to the old edit:
    eco: 15 of the 31 loads of clknet_leaf_163_clk_regs behind clkbuf_eco_5, a copy of its buffer, at (120.7, 285.9)
    eco: 3 of the 31 loads of clknet_leaf_154_clk_regs behind clkbuf_eco_10 at (71.1, 289.3)
    eco: 293 cells new or changed, 567 nets routed again
+
+Its route cleared 53,214 signal nets, kept the 375 clock nets, and converged in seven
+passes (92 minutes at 6 threads, of which the run was held for 15 so that the top's route
+had the memory; peak 17.2 GB):
+
+.. code-block:: text
+
+   21083 2327 1400 97 7 5 0
+   final: SS worst setup slack -15.5 ps, worst hold slack 14.9 ps
+   final: TT worst setup slack 40.9 ps, worst hold slack 2.0 ps
+   final: FF worst setup slack 68.0 ps, worst hold slack -9.2 ps
+   clock slew: worst 58.8 ps over the corners loaded, at u_bank2.u_data_hi_mem.rdata[45]$_SDFF_PN0_/CLK
+
+The clock-pin slew is now within the limit at the slowest corner, but setup at SS and hold
+at FF are worse than after the first round (-12.6 and -5.7 ps with the same route settings).

@@ -692,3 +692,32 @@ passes (88 minutes):
 
 The final report's worst clock-pin slew over the corners loaded is 62.1 ps, at
 ``u_node_cache_bist/second``, against 60 ps at TT.
+
+Sign-off of the seventh build, in part
+--------------------------------------
+
+``signoff run signoff/isabelline_rtu.toml -j 8 --only drc,electrical,slack,clocks`` ran on
+the seventh build's final database (branch head 6c096c1), beside the node cache's sign-off
+run and the lane's ECO stage:
+
+.. code-block:: text
+
+   OPEN  electrical   9 of 13 items passed, 3164 s
+                      slew/func/SS: 4 pins over; worst wire1625/A 0.3691 ns (at most 0.32), wire1709/A 0.3681 ns
+                      slew/func/TT: 1 pins over; worst wire1519/A 0.3212 ns
+                      (the same in the shift mode)
+   PASS  slack        30 of 30 items passed, 3287 s
+   PASS  clocks       16 of 16 items passed, 3689 s
+
+Setup, hold, port skew and the clock-pin slew limit are met at every corner in both modes,
+with the partitions' views as given. The slew misses are the south-strip repeaters of the
+sixth build, now slower: before the ECO stage the flow's report had wire1709/A at 337.6 ps,
+and after the stage's route of every signal net at 368.1 ps. The stage's repair_design put
+buffers on 8 other nets and left these. Why is not known. One possible reason is that it
+judges these nets by the global route's estimate, which on the sixth build gave them 254 to
+291 ps, near or under this stage's aim of 288 ps; that was not checked.
+
+The DRC began once the GDS had been held to the database, 68 minutes into the run. It took
+8 windows at a time and finished 8 of its 480 windows in the first 6 minutes, so the whole
+deck would have needed over five hours more, past the end of this session. The run was
+stopped there, without a DRC verdict; the trunk's new rule still awaits one.
