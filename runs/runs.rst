@@ -303,6 +303,37 @@ and the global router's after it. DRC is the detailed router's violation count.
      - 0 after the eleventh pass
      -
      -
+   * - ``isabelline_rtu``, seventh build, the trunk at the plain width and an ECO stage
+     - 6c096c1
+     - detailed routing in eleven passes, ECO stage and its route in fifteen, final stage
+       and GDS
+     - +47.9 (final)
+     - 0
+     - SS +27.2, TT +15.9, FF +7.1 ps (final)
+     - 119 tiles in the south strip
+     - 0 after the fifteenth pass
+     -
+     -
+   * - ``rtu_node_cache``, second ECO round
+     - 8e1d501 (ECO stage and route only, on the route of 9fa28e5)
+     - ECO stage and its route in seven passes, final stage, GDS and views
+     - -15.5 (final)
+     - -0.041
+     - SS +14.9, TT +2.0, FF -9.2 ps (final)
+     - not run
+     - 0 after the seventh pass
+     -
+     -
+   * - ``rtu_lane``, clock clusters behind the small gates
+     - 1662e27
+     - detailed routing in seven passes; the ECO stage stopped with RSZ-0074
+     - -13.2 (extracted route)
+     - -0.034
+     - SS -11.5, TT -13.5, FF -19.8 ps (extracted route)
+     - 0
+     - 0 after the seventh pass
+     -
+     -
 
 The top's run through scan and its clock trunk with the lane's placed views, its
 global-route trials and its placement with the 87 um west strip (-60.8 ps, commit d8c1c88,
@@ -313,5 +344,5 @@ size and placed timing, Lane from placement to routing, Node cache from placemen
 detailed routing, Top through scan and clock tree (with Top on the tall node cache), Node
 cache on a tall outline, Lane rebuilt to closure, Sustained node visits per cycle, Lane on
 the frozen RTL, Node cache at the crossbar's width, and the top's Fourth build, lanes on
-M6's track period, Fifth build, delay chains spread out, and Sixth build, far registers
-and a wider slew margin.
+M6's track period, Fifth build, delay chains spread out, Sixth build, far registers and a
+wider slew margin, and Seventh build, the trunk at the plain width and an ECO stage.
