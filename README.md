@@ -13,10 +13,12 @@ and node-cache protocol models are complete and pass. The lane has been built on
 RTL to GDS and run through sign-off, which it passes but for slack at its ports. The node
 cache takes the width that its crossbar needs (DR15), routes clean, and passes sign-off's
 routing, DRC, LVS and IR checks; it misses a few picoseconds of slack and the clock-pin
-slew limit. The top's sixth build routes clean and, with the partitions' views, meets
-setup, hold, port skew and the clock-pin slew limit in sign-off; six pins miss the slew
-limit. Its first DRC verdict finds two markers of one rule on the clock trunk's double-width
-wires. The project's flat timing and clock checks run on it and fail (see below).
+slew limit. The top's seventh build routes clean with the clock trunk at the plain width
+and finishes through an ECO stage; with the partitions' views it meets setup, hold, port
+skew and the clock-pin slew limit in sign-off, and four pins miss the slew limit. Its DRC
+has no verdict yet: the sixth build's two markers on the trunk's double-width wires led to
+the new rule, and the seventh build's DRC run was stopped for time. The project's flat
+timing and clock checks fail on the sixth build (see below).
 
 ![routed top](runs/isabelline_rtu_routed.png)
 
@@ -37,11 +39,11 @@ wires. The project's flat timing and clock checks run on it and fail (see below)
 | coverage, lines and branches | 90% | top (with the lanes and node cache) 98.9% and 98.0%, node cache alone 100% and 100% | 9f18ae5 and 46bf381, `signoff run --only coverage` |
 | clock insertion and skew | at most 595 and 100 ps | flat at SS: 566.7 to 682.4 ps, skew 115.7 ps (open); node cache alone 281.7 to 375.9 ps (9be697f), lane alone 298.3 to 395.1 ps (4bec0e2) | top's sixth build (b12097f) with the lane of 4bec0e2 and the node cache of 9fa28e5, Own checks, Sixth build of the top |
 | SLVT cells | at most 35% | flat 12.6%, node cache 11.9%, lane 12.3% | the same runs |
-| routed setup and hold slack | 0 | lane -28.1 ps setup at SS at the dispatch inputs (216 endpoints) and -14.1 ps at one output, -23.0 ps hold at FF at the dispatch inputs (open); node cache after its ECO stage -10.2 ps setup at SS on the BIST command inputs and -5.0 ps hold at FF (open); top alone with the partitions' views: setup and hold met at every corner in both modes; flat across the levels -9.1 ps setup at SS inside lane 2 and -1.3 ps hold at FF at lane 0's reset input (open) | sign-off runs of the lane of 4bec0e2, the node cache of 9fa28e5 and the top's sixth build (b12097f), flat timing of the sixth build, runs/lane_frozen_rtl.rst, runs/node_cache_wide.rst, runs/top_backend.rst |
-| routing, DRC, IR drop, LVS | clean, 3% | lane: routing, DRC, LVS, IR and electrical pass in sign-off (4bec0e2); node cache: routed clean after its ECO stage, and its full sign-off run passes routing, DRC, LVS and IR, with 0.97% of drop (9fa28e5); top: routed clean in eleven passes, routing, LVS and IR pass in sign-off, DRC finds 2 M6.W.3 markers on the clock trunk in a fifth of the die's windows (open, sixth build b12097f) | runs/lane_frozen_rtl.rst, runs/node_cache_wide.rst, runs/top_backend.rst |
+| routed setup and hold slack | 0 | lane -28.1 ps setup at SS at the dispatch inputs (216 endpoints) and -14.1 ps at one output, -23.0 ps hold at FF at the dispatch inputs (open); node cache after its ECO stage -10.2 ps setup at SS on the BIST command inputs and -5.0 ps hold at FF (open); top alone with the partitions' views: setup and hold met at every corner in both modes (sixth and seventh builds); flat on the sixth build across the levels -9.1 ps setup at SS inside lane 2 and -1.3 ps hold at FF at lane 0's reset input (open) | sign-off runs of the lane of 4bec0e2, the node cache of 9fa28e5 and the top's sixth build (b12097f) and seventh build (6c096c1, slack and clocks only), flat timing of the sixth build, runs/lane_frozen_rtl.rst, runs/node_cache_wide.rst, runs/top_backend.rst |
+| routing, DRC, IR drop, LVS | clean, 3% | lane: routing, DRC, LVS, IR and electrical pass in sign-off (4bec0e2); node cache: routed clean after its ECO stage, and its full sign-off run passes routing, DRC, LVS and IR, with 0.97% of drop (9fa28e5); top: routed clean in eleven passes, routing, LVS and IR pass in sign-off, DRC finds 2 M6.W.3 markers on the clock trunk's double-width wires in a fifth of the die's windows (sixth build b12097f); the seventh build (6c096c1), with the trunk at the plain width, routes clean after its ECO stage, and its DRC run was stopped for time without a verdict (open) | runs/lane_frozen_rtl.rst, runs/node_cache_wide.rst, runs/top_backend.rst |
 
 Each run record in runs/ names its commit and says what was not run.
-The CI test command took 14 minutes on a clean checkout of 51a7511 with an empty HOME.
+The CI test command took 17 minutes on a clean checkout of 31d59a8 with an empty HOME.
 
 ## Layout of the repository
 
@@ -103,23 +105,27 @@ Debian's packages.
   -19.4 ps at FF) (Clock tree with a branch for the dispatch column).
 - The top's sixth build gives each register far from its leaf buffer a buffer of its own,
   times the shift paths from ``scan_en`` in its hold repair, and aims its repair after
-  global routing at 60% of the slew limit. It routes clean in eleven passes. Its full
-  sign-off run (Sign-off of the sixth build) passes slack, clocks, constrained, sdc,
-  exceptions, LVS, IR and power, and misses the slew limit at six pins, worst 337.6 ps at
-  SS: four repeaters in the south strip, each about 177 um from its driver in the central
-  channel, and a hold delay cell there. DRC finds two M6.W.3 markers in the central
-  channel: the clock trunk's rule gives M6 and M7 twice the minimum width, an even multiple
-  that the deck bars at a wire's end, so the rule must change. The levels check waits for
-  clean runs of both partitions, and the record check for a run with ``--record``. Flat
-  timing across the levels gives -9.1 ps setup at SS inside lane 2 and -1.3 ps hold at FF at
-  lane 0's reset input, with the shift paths from ``scan_en`` now met, and flat insertion
-  of 566.7 to 682.4 ps with 115.7 ps of skew at SS, which the lanes' own trees set (Own
-  checks, Sixth build of the top).
+  global routing at 60% of the slew limit. Its full sign-off run (Sign-off of the sixth
+  build) passes slack, clocks, constrained, sdc, exceptions, LVS, IR and power. DRC found
+  two M6.W.3 markers in the central channel, where the clock trunk's rule gave M6 and M7
+  twice the minimum width, an even multiple that the deck bars at a wire's end. Flat timing
+  across the levels gives -9.1 ps setup at SS inside lane 2 and -1.3 ps hold at FF at lane
+  0's reset input, and flat insertion of 566.7 to 682.4 ps with 115.7 ps of skew at SS,
+  which the lanes' own trees set (Own checks, Sixth build of the top).
+- The top's seventh build takes the trunk at the plain width and finishes through the ECO
+  stage, and routes clean (Seventh build, the trunk at the plain width and an ECO stage).
+  Its sign-off run in part passes slack and clocks, and misses the slew limit at four pins
+  at SS, worst 369.1 ps: the south-strip repeaters of the sixth build, which the ECO stage
+  left and its route made slower. Its DRC was stopped for time, 8 of 480 windows in, so the
+  new trunk rule still awaits a verdict. The levels check waits for clean runs of both
+  partitions, and the record check for a run with ``--record``.
 - The lane routed with the dispatch column's own branch (Routed with the column branch)
   ends at -12.9 ps of setup at SS inside the lane and -6.5 ps of hold at SS at the dispatch
   inputs, and its slot table's small clock gates leave 89.4 ps of clock-pin slew at SS. The
-  ECO stage now sizes gates for setup in the lane too; a route of the touched nets alone
-  after the ECO stage stopped on DRT-1231, so that stage still routes every net again.
+  clock hook now gives each small gate a leaf buffer for each cluster of its registers:
+  routed, the worst clock-pin slew is 42.6 ps (Clock clusters behind the small gates). That
+  build's ECO stage stopped in repair_design with RSZ-0074, on nets whose global route
+  reaches one of their pins, for a reason not found, so it has no final database.
 - The lane is 67,222 cells at synthesis, 2.8 times the estimate and above the
   specification's 48,000, within sign-off's 1.5 times.
 - The workload's sustained rate is 1.008 node visits per cycle over the window in which the
