@@ -293,3 +293,25 @@ had the memory; peak 17.2 GB):
 
 The clock-pin slew is now within the limit at the slowest corner, but setup at SS and hold
 at FF are worse than after the first round (-12.6 and -5.7 ps with the same route settings).
+
+``signoff run signoff/rtu_node_cache.toml -j 3`` ran whole on this database (commit
+8e1d501 with the pending rows of that time; 97 minutes beside the top's sign-off run and the
+project's flat checks):
+
+.. code-block:: text
+
+   PASS  size, design, structure, equiv, bench, coverage, rtl, gatesim, mutants, grid, lvs,
+         placement, crossings, power, ir, parasitics, corners, macros, routing, drc, exceptions,
+         constrained, sdc, goals, record
+   OPEN  electrical   slew/func/SS: 4 pins over; worst u_bank2.rsp_data[486]$_SDFF_PN0_/D 0.3246 ns (at most 0.32)
+   OPEN  slack        setup/func/SS: -0.015179 ns, bist_cmd_addr[4] to u_bank3.u_data_lo_collar.wrapper_addr[4]; 4 endpoints
+                      hold/func/FF: -0.009226 ns, u_bank0.u_mshr.line[94] to u_bank0.u_mshr.line[23] (SI); 33 endpoints
+   FAIL  clocks       only its pending row for clock-pin slew, under which nothing fails now
+   SIGNOFF FAIL rtu_node_cache (not signed off): 26 passed; failed: clocks; open: slack, electrical
+
+The clock-pin slew limit is met at every pin, so its pending row is removed, and the
+verdict on the same database is then open on slack and electrical. The DRC ran on 141 of
+the die's 702 windows. The worst hold paths at FF are scan shift paths between bank 0's
+MSHR line registers, then ``l1_req_addr`` and the fill buffer's beat registers; they were
+not yet traced to the cut leaves' clock arrivals. The top still takes the node cache of
+9fa28e5, whose views it was built on.
