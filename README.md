@@ -12,8 +12,8 @@ The design is not signed off. The RTL is frozen (b55aced), and the benches, refe
 and node-cache protocol models are complete and pass. The lane has been built on the frozen
 RTL to GDS and run through sign-off, which it passes but for slack at its ports. The node
 cache takes the width that its crossbar needs (DR15), routes clean, and passes sign-off's
-routing, DRC, LVS and IR checks; it misses a few picoseconds of slack and the clock-pin
-slew limit. The top's seventh build routes clean with the clock trunk at the plain width
+routing, DRC, LVS, IR and clock checks after its second ECO round; it misses up to 15 ps
+of slack and the slew limit at four pins. The top's seventh build routes clean with the clock trunk at the plain width
 and finishes through an ECO stage; with the partitions' views it meets setup, hold, port
 skew and the clock-pin slew limit in sign-off, and four pins miss the slew limit. Its DRC
 has no verdict yet: the sixth build's two markers on the trunk's double-width wires led to
@@ -39,7 +39,7 @@ timing and clock checks fail on the sixth build (see below).
 | coverage, lines and branches | 90% | top (with the lanes and node cache) 98.9% and 98.0%, node cache alone 100% and 100% | 9f18ae5 and 46bf381, `signoff run --only coverage` |
 | clock insertion and skew | at most 595 and 100 ps | flat at SS: 566.7 to 682.4 ps, skew 115.7 ps (open); node cache alone 281.7 to 375.9 ps (9be697f), lane alone 298.3 to 395.1 ps (4bec0e2) | top's sixth build (b12097f) with the lane of 4bec0e2 and the node cache of 9fa28e5, Own checks, Sixth build of the top |
 | SLVT cells | at most 35% | flat 12.6%, node cache 11.9%, lane 12.3% | the same runs |
-| routed setup and hold slack | 0 | lane -28.1 ps setup at SS at the dispatch inputs (216 endpoints) and -14.1 ps at one output, -23.0 ps hold at FF at the dispatch inputs (open); node cache after its ECO stage -10.2 ps setup at SS on the BIST command inputs and -5.0 ps hold at FF (open); top alone with the partitions' views: setup and hold met at every corner in both modes (sixth and seventh builds); flat on the sixth build across the levels -9.1 ps setup at SS inside lane 2 and -1.3 ps hold at FF at lane 0's reset input (open) | sign-off runs of the lane of 4bec0e2, the node cache of 9fa28e5 and the top's sixth build (b12097f) and seventh build (6c096c1, slack and clocks only), flat timing of the sixth build, runs/lane_frozen_rtl.rst, runs/node_cache_wide.rst, runs/top_backend.rst |
+| routed setup and hold slack | 0 | lane -28.1 ps setup at SS at the dispatch inputs (216 endpoints) and -14.1 ps at one output, -23.0 ps hold at FF at the dispatch inputs (open); node cache after its second ECO round -15.2 ps setup at SS on the BIST command inputs and -9.2 ps hold at FF (open; -10.2 and -5.0 ps after the first, 9fa28e5); top alone with the partitions' views: setup and hold met at every corner in both modes (sixth and seventh builds); flat on the sixth build across the levels -9.1 ps setup at SS inside lane 2 and -1.3 ps hold at FF at lane 0's reset input (open) | sign-off runs of the lane of 4bec0e2, the node cache of 9fa28e5 and the top's sixth build (b12097f) and seventh build (6c096c1, slack and clocks only), flat timing of the sixth build, runs/lane_frozen_rtl.rst, runs/node_cache_wide.rst, runs/top_backend.rst |
 | routing, DRC, IR drop, LVS | clean, 3% | lane: routing, DRC, LVS, IR and electrical pass in sign-off (4bec0e2); node cache: routed clean after its ECO stage, and its full sign-off run passes routing, DRC, LVS and IR, with 0.97% of drop (9fa28e5); top: routed clean in eleven passes, routing, LVS and IR pass in sign-off, DRC finds 2 M6.W.3 markers on the clock trunk's double-width wires in a fifth of the die's windows (sixth build b12097f); the seventh build (6c096c1), with the trunk at the plain width, routes clean after its ECO stage, and its DRC run was stopped for time without a verdict (open) | runs/lane_frozen_rtl.rst, runs/node_cache_wide.rst, runs/top_backend.rst |
 
 Each run record in runs/ names its commit and says what was not run.
@@ -88,13 +88,15 @@ Debian's packages.
   against the specification's 48%, a listed miss of the floorplan check. At 48% and as
   high as the lane column it was 105 um wide, and the crossbar overflowed its vertical
   tracks (DR15). At 172.8 um, with a quarter of the tracks held back at global route, it
-  routes clean, also after its ECO stage. Its full sign-off run after that stage passes 26
-  checks and stays open on slack, clocks and electrical: -10.2 ps of setup at SS on the
-  BIST command inputs, whose collar registers are clocked about 60 ps before the port
-  budgets' reference, -5.0 ps of hold at FF on the L1 fill inputs, one pin's slew limit by
-  0.1 ps, and the clock-pin slew limit at 30 pins (99.3 ps at TT), on a leaf net that
-  crossed the limit only in the ECO stage's new route (Node cache at the crossbar's width,
-  Full sign-off after the ECO stage).
+  routes clean, also after its ECO stage. A second ECO round on the same route (Node cache
+  at the crossbar's width, Second ECO round) cuts the long clock leaves in parts behind
+  copies of their buffers, where the first round had put a buffer in series in front of
+  30 of 31 loads; the clock-pin slew limit is then met. Its full sign-off run passes 27
+  checks, DRC, LVS, IR and clocks among them, and stays open on slack and electrical:
+  -15.2 ps of setup at SS on the BIST command inputs, whose collar registers are clocked
+  about 60 ps before the port budgets' reference, -9.2 ps of hold at FF, worst on scan
+  shift paths in bank 0's MSHR, and four pins over the slew limit by up to 4.6 ps. The top
+  is still built on the node cache of the first round (9fa28e5).
 - The lane on the frozen RTL passes 25 sign-off checks (routing, DRC, LVS, IR, clocks,
   electrical, gatesim, equiv, mutants) and misses slack at its ports: -28.1 ps setup at SS
   and -23.0 ps hold at FF at the dispatch inputs, -14.1 ps at one BIST output. The dispatch
