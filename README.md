@@ -12,8 +12,8 @@ The design is not signed off. The RTL is frozen (b55aced), and the benches, refe
 and node-cache protocol models are complete and pass. The lane has been built on the frozen
 RTL to GDS and run through sign-off, which it passes but for slack at its ports. The node
 cache takes the width that its crossbar needs (DR15), routes clean, and passes sign-off's
-routing, DRC, LVS, IR and clock checks after its second ECO round; it misses up to 15 ps
-of slack and the slew limit at four pins. The top's seventh build routes clean with the clock trunk at the plain width
+routing, DRC, LVS and IR checks and meets the clock-pin slew limit after its second ECO
+round; it misses up to 15 ps of slack and the slew limit at four pins. The top's seventh build routes clean with the clock trunk at the plain width
 and finishes through an ECO stage; with the partitions' views it meets setup, hold, port
 skew and the clock-pin slew limit in sign-off, and four pins miss the slew limit. Its DRC
 has no verdict yet: the sixth build's two markers on the trunk's double-width wires led to
@@ -91,8 +91,9 @@ Debian's packages.
   routes clean, also after its ECO stage. A second ECO round on the same route (Node cache
   at the crossbar's width, Second ECO round) cuts the long clock leaves in parts behind
   copies of their buffers, where the first round had put a buffer in series in front of
-  30 of 31 loads; the clock-pin slew limit is then met. Its full sign-off run passes 27
-  checks, DRC, LVS, IR and clocks among them, and stays open on slack and electrical:
+  30 of 31 loads; the clock-pin slew limit is then met. Its full sign-off run passes 26
+  checks, DRC, LVS and IR among them, fails clocks only on the stale pending row for
+  clock-pin slew (now removed), and stays open on slack and electrical:
   -15.2 ps of setup at SS on the BIST command inputs, whose collar registers are clocked
   about 60 ps before the port budgets' reference, -9.2 ps of hold at FF, worst on scan
   shift paths in bank 0's MSHR, and four pins over the slew limit by up to 4.6 ps. The top
