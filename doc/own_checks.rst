@@ -456,3 +456,40 @@ the lanes' own trees still set both figures. ``axi_clk`` spans 579.0 to 594.6 ps
 
 The scan check of the top with both partitions passes on this build: 102 chains shift as
 mapped.
+
+Seventh build of the top
+------------------------
+
+The flat checks were run on the top's seventh build (branch head 6c096c1, the trunk at the
+plain width and the ECO stage), with the same lane (4bec0e2) and node cache (9fa28e5) as
+the sixth build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - worst setup slack (ps)
+     - worst hold slack (ps)
+   * - ``func``
+     - SS
+     - -9.1
+     - +17.7
+   * - ``func``
+     - FF
+     - +190.9
+     - +1.5
+   * - ``shift``
+     - SS
+     - +2,728.8
+     - +17.7
+   * - ``shift``
+     - FF
+     - +4,039.5
+     - +1.5
+
+The setup miss at SS is the same path inside lane 2 (-9.1 ps, -36.4 ps in all). Hold is
+met at every corner in both modes: lane 0's reset input, -1.3 ps on the sixth build, now
+has +5.2 ps at FF across lane 0's ports, after the ECO stage's hold repair with the flow's
+10 ps margin. Across the lanes' ports setup has at least 369.3 ps at SS, and across the
+node cache's 19.0 ps (``l1_req_ready``).
