@@ -489,7 +489,6 @@ the sixth build.
      - +1.5
 
 The setup miss at SS is the same path inside lane 2 (-9.1 ps, -36.4 ps in all). Hold is
-met at every corner in both modes: lane 0's reset input, -1.3 ps on the sixth build, now
-has +5.2 ps at FF across lane 0's ports, after the ECO stage's hold repair with the flow's
-10 ps margin. Across the lanes' ports setup has at least 369.3 ps at SS, and across the
+met at every corner in both modes: lane 0's reset input, -1.3 ps on the sixth build, is
+met, as hold across lane 0's ports at FF is at least +5.2 ps. Across the lanes' ports setup has at least 369.3 ps at SS, and across the
 node cache's 19.0 ps (``l1_req_ready``).
