@@ -490,12 +490,12 @@ the sixth build.
 
 The setup miss at SS is the same path inside lane 2 (-9.1 ps, -36.4 ps in all). Hold is
 met at every corner in both modes: lane 0's reset input, -1.3 ps on the sixth build, is
-met, as hold across lane 0's ports at FF is at least +5.2 ps. Across the lanes' ports setup has at least 369.3 ps at SS, and across the
-node cache's 19.0 ps (``l1_req_ready``).
+met, as hold across lane 0's ports at FF is at least +5.2 ps. Across the lanes' ports
+setup has at least 369.3 ps at SS, and across the node cache's 19.0 ps (``l1_req_ready``).
 
 The flat clock check in the functional mode gives ``clk`` 566.3 to 682.5 ps of insertion
-with 116.2 ps of skew at SS, and 363.2 to 507.7 ps with 144.5 ps at FF, against 595 and 100
-ps, close to the sixth build's figures. ``axi_clk`` now reaches 596.0 ps at SS (579.0 to
-594.6 ps on the sixth build), 1.0 ps over the insertion limit, with the trunk at the plain
-width. 12.6% of the cells are SLVT. The clock checks of the shift mode and the scan check
-were not run on this build before the session's end.
+with 116.2 ps of skew at SS, and 363.2 to 507.7 ps with 144.5 ps at FF, against 595 and
+100 ps, close to the sixth build's figures. ``axi_clk`` now reaches 596.0 ps at SS (579.0
+to 594.6 ps on the sixth build), 1.0 ps over the insertion limit; the cause was not
+traced. 12.6% of the cells are SLVT. The clock checks of the shift mode and the scan check
+were not run on this build.

@@ -17,8 +17,9 @@ round; it misses up to 15 ps of slack and the slew limit at four pins. The top's
 and finishes through an ECO stage; with the partitions' views it meets setup, hold, port
 skew and the clock-pin slew limit in sign-off, and four pins miss the slew limit. Its DRC
 has no verdict yet: the sixth build's two markers on the trunk's double-width wires led to
-the new rule, and the seventh build's DRC run was stopped for time. The project's flat
-timing and clock checks fail on the sixth build (see below).
+the new rule, and the seventh build's DRC run was stopped for time. On the seventh build
+the project's flat timing check meets hold everywhere and misses setup by 9.1 ps inside
+lane 2, and its flat clock check fails on insertion and skew (see below).
 
 ![routed top](runs/isabelline_rtu_routed.png)
 
@@ -120,7 +121,10 @@ Debian's packages.
   Its sign-off run in part passes slack and clocks, and misses the slew limit at four pins
   at SS, worst 369.1 ps: the south-strip repeaters of the sixth build, which the ECO stage
   left and its route made slower. Its DRC was stopped for time, 8 of 480 windows in, so the
-  new trunk rule still awaits a verdict. The levels check waits for clean runs of both
+  new trunk rule still awaits a verdict. Flat timing meets hold at every corner in both
+  modes and misses setup by 9.1 ps at SS inside lane 2; flat insertion is 566.3 to 682.5
+  ps with 116.2 ps of skew at SS, and ``axi_clk`` reaches 596.0 ps, 1.0 ps over (Own
+  checks, Seventh build of the top). The levels check waits for clean runs of both
   partitions, and the record check for a run with ``--record``.
 - The lane routed with the dispatch column's own branch (Routed with the column branch)
   ends at -12.9 ps of setup at SS inside the lane and -6.5 ps of hold at SS at the dispatch
