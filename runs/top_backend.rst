@@ -719,5 +719,5 @@ judges these nets by the global route's estimate, which on the sixth build gave 
 
 The DRC began once the GDS had been held to the database, 68 minutes into the run. It took
 8 windows at a time and finished 8 of its 480 windows in the first 6 minutes, so the whole
-deck would have needed over five hours more, past the end of this session. The run was
+deck would have needed over five hours more. The run was
 stopped there, without a DRC verdict; the trunk's new rule still awaits one.
