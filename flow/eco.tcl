@@ -34,6 +34,24 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# signal wires
+# the ECO route routes every signal net again from its guides, so their wires go here already. kept,
+# they gave the global router routes that missed pins of some nets in the lane with clock clusters, and
+# repair_design stopped with RSZ-0074 on a new net each time that the last was left out; without them
+# it repaired 17 nets. the timing keeps the extracted parasitics read above. clock nets keep their wires
+set cleared 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr cleared
+    }
+}
+puts "eco: wires of $cleared signal nets cleared"
+
 global_route -start_incremental
 
 # clock pin slew
@@ -206,6 +224,70 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 10 -cap_margin 10
 if {$test_ports_held} {
     set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
+
+# slew on the extracted wires
+# repair_design leaves pins between the limit less its margin and the limit: in the lane's ECO stage of
+# the build with clock clusters, the loads of eight drivers were still at up to 305 ps after it. the driver
+# of each such pin grows a size at a time within its family, while that lowers the pin's slew. the net
+# is unchanged, so it keeps its extracted parasitics. only the kit's cells count: a partition's view
+# gives its pins no slew limit, and the top's dispatch nets reach the lanes' pins at up to 555 ps on
+# its seventh build, where a larger driver gained 10 ps. nets that repair_design has just made have no
+# parasitics here (EST-0027), so a weak buffer that it puts far from its load is not seen: on the
+# seventh build, wire3063 (BUFx2) drove a repeater 160 um away, whose input then read 369 ps at SS
+set eco_slew_target [expr {320.0 * 0.9}]
+set slow_pins [dict create]
+foreach pin [get_pins -hierarchical * -filter "direction == input"] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $eco_slew_target && [string match *_ASAP7_75t_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+        if {[llength $driver] == 1} {
+            dict lappend slow_pins [get_full_name [get_cells -of_objects $driver]] $pin
+        }
+    }
+}
+proc worst_slew {pins} {
+    tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]
+}
+dict for {name pins} $slow_pins {
+    set cell [get_cells $name]
+    set master [get_property $cell ref_name]
+    if {![regexp {^([A-Z0-9]+)x([0-9p]+f?)_ASAP7_75t_(\w+)$} $master -> family size flavour] || $family eq "HB"} {
+        puts [format "eco: %s (%s) drives pins at %.1f ps and has no larger size" $name $master [worst_slew $pins]]
+        continue
+    }
+    # each corner's library has the cell, so sizes are kept by name
+    set sizes [dict create]
+    set area [get_property [lindex [get_lib_cells */$master] 0] area]
+    foreach lib_cell [get_lib_cells */${family}x*_ASAP7_75t_$flavour] {
+        if {![get_property $lib_cell dont_use] && [get_property $lib_cell area] > $area} {
+            dict set sizes [get_property $lib_cell name] [get_property $lib_cell area]
+        }
+    }
+    # the driver's own inputs count too, since a larger driver loads its fan-in more
+    set judged [concat $pins [get_pins -of_objects $cell -filter "direction == input"]]
+    set slew [worst_slew $judged]
+    set first [worst_slew $pins]
+    foreach entry [lsort -real -index 1 [lmap {size_name size_area} $sizes {list $size_name $size_area}]] {
+        set previous [get_property $cell ref_name]
+        replace_cell $cell [lindex $entry 0]
+        set now [worst_slew $judged]
+        if {$now >= $slew} {
+            replace_cell $cell $previous
+            break
+        }
+        set slew $now
+        if {$slew <= $eco_slew_target} {
+            break
+        }
+    }
+    puts [format "eco: %s from %s to %s, its loads' worst slew from %.1f to %.1f ps" $name $master \
+        [get_property $cell ref_name] $first [worst_slew $pins]]
+}
+# a level may ask for a wider hold margin here (eco_hold_margin), where the routes that follow move
+# its hold
+if {[info exists eco_hold_margin]} {
+    set hold_margin $eco_hold_margin
 }
 repair_hold $hold_margin 40
 
