@@ -490,6 +490,20 @@ cache at the crossbar's width). A net like that, driven by a buffer, is cut inst
 parts at most 40 um wide and high together, by halving the longer side at the median load,
 and each part but the one nearest the buffer gets a copy of it on the same input net.
 
+Since every signal net is routed again after it, the ECO stage clears the signal wires
+before it opens the incremental global route; the timing keeps the extracted parasitics
+read before. With the wires kept, the global router took its routes from them, and on the
+lane with clock clusters those missed pins of some nets, so that ``repair_design`` stopped
+with ``RSZ-0074`` on a new net each time the last was left out (Clock clusters behind the
+small gates). After ``repair_design``, the driver of each pin of a kit cell that is still
+over 288 ps, the limit less 10%, on its extracted wires grows a size at a time within its
+family while that lowers the pin's slew, and its own inputs' slew is counted as well. The
+nets that ``repair_design`` has just made have no parasitics in that session, so a weak
+buffer that it puts far from its load is not seen there: on the top's seventh build one
+such buffer drove a repeater 160 um away, whose input read 369 ps at SS once routed. A
+level may repair hold to a margin of its own in this stage; the node cache takes 20 ps, as
+its second ECO round, repaired to 10 ps, missed by up to 9.2 ps at FF after its ECO route.
+
 The clock slew limit of the specification is 60 ps at the register clock pins at TT. The
 final stage reports the worst slew at those pins over its three corners, which is the
 slow corner's and so bounds the typical one.

@@ -497,5 +497,7 @@ The flat clock check in the functional mode gives ``clk`` 566.3 to 682.5 ps of i
 with 116.2 ps of skew at SS, and 363.2 to 507.7 ps with 144.5 ps at FF, against 595 and
 100 ps, close to the sixth build's figures. ``axi_clk`` now reaches 596.0 ps at SS (579.0
 to 594.6 ps on the sixth build), 1.0 ps over the insertion limit; the cause was not
-traced. 12.6% of the cells are SLVT. The clock checks of the shift mode and the scan check
-were not run on this build.
+traced. 12.6% of the cells are SLVT. The clock checks of the shift mode give the same
+figures at both corners. The scan check was started on this build but not finished, and it
+can no longer be run on it: the build folders of the lane of 4bec0e2 and the node cache of
+9fa28e5, whose netlists it reads, were deleted from the build cache by mistake.

@@ -252,7 +252,8 @@ proc worst_slew {pins} {
 dict for {name pins} $slow_pins {
     set cell [get_cells $name]
     set master [get_property $cell ref_name]
-    if {![regexp {^([A-Z0-9]+)x([0-9p]+f?)_ASAP7_75t_(\w+)$} $master -> family size flavour] || $family eq "HB"} {
+    # the kit's delay cells are left as they are, since each of them is a family of one size
+    if {![regexp {^([A-Z0-9]+)x([0-9p]+f?)_ASAP7_75t_(\w+)$} $master -> family size flavour] || [string match HB* $family]} {
         puts [format "eco: %s (%s) drives pins at %.1f ps and has no larger size" $name $master [worst_slew $pins]]
         continue
     }
