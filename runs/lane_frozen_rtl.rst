@@ -319,3 +319,57 @@ So the global routes that the repair reads reach only one pin of many nets of th
 which the node cache's and the top's ECO stages did not meet, nor the lane's in the build
 before. The cause was not found, and this build has no final database; the lane of 4bec0e2
 stays the lane of record.
+
+ECO stage with the signal wires cleared
+---------------------------------------
+
+Two probes of the ECO stage on this build's routed database, stopped after
+``repair_design`` and not saved, found the cause of ``RSZ-0074``. Closing and opening the
+incremental global route again between the setup repair and ``repair_design`` changed
+nothing, and none of the drivers that it stopped on had been resized. With the wires of
+every signal net destroyed before the incremental global route opened, ``repair_design``
+ran through: it found 28 slew violations and repaired 17 nets. The global router takes its
+routes from a net's detailed wires where it has them, and on this database they missed
+pins of some nets; from the guides alone they did not. Since the ECO route routes every
+signal net again anyway, the stage now clears the signal wires first and keeps the clock
+nets' (commit 167db5c). The same commit sizes up the driver of each kit pin that is still
+over 288 ps on its extracted wires after ``repair_design``.
+
+The stage then ran whole at 4 threads on the 11_route database of this build:
+
+.. code-block:: text
+
+   eco: wires of 80385 signal nets cleared
+   [INFO RSZ-0051] Resized 25 instances: 3 up, 0 up match, 0 down, 22 VT      (setup, to +10.3 ps)
+   [INFO RSZ-0034] Found 28 slew violations.
+   [INFO RSZ-0038] Inserted 11 buffers in 17 nets.
+   eco: u_node_test.setup_near[0][102]$_DFF_P_ from SDFHx1_ASAP7_75t_L to SDFHx2_ASAP7_75t_L, its loads' worst slew from 304.9 to 167.4 ps
+   [INFO RSZ-0032] Inserted 162 hold buffers.
+   eco: 37 delay cells for the hold misses that repair_timing left at 37 nets
+   eco: 256 cells new or changed, 525 nets routed again
+
+Eight drivers were sized for slew, six of them the node tester's scan flops (``SDFHx1`` to
+``SDFHx2``). Run again from the committed ECO stage of 167db5c in a
+scratch folder at the same thread count, the stage gave a bit-identical database.
+
+The ECO route kept the 2,087 clock nets and converged in seven passes (80 minutes at 4
+threads, peak 12.1 GB):
+
+.. code-block:: text
+
+   29589 3182 1921 35 2 2 0
+   final: SS worst setup slack -37.0 ps, worst hold slack 7.6 ps
+   final: TT worst setup slack 28.1 ps, worst hold slack 3.6 ps
+   final: FF worst setup slack 60.7 ps, worst hold slack -1.4 ps
+   clock slew: worst 42.9 ps over the corners loaded, at u_node_test.held_present[3]$_DFF_P_/CLK
+
+Hold at FF comes to -1.4 ps, against -23.0 ps on the lane of 4bec0e2, and the clock-pin
+slew stays at 42.9 ps. Setup at SS is worse at one port. The worst path, -37.0 ps, runs
+from ``disp_valid`` through its input buffer and a ``BUFx12f`` repeater to an ``AND2x4``
+109.2 ps later, and through one of the stage's delay cells (``HB1xp67``, 33.8 ps) into
+``disp_valid_q``, whose clock arrives about 46 ps before the register that the port
+budgets count from. Without the delay cell the path would miss by 3.2 ps. The stage puts
+its smallest delay cell in front of each net that still misses hold, whatever that net's
+setup slack, and only its growth to larger cells keeps 40 ps of setup; that is a weakness
+of the stage, seen here. The next four paths are ``dist_data`` inputs at -9.6 to -5.9 ps;
+-65.0 ps in all.

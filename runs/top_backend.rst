@@ -721,3 +721,26 @@ The DRC began once the GDS had been held to the database, 68 minutes into the ru
 8 windows at a time and finished 8 of its 480 windows in the first 6 minutes, so the whole
 deck would have needed over five hours more. The run was
 stopped there, without a DRC verdict; the trunk's new rule still awaits one.
+
+The slew misses traced
+----------------------
+
+Two probes of the ECO stage on this build's routed database (11_route, with its extracted
+parasitics, stopped after the repairs and not saved) traced the slew misses.
+
+* The nets that miss were made by the stage itself. Before it, ``wire1710``, a ``BUFx12f``
+  in the central channel, drove ``wire1709`` in the south strip about 177 um away, at
+  337.6 ps; ``wire1626`` drove ``wire1625`` at 331.1 ps. In the probe, the stage's
+  ``repair_design`` put a ``BUFx2`` (``wire3061`` to ``wire3063``) 11 to 17 um from each
+  such driver, which then drove the remaining 163 um alone; on the seventh build
+  ``wire3063`` stands at (420.2, 96.9) um and drives ``wire1625``. The nets that
+  ``repair_design`` makes have no parasitics in that session (EST-0027), so it judged the
+  new nets by their pins alone.
+* Sizing does not mend these nets. With the stage's new slew sizing run ahead of
+  ``repair_design``, ``BUFx24`` in place of each ``BUFx12f`` took 337.6 ps to 325.9 ps and
+  331.1 ps to 319.6 ps: the wire's own delay rules there. A repeater half-way is what they
+  lack.
+* The dispatch nets, from one driver to the four lanes, reach the lanes' pins at up to
+  555.3 ps at SS (``u_lane3/disp_data[203]``). Sign-off does not judge slew there, since
+  the lane's view gives its pins no limit; the flat timing check times those inputs with
+  that slew. This is a weakness of the top's repeaters, listed here.
