@@ -373,3 +373,30 @@ its smallest delay cell in front of each net that still misses hold, whatever th
 setup slack, and only its growth to larger cells keeps 40 ps of setup; that is a weakness
 of the stage, seen here. The next four paths are ``dist_data`` inputs at -9.6 to -5.9 ps;
 -65.0 ps in all.
+
+Sign-off of the lane with clock clusters
+----------------------------------------
+
+``signoff run signoff/rtu_lane.toml -j 4 --record`` ran whole on this database (the lane
+build's branch at 167db5c, with the pending rows of that time), beside the top's sign-off
+run and the node cache's ECO route (60 minutes):
+
+.. code-block:: text
+
+   PASS  size, placement, structure, grid, design, crossings, lvs, equiv, electrical, parasitics,
+         corners, bench, macros, power, coverage, exceptions, constrained, clocks, sdc, ir,
+         routing, rtl, gatesim, drc, mutants
+   FAIL  slack        setup/func/SS: -0.035056 ns, disp_valid to disp_valid_q; 5 of 29173 endpoints miss, by 0.05513 ns in all
+                      hold/func/FF and hold/shift/FF: -0.000156 ns, dist_data[33] to dist_data_q[33]; 1 endpoint
+                      pending/output_setup/*: nothing fails under the pending row
+   SIGNOFF FAIL rtu_lane (not signed off): 26 passed; failed: slack
+
+Against the lane of 4bec0e2, electrical and clocks still pass, hold at FF goes from -23.0 ps
+at 53 endpoints to -0.2 ps at one, and setup at SS from -28.1 ps at 216 endpoints to
+-35.1 ps at five. The output ``bist_fail[2]`` (-14.1 ps before) now meets setup, so its
+pending row is removed, and the other two rows now name this lane's figures; with them the
+verdict on the same database is open on slack alone. Power is 46.8 mW (45.1 before). Its
+figures are now the lane's in runs/signoff.csv. The top is still built on the lane of
+4bec0e2. This lane's abstract differs from that one's only in its obstructions on the
+threshold-implant layers and M1 to M6, whose lower edge moves from 0.043 to 0.103 um; its
+pins are the same, and it blocks no more than the old one.

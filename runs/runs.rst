@@ -334,6 +334,16 @@ and the global router's after it. DRC is the detailed router's violation count.
      - 0 after the seventh pass
      -
      -
+   * - ``rtu_lane``, clock clusters, ECO stage with the signal wires cleared
+     - 167db5c
+     - ECO stage and its route in seven passes, final stage, GDS and views; sign-off fails slack alone
+     - -37.0 (final)
+     - -0.065
+     - SS +7.6, TT +3.6, FF -1.4 ps (final)
+     - not run
+     - 0 after the seventh pass
+     -
+     -
 
 The top's run through scan and its clock trunk with the lane's placed views, its
 global-route trials and its placement with the 87 um west strip (-60.8 ps, commit d8c1c88,
