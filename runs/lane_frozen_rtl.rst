@@ -400,3 +400,6 @@ figures are now the lane's in runs/signoff.csv. The top is still built on the la
 4bec0e2. This lane's abstract differs from that one's only in its obstructions on the
 threshold-implant layers and M1 to M6, whose lower edge moves from 0.043 to 0.103 um; its
 pins are the same, and it blocks no more than the old one.
+
+The routed picture ``rtu_lane_routed.png`` is now this lane's (``make runs/rtu_lane_routed.png``
+on its final database).
