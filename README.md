@@ -9,8 +9,11 @@ levels: the lane partition (`rtu_lane`, placed four times), the node-cache parti
 SRAM macros.
 
 The design is not signed off. The RTL is frozen (b55aced), and the benches, reference model
-and node-cache protocol models are complete and pass. The lane has been built on the frozen
-RTL to GDS and run through sign-off, which it passes but for slack at its ports. The node
+and node-cache protocol models are complete and pass. The lane, rebuilt on the frozen
+RTL with a clock buffer for each cluster of its small clock gates' registers and an ECO
+stage that clears the signal wires first (167db5c), passes 26 sign-off checks and misses
+slack alone: -35.1 ps of setup at SS at five endpoints and -0.2 ps of hold at FF at one.
+The top is still built on the lane of 4bec0e2. The node
 cache takes the width that its crossbar needs (DR15), routes clean, and passes sign-off's
 routing, DRC, LVS and IR checks and meets the clock-pin slew limit after its second ECO
 round; it misses up to 15 ps of slack and the slew limit at four pins. The top's seventh build routes clean with the clock trunk at the plain width
@@ -40,8 +43,8 @@ lane 2, and its flat clock check fails on insertion and skew (see below).
 | coverage, lines and branches | 90% | top (with the lanes and node cache) 98.9% and 98.0%, node cache alone 100% and 100% | 9f18ae5 and 46bf381, `signoff run --only coverage` |
 | clock insertion and skew | at most 595 and 100 ps | flat at SS: 566.7 to 682.4 ps, skew 115.7 ps (open); node cache alone 281.7 to 375.9 ps (9be697f), lane alone 298.3 to 395.1 ps (4bec0e2) | top's sixth build (b12097f) with the lane of 4bec0e2 and the node cache of 9fa28e5, Own checks, Sixth build of the top |
 | SLVT cells | at most 35% | flat 12.6%, node cache 11.9%, lane 12.3% | the same runs |
-| routed setup and hold slack | 0 | lane -28.1 ps setup at SS at the dispatch inputs (216 endpoints) and -14.1 ps at one output, -23.0 ps hold at FF at the dispatch inputs (open); node cache after its second ECO round -15.2 ps setup at SS on the BIST command inputs and -9.2 ps hold at FF (open; -10.2 and -5.0 ps after the first, 9fa28e5); top alone with the partitions' views: setup and hold met at every corner in both modes (sixth and seventh builds); flat on the sixth build across the levels -9.1 ps setup at SS inside lane 2 and -1.3 ps hold at FF at lane 0's reset input (open) | sign-off runs of the lane of 4bec0e2, the node cache of 9fa28e5 and the top's sixth build (b12097f) and seventh build (6c096c1, slack and clocks only), flat timing of the sixth build, runs/lane_frozen_rtl.rst, runs/node_cache_wide.rst, runs/top_backend.rst |
-| routing, DRC, IR drop, LVS | clean, 3% | lane: routing, DRC, LVS, IR and electrical pass in sign-off (4bec0e2); node cache: routed clean after its ECO stage, and its full sign-off run passes routing, DRC, LVS and IR, with 0.97% of drop (9fa28e5); top: routed clean in eleven passes, routing, LVS and IR pass in sign-off, DRC finds 2 M6.W.3 markers on the clock trunk's double-width wires in a fifth of the die's windows (sixth build b12097f); the seventh build (6c096c1), with the trunk at the plain width, routes clean after its ECO stage, and its DRC run was stopped for time without a verdict (open) | runs/lane_frozen_rtl.rst, runs/node_cache_wide.rst, runs/top_backend.rst |
+| routed setup and hold slack | 0 | lane -35.1 ps setup at SS at ``disp_valid`` (5 endpoints) and -0.2 ps hold at FF at one input (open; 167db5c), which the top does not yet take: the lane of 4bec0e2 in it missed by -28.1 ps setup at SS at the dispatch inputs (216 endpoints) and -14.1 ps at one output, and -23.0 ps hold at FF; node cache after its second ECO round -15.2 ps setup at SS on the BIST command inputs and -9.2 ps hold at FF (open; -10.2 and -5.0 ps after the first, 9fa28e5); top alone with the partitions' views: setup and hold met at every corner in both modes (sixth and seventh builds); flat on the sixth build across the levels -9.1 ps setup at SS inside lane 2 and -1.3 ps hold at FF at lane 0's reset input (open) | sign-off runs of the lanes of 167db5c and 4bec0e2, the node cache of 9fa28e5 and the top's sixth build (b12097f) and seventh build (6c096c1, slack and clocks only), flat timing of the sixth build, runs/lane_frozen_rtl.rst, runs/node_cache_wide.rst, runs/top_backend.rst |
+| routing, DRC, IR drop, LVS | clean, 3% | lane: routing, DRC, LVS, IR and electrical pass in sign-off (4bec0e2, and again on 167db5c); node cache: routed clean after its ECO stage, and its full sign-off run passes routing, DRC, LVS and IR, with 0.97% of drop (9fa28e5); top: routed clean in eleven passes, routing, LVS and IR pass in sign-off, DRC finds 2 M6.W.3 markers on the clock trunk's double-width wires in a fifth of the die's windows (sixth build b12097f); the seventh build (6c096c1), with the trunk at the plain width, routes clean after its ECO stage, and its DRC run was stopped for time without a verdict (open) | runs/lane_frozen_rtl.rst, runs/node_cache_wide.rst, runs/top_backend.rst |
 
 Each run record in runs/ names its commit and says what was not run.
 The CI test command took 17 minutes on a clean checkout of 31d59a8 with an empty HOME.
@@ -99,7 +102,7 @@ Debian's packages.
   about 60 ps before the port budgets' reference, -9.2 ps of hold at FF, worst on scan
   shift paths in bank 0's MSHR, and four pins over the slew limit by up to 4.6 ps. The top
   is still built on the node cache of the first round (9fa28e5).
-- The lane on the frozen RTL passes 25 sign-off checks (routing, DRC, LVS, IR, clocks,
+- The lane of 4bec0e2, which the top takes, passes 25 sign-off checks (routing, DRC, LVS, IR, clocks,
   electrical, gatesim, equiv, mutants) and misses slack at its ports: -28.1 ps setup at SS
   and -23.0 ps hold at FF at the dispatch inputs, -14.1 ps at one BIST output. The dispatch
   registers are clocked 41 ps before the port budgets' reference register at SS and 72 ps
@@ -127,12 +130,17 @@ Debian's packages.
   checks, Seventh build of the top). The levels check waits for clean runs of both
   partitions, and the record check for a run with ``--record``.
 - The lane routed with the dispatch column's own branch (Routed with the column branch)
-  ends at -12.9 ps of setup at SS inside the lane and -6.5 ps of hold at SS at the dispatch
-  inputs, and its slot table's small clock gates leave 89.4 ps of clock-pin slew at SS. The
+  ended at -12.9 ps of setup at SS inside the lane and -6.5 ps of hold at SS at the dispatch
+  inputs, and its slot table's small clock gates left 89.4 ps of clock-pin slew at SS. The
   clock hook now gives each small gate a leaf buffer for each cluster of its registers:
-  routed, the worst clock-pin slew is 42.6 ps (Clock clusters behind the small gates). That
-  build's ECO stage stopped in repair_design with RSZ-0074, on nets whose global route
-  reaches one of their pins, for a reason not found, so it has no final database.
+  routed, the worst clock-pin slew is 42.6 ps (Clock clusters behind the small gates). Its
+  ECO stage first stopped in repair_design with RSZ-0074: the global router took its
+  routes from the detailed wires, which missed pins of some nets. The stage now clears the
+  signal wires before it, since the ECO route routes them all again, and it then ran
+  through (ECO stage with the signal wires cleared). That lane's full sign-off run fails
+  slack alone, at -35.1 ps of setup at ``disp_valid``, where a delay cell of the ECO stage
+  took the margin, and -0.2 ps of hold at one input (Sign-off of the lane with clock
+  clusters).
 - The lane is 67,222 cells at synthesis, 2.8 times the estimate and above the
   specification's 48,000, within sign-off's 1.5 times.
 - The workload's sustained rate is 1.008 node visits per cycle over the window in which the
