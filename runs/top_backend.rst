@@ -744,3 +744,36 @@ parasitics, stopped after the repairs and not saved) traced the slew misses.
   555.3 ps at SS (``u_lane3/disp_data[203]``). Sign-off does not judge slew there, since
   the lane's view gives its pins no limit; the flat timing check times those inputs with
   that slew. This is a weakness of the top's repeaters, listed here.
+
+Full sign-off of the seventh build
+----------------------------------
+
+``signoff run signoff/isabelline_rtu.toml -j 8 --record`` ran whole on the seventh build's
+final database (the build's branch merged up to 4858e9c, which changes no input of the
+top), beside the lane's ECO route and sign-off run and the node cache's ECO stage (3 hours
+40 minutes):
+
+.. code-block:: text
+
+   PASS  lock, size, equiv, structure, design, rtl, bench, gatesim, coverage, grid, placement,
+         crossings, mutants, parasitics, slack, corners, macros, clocks, constrained,
+         exceptions, sdc, lvs, routing, goals
+   FAIL  drc          pending/rule/M6.W.3: nothing fails under the pending row; 0 markers judged
+   OPEN  electrical   slew/func/SS: 4 pins over; worst wire1625/A 0.3691 ns; slew/func/TT: 1 pin
+   ERROR power, ir    macro rtu_lane: build/rtu_lane/final.gds is empty or is not a file
+   OPEN  levels       (the same error, under its pending row)
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL isabelline_rtu (not signed off): 24 passed; failed: power, ir, drc; open: electrical, levels
+
+The DRC ran on 480 of the die's 2,400 windows, 8 at a time, in 3 hours 32 minutes, and
+finds no marker that it judges: the clock trunk's rule at the plain width with double
+spacing answers the sixth build's two M6.W.3 markers, and the row for them is removed.
+
+Power and IR drop did not run. The build folders of the lane of 4bec0e2 and the node cache
+of 9fa28e5, which the top's build folder linked to, were deleted from the build cache by
+mistake about an hour into the run, before those two checks read the lane's GDS; the DRC
+and LVS read the top's own GDS, which holds the partitions' streams. Both checks passed on the sixth build, with
+the same partitions and the same power grid, and they can no longer be run on this build.
+The recorded figures therefore have no power, and the top's rows in runs/signoff.csv come
+from this run. Slack, clocks, electrical and LVS give the figures of the partial run
+before.
