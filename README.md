@@ -18,9 +18,11 @@ cache takes the width that its crossbar needs (DR15), routes clean, and passes s
 routing, DRC, LVS and IR checks and meets the clock-pin slew limit after its second ECO
 round; it misses up to 15 ps of slack and the slew limit at four pins. The top's seventh build routes clean with the clock trunk at the plain width
 and finishes through an ECO stage; with the partitions' views it meets setup, hold, port
-skew and the clock-pin slew limit in sign-off, and four pins miss the slew limit. Its DRC
-has no verdict yet: the sixth build's two markers on the trunk's double-width wires led to
-the new rule, and the seventh build's DRC run was stopped for time. On the seventh build
+skew and the clock-pin slew limit in sign-off, and four pins miss the slew limit. Its full
+sign-off run finds no DRC marker on the 480 windows that it checks, so the trunk's new rule
+answers the sixth build's two markers; power and IR drop could not run on it, because the
+partitions' build folders that it linked to were deleted by mistake during the run. On the
+seventh build
 the project's flat timing check meets hold everywhere and misses setup by 9.1 ps inside
 lane 2, and its flat clock check fails on insertion and skew (see below).
 
@@ -44,7 +46,7 @@ lane 2, and its flat clock check fails on insertion and skew (see below).
 | clock insertion and skew | at most 595 and 100 ps | flat at SS: 566.7 to 682.4 ps, skew 115.7 ps (open); node cache alone 281.7 to 375.9 ps (9be697f), lane alone 298.3 to 395.1 ps (4bec0e2) | top's sixth build (b12097f) with the lane of 4bec0e2 and the node cache of 9fa28e5, Own checks, Sixth build of the top |
 | SLVT cells | at most 35% | flat 12.6%, node cache 11.9%, lane 12.3% | the same runs |
 | routed setup and hold slack | 0 | lane -35.1 ps setup at SS at ``disp_valid`` (5 endpoints) and -0.2 ps hold at FF at one input (open; 167db5c), which the top does not yet take: the lane of 4bec0e2 in it missed by -28.1 ps setup at SS at the dispatch inputs (216 endpoints) and -14.1 ps at one output, and -23.0 ps hold at FF; node cache after its second ECO round -15.2 ps setup at SS on the BIST command inputs and -9.2 ps hold at FF (open; -10.2 and -5.0 ps after the first, 9fa28e5); top alone with the partitions' views: setup and hold met at every corner in both modes (sixth and seventh builds); flat on the sixth build across the levels -9.1 ps setup at SS inside lane 2 and -1.3 ps hold at FF at lane 0's reset input (open) | sign-off runs of the lanes of 167db5c and 4bec0e2, the node cache of 9fa28e5 and the top's sixth build (b12097f) and seventh build (6c096c1, slack and clocks only), flat timing of the sixth build, runs/lane_frozen_rtl.rst, runs/node_cache_wide.rst, runs/top_backend.rst |
-| routing, DRC, IR drop, LVS | clean, 3% | lane: routing, DRC, LVS, IR and electrical pass in sign-off (4bec0e2, and again on 167db5c); node cache: routed clean after its ECO stage, and its full sign-off run passes routing, DRC, LVS and IR, with 0.97% of drop (9fa28e5); top: routed clean in eleven passes, routing, LVS and IR pass in sign-off, DRC finds 2 M6.W.3 markers on the clock trunk's double-width wires in a fifth of the die's windows (sixth build b12097f); the seventh build (6c096c1), with the trunk at the plain width, routes clean after its ECO stage, and its DRC run was stopped for time without a verdict (open) | runs/lane_frozen_rtl.rst, runs/node_cache_wide.rst, runs/top_backend.rst |
+| routing, DRC, IR drop, LVS | clean, 3% | lane: routing, DRC, LVS, IR and electrical pass in sign-off (4bec0e2, and again on 167db5c); node cache: routed clean after its ECO stage, and its full sign-off run passes routing, DRC, LVS and IR, with 0.97% of drop (9fa28e5); top: routed clean in eleven passes, routing, LVS and IR pass in sign-off, DRC finds 2 M6.W.3 markers on the clock trunk's double-width wires in a fifth of the die's windows (sixth build b12097f); the seventh build (6c096c1), with the trunk at the plain width, routes clean after its ECO stage, and passes DRC (no marker in 480 windows), LVS and routing in its full sign-off run; power and IR could not run there (see Full sign-off of the seventh build) | runs/lane_frozen_rtl.rst, runs/node_cache_wide.rst, runs/top_backend.rst |
 
 Each run record in runs/ names its commit and says what was not run.
 The CI test command took 17 minutes on a clean checkout of 31d59a8 with an empty HOME.
@@ -121,14 +123,16 @@ Debian's packages.
   which the lanes' own trees set (Own checks, Sixth build of the top).
 - The top's seventh build takes the trunk at the plain width and finishes through the ECO
   stage, and routes clean (Seventh build, the trunk at the plain width and an ECO stage).
-  Its sign-off run in part passes slack and clocks, and misses the slew limit at four pins
-  at SS, worst 369.1 ps: the south-strip repeaters of the sixth build, which the ECO stage
-  left and its route made slower. Its DRC was stopped for time, 8 of 480 windows in, so the
-  new trunk rule still awaits a verdict. Flat timing meets hold at every corner in both
+  Its full sign-off run passes slack, clocks, LVS, routing and DRC, which finds no marker
+  in 480 windows, and misses the slew limit at four pins at SS, worst 369.1 ps. Those pins
+  are the inputs of south-strip repeaters whose drivers the ECO stage's own repair_design
+  made: a ``BUFx2`` a few um from the channel's repeater, left to drive 163 um, judged
+  without parasitics (The slew misses traced). Power and IR drop could not run, because
+  the partitions' build folders were deleted by mistake during the run. Flat timing meets hold at every corner in both
   modes and misses setup by 9.1 ps at SS inside lane 2; flat insertion is 566.3 to 682.5
   ps with 116.2 ps of skew at SS, and ``axi_clk`` reaches 596.0 ps, 1.0 ps over (Own
   checks, Seventh build of the top). The levels check waits for clean runs of both
-  partitions, and the record check for a run with ``--record``.
+  partitions; the top's figures are now recorded.
 - The lane routed with the dispatch column's own branch (Routed with the column branch)
   ended at -12.9 ps of setup at SS inside the lane and -6.5 ps of hold at SS at the dispatch
   inputs, and its slot table's small clock gates left 89.4 ps of clock-pin slew at SS. The
