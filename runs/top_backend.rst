@@ -725,7 +725,7 @@ stopped there, without a DRC verdict; the trunk's new rule still awaits one.
 The slew misses traced
 ----------------------
 
-Two probes of the ECO stage on this build's routed database (11_route, with its extracted
+Probes of the ECO stage on this build's routed database (11_route, with its extracted
 parasitics, stopped after the repairs and not saved) traced the slew misses.
 
 * The nets that miss were made by the stage itself. Before it, ``wire1710``, a ``BUFx12f``
@@ -739,7 +739,9 @@ parasitics, stopped after the repairs and not saved) traced the slew misses.
 * Sizing does not mend these nets. With the stage's new slew sizing run ahead of
   ``repair_design``, ``BUFx24`` in place of each ``BUFx12f`` took 337.6 ps to 325.9 ps and
   331.1 ps to 319.6 ps: the wire's own delay rules there. A repeater half-way is what they
-  lack.
+  lack. A third probe, with the signal wires' estimated resistance raised 1.6 times for
+  ``repair_design``, moved its ``BUFx2`` to 43 to 58 um from the driver, still leaving
+  121 um for it to drive; ``repair_design`` put only ``BUFx2`` there in every probe.
 * The dispatch nets, from one driver to the four lanes, reach the lanes' pins at up to
   555.3 ps at SS (``u_lane3/disp_data[203]``). Sign-off does not judge slew there, since
   the lane's view gives its pins no limit; the flat timing check times those inputs with
