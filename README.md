@@ -49,7 +49,7 @@ lane 2, and its flat clock check fails on insertion and skew (see below).
 | routing, DRC, IR drop, LVS | clean, 3% | lane: routing, DRC, LVS, IR and electrical pass in sign-off (4bec0e2, and again on 167db5c); node cache: routed clean after its ECO stage, and its full sign-off run passes routing, DRC, LVS and IR, with 0.97% of drop (9fa28e5); top: routed clean in eleven passes, routing, LVS and IR pass in sign-off, DRC finds 2 M6.W.3 markers on the clock trunk's double-width wires in a fifth of the die's windows (sixth build b12097f); the seventh build (6c096c1), with the trunk at the plain width, routes clean after its ECO stage, and passes DRC (no marker in 480 windows), LVS and routing in its full sign-off run; power and IR could not run there (see Full sign-off of the seventh build) | runs/lane_frozen_rtl.rst, runs/node_cache_wide.rst, runs/top_backend.rst |
 
 Each run record in runs/ names its commit and says what was not run.
-The CI test command took 17 minutes on a clean checkout of 31d59a8 with an empty HOME.
+The CI test command took 20 minutes on a clean checkout of 24cc067 with an empty HOME.
 
 ## Layout of the repository
 
