@@ -315,3 +315,43 @@ the die's 702 windows. The worst hold paths at FF are scan shift paths between b
 MSHR line registers, then ``l1_req_addr`` and the fill buffer's beat registers; they were
 not yet traced to the cut leaves' clock arrivals. The top still takes the node cache of
 9fa28e5, whose views it was built on.
+
+Third ECO round
+---------------
+
+The ECO stage of 167db5c was run on the same routed database (11_route of 9fa28e5) at 4
+threads. It clears the signal wires first, sizes the drivers of kit pins still near the
+slew limit after ``repair_design``, and repairs hold to 20 ps in place of 10, since the
+second round's route left up to 9.2 ps of hold missing at FF:
+
+.. code-block:: text
+
+   eco: wires of 53494 signal nets cleared
+   [INFO RSZ-0051] Resized 16 instances: 6 up, 0 up match, 0 down, 10 VT      (setup)
+   [INFO RSZ-0038] Inserted 138 buffers in 130 nets.                          (slew)
+   eco: _52836_ from NOR2x1_ASAP7_75t_R to NOR2x1p5_ASAP7_75t_R, its loads' worst slew from 343.7 to 246.4 ps
+   [INFO RSZ-0046] Found 3512 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 3323 hold buffers.
+   eco: 28 delay cells for the hold misses that repair_timing left at 28 nets
+   eco: 3545 cells new or changed, 7040 nets routed again
+
+The leaf cuts were those of the second round. 58 drivers were sized for slew, most of
+them ``NOR2x1`` gates whose loads ``repair_design`` had left at up to 343.7 ps. The wider
+hold margin took 3,323 hold buffers (1.7% more cell area), against 103 at 10 ps.
+
+The first ECO route, at 4 threads, was killed for memory 20% into its first pass, when the
+lane's sign-off run started beside it and the top's. The second, at 6 threads, ran with
+these violation counts after each pass, against the second round's
+``21083 2327 1400 97 7 5 0``:
+
+.. code-block:: text
+
+   28260 4048 2366 920 790 631 559 472 386 296 236 229
+
+After twelve passes (114 minutes) the last pass had taken the count only from 236 to 229,
+and the run was stopped there, without a database. The 3,323 hold buffers and their nets,
+32 times the second round's, are the likely cause; where the violations lie was not looked
+at. The
+node cache's ECO stage keeps the flow's 10 ps margin again; the mechanism for a level's own
+margin stays in the stage. The node cache of record is unchanged: the second round's
+figures in signoff/pending, and 9fa28e5 in the top.

@@ -16,8 +16,6 @@ set eco_setup_repair_margin 10
 
 # hold in the ECO stage
 # the second ECO round repaired hold to the flow's 10 ps margin, and after its ECO route the fast corner
-# missed by up to 9.2 ps at 33 endpoints, the worst behind a leaf buffer that the stage had not cut
-# (clkbuf_leaf_182_clk_regs, 63 ps at FF against 21 ps for the launching leaf) (Node cache at the
-# crossbar's width, Second ECO round). why the route moved it is not traced. the ECO stage therefore
-# repairs to a margin twice as wide
-set eco_hold_margin 20
+# missed by up to 9.2 ps at 33 endpoints. a third round at 20 ps put in 3,323 hold buffers, and its ECO
+# route still had 229 violations after twelve passes, 236 after the eleventh, so it was stopped (Node
+# cache at the crossbar's width, Third ECO round). the stage keeps the flow's margin here
