@@ -501,8 +501,10 @@ family while that lowers the pin's slew, and its own inputs' slew is counted as 
 nets that ``repair_design`` has just made have no parasitics in that session, so a weak
 buffer that it puts far from its load is not seen there: on the top's seventh build one
 such buffer drove a repeater 160 um away, whose input read 369 ps at SS once routed. A
-level may repair hold to a margin of its own in this stage; the node cache takes 20 ps, as
-its second ECO round, repaired to 10 ps, missed by up to 9.2 ps at FF after its ECO route.
+level may repair hold to a margin of its own in this stage. None does now: the node
+cache's second ECO round, repaired to 10 ps, missed by up to 9.2 ps at FF after its ECO
+route, and a third at 20 ps put in 3,323 hold buffers, whose ECO route did not converge
+(Node cache at the crossbar's width, Third ECO round).
 
 The clock slew limit of the specification is 60 ps at the register clock pins at TT. The
 final stage reports the worst slew at those pins over its three corners, which is the
