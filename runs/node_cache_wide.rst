@@ -350,8 +350,7 @@ these violation counts after each pass, against the second round's
 
 After twelve passes (114 minutes) the last pass had taken the count only from 236 to 229,
 and the run was stopped there, without a database. The 3,323 hold buffers and their nets,
-32 times the second round's, are the likely cause; where the violations lie was not looked
-at. The
-node cache's ECO stage keeps the flow's 10 ps margin again; the mechanism for a level's own
-margin stays in the stage. The node cache of record is unchanged: the second round's
+32 times the second round's 103, are the likely cause; where the violations lie was not looked
+at. The node cache's ECO stage keeps the flow's 10 ps margin again; the mechanism for a
+level's own margin stays in the stage. The node cache of record is unchanged: the second round's
 figures in signoff/pending, and 9fa28e5 in the top.

@@ -334,6 +334,16 @@ and the global router's after it. DRC is the detailed router's violation count.
      - 0 after the seventh pass
      -
      -
+   * - ``rtu_node_cache``, third ECO round, hold to 20 ps
+     - 167db5c
+     - ECO stage; its ECO route stopped after twelve passes
+     -
+     -
+     -
+     - not run
+     - 229 after the twelfth pass
+     -
+     -
    * - ``rtu_lane``, clock clusters, ECO stage with the signal wires cleared
      - 167db5c
      - ECO stage and its route in seven passes, final stage, GDS and views; sign-off fails slack alone
