@@ -102,8 +102,10 @@ Debian's packages.
   clock-pin slew (now removed), and stays open on slack and electrical:
   -15.2 ps of setup at SS on the BIST command inputs, whose collar registers are clocked
   about 60 ps before the port budgets' reference, -9.2 ps of hold at FF, worst on scan
-  shift paths in bank 0's MSHR, and four pins over the slew limit by up to 4.6 ps. The top
-  is still built on the node cache of the first round (9fa28e5).
+  shift paths in bank 0's MSHR, and four pins over the slew limit by up to 4.6 ps. A third
+  round that repaired hold to 20 ps put in 3,323 hold buffers, and its ECO route still had
+  229 violations after twelve passes, so it was stopped (Third ECO round). The top is
+  still built on the node cache of the first round (9fa28e5).
 - The lane of 4bec0e2, which the top takes, passes 25 sign-off checks (routing, DRC, LVS, IR, clocks,
   electrical, gatesim, equiv, mutants) and misses slack at its ports: -28.1 ps setup at SS
   and -23.0 ps hold at FF at the dispatch inputs, -14.1 ps at one BIST output. The dispatch
