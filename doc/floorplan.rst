@@ -492,10 +492,10 @@ and each part but the one nearest the buffer gets a copy of it on the same input
 
 Since every signal net is routed again after it, the ECO stage clears the signal wires
 before it opens the incremental global route; the timing keeps the extracted parasitics
-read before. With the wires kept, the global router took its routes from them, and on the
-lane with clock clusters those missed pins of some nets, so that ``repair_design`` stopped
-with ``RSZ-0074`` on a new net each time the last was left out (Clock clusters behind the
-small gates). After ``repair_design``, the driver of each pin of a kit cell that is still
+read before. With the wires kept, ``repair_design`` stopped on the lane with clock clusters
+with ``RSZ-0074``, a global route that reaches only some pins of a net, on a new net each
+time the last was left out (Clock clusters behind the small gates); without them it ran
+through. Why the wires spoil those routes was not traced. After ``repair_design``, the driver of each pin of a kit cell that is still
 over 288 ps, the limit less 10%, on its extracted wires grows a size at a time within its
 family while that lowers the pin's slew, and its own inputs' slew is counted as well. The
 nets that ``repair_design`` has just made have no parasitics in that session, so a weak

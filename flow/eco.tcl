@@ -35,10 +35,10 @@ foreach inst [$block getInsts] {
 }
 
 # signal wires
-# the ECO route routes every signal net again from its guides, so their wires go here already. kept,
-# they gave the global router routes that missed pins of some nets in the lane with clock clusters, and
-# repair_design stopped with RSZ-0074 on a new net each time that the last was left out; without them
-# it repaired 17 nets. the timing keeps the extracted parasitics read above. clock nets keep their wires
+# the ECO route routes every signal net again from its guides, so their wires go here already. with
+# them kept, repair_design stopped with RSZ-0074 (a global route that reaches only some pins of a net)
+# on a new net of the lane with clock clusters each time that the last was left out; without them it
+# repaired 17 nets. why the wires spoil those routes was not traced. the timing keeps the extracted parasitics read above. clock nets keep their wires
 set cleared 0
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {

@@ -328,9 +328,9 @@ Two probes of the ECO stage on this build's routed database, stopped after
 incremental global route again between the setup repair and ``repair_design`` changed
 nothing, and none of the drivers that it stopped on had been resized. With the wires of
 every signal net destroyed before the incremental global route opened, ``repair_design``
-ran through: it found 28 slew violations and repaired 17 nets. The global router takes its
-routes from a net's detailed wires where it has them, and on this database they missed
-pins of some nets; from the guides alone they did not. Since the ECO route routes every
+ran through: it found 28 slew violations and repaired 17 nets. So the routes that the
+repair read missed pins only while the detailed wires were there; how the wires spoil them
+was not traced. Since the ECO route routes every
 signal net again anyway, the stage now clears the signal wires first and keeps the clock
 nets' (commit 167db5c). The same commit sizes up the driver of each kit pin that is still
 over 288 ps on its extracted wires after ``repair_design``.

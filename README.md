@@ -140,10 +140,9 @@ Debian's packages.
   inputs, and its slot table's small clock gates left 89.4 ps of clock-pin slew at SS. The
   clock hook now gives each small gate a leaf buffer for each cluster of its registers:
   routed, the worst clock-pin slew is 42.6 ps (Clock clusters behind the small gates). Its
-  ECO stage first stopped in repair_design with RSZ-0074: the global router took its
-  routes from the detailed wires, which missed pins of some nets. The stage now clears the
-  signal wires before it, since the ECO route routes them all again, and it then ran
-  through (ECO stage with the signal wires cleared). That lane's full sign-off run fails
+  ECO stage first stopped in repair_design with RSZ-0074, on global routes that missed
+  pins of some nets while their detailed wires were kept. The stage now clears the signal
+  wires before it, since the ECO route routes them all again, and it then ran through (ECO stage with the signal wires cleared). That lane's full sign-off run fails
   slack alone, at -35.1 ps of setup at ``disp_valid``, where a delay cell of the ECO stage
   took the margin, and -0.2 ps of hold at one input (Sign-off of the lane with clock
   clusters).
