@@ -96,3 +96,7 @@ max = 95.0
 [[goal]]
 figure = "bench_bist_cycles"
 max = 10000
+
+[[goal]]
+figure = "die_area_um2"
+max = 236938

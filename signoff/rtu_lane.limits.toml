@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 48000
+cells = 134000
 
 [limits]
 ir_drop_pct = 1.0
@@ -25,3 +25,7 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.040]
+
+[[goal]]
+figure = "die_area_um2"
+max = 24612

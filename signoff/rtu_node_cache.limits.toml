@@ -28,3 +28,7 @@ uncertainty_ns = [0.008, 0.040]
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 7
+
+[[goal]]
+figure = "die_area_um2"
+max = 65692
