@@ -54,6 +54,8 @@ def main():
     parser.add_argument("--dirty", action="store_true", help="go on with a dirty working tree and record it")
     arguments = parser.parse_args()
 
+    # a failed run leaves no hand-off behind
+    shutil.rmtree(FOLDER, ignore_errors=True)
     commit = git("rev-parse", "HEAD").strip()
     changes = [line for line in git("status", "--porcelain").splitlines() if line]
     if changes and not arguments.dirty:
@@ -71,7 +73,6 @@ def main():
     if missing:
         fail("%d of %d files missing, nothing collected" % (len(missing), len(files)))
 
-    shutil.rmtree(FOLDER, ignore_errors=True)
     rows = []
     for level, source, name, view, corner, mode in files:
         target = os.path.join(FOLDER, level, name)
