@@ -19,3 +19,4 @@ Isabelline-RTU
    verification
    own_checks
    design_review
+   integration
