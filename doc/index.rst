@@ -20,3 +20,4 @@ Isabelline-RTU
    own_checks
    design_review
    integration
+   release
