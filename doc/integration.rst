@@ -647,9 +647,12 @@ A chain enters and leaves the block at the same bit of ``scan_in`` and ``scan_ou
 lengths are those of the committed chain map, ``runs/scan_chains.csv``, from the lane of
 commit 4bec0e2, the node cache of commit 9fa28e5 and the top's fourth build (commit
 1138198). The longest chain takes 675 shift cycles, 6.75 us at 100 MHz. Each row of the map
-gives the level, ``scan_in``, where the chain ends, its length, clock, first and last flop,
-the partition that holds it and the ``scan_out`` by which it leaves; ``make scan-map``
-writes it from the final databases. The lengths of the release run are to be filled:
+gives the level, ``scan_in``, where the chain ends, its length, clock, and first and last
+flop. ``make scan-map`` writes it from the final databases, and now adds two columns, the
+partition that holds the chain and the ``scan_out`` by which it leaves the level, which the
+committed map does not yet have. On the seventh build every chain that enters a partition
+leaves the top at the ``scan_out`` bit of its ``scan_in``. The lengths of the release run
+are to be filled:
 
 .. list-table::
    :header-rows: 1
@@ -820,9 +823,9 @@ The views carry these limits:
 Listed misses
 -------------
 
-The design is not signed off. These misses stand on sign-off's pending list and the
-project's checks as they are at the writing of this chapter, each with the run that
-measured it.
+The design is not signed off. These misses stand on sign-off's pending list
+(``signoff/pending``) and in the project's checks as they are at commit da4ca57, each with
+the run that measured it.
 
 .. list-table::
    :header-rows: 1
