@@ -1,4 +1,4 @@
-# hand-off views of every level, collected from the final databases of one checkout into build/handoff/
+# hand-off views of every level, from the final databases of one checkout
 HANDOFF_LEVELS ?= rtu_lane rtu_node_cache isabelline_rtu
 HANDOFF_MODES := func shift
 

@@ -1,5 +1,3 @@
-# the constraints of one mode as sign-off applies them, with every port budget resolved against the
-# routed clock tree, for tools that do not have the project's clock arrival procedures
 source flow/backend.tcl
 set mode $::env(MODE)
 set output $::env(HANDOFF_SDC)
@@ -14,6 +12,8 @@ set ::SIGNOFF_MODE $mode
 set ::clock_tree_built 1
 read_constraints
 
+# the constraints as sign-off applies them in this mode, with every reference register resolved, for
+# tools that lack the clock arrival procedures that the SDC sources
 file mkdir [file dirname $output]
 write_sdc -no_timestamp $output
 puts "handoff: $level $mode constraints written to $output"
