@@ -37,6 +37,7 @@ ci:
 -include murphi/model.mk
 -include flow/flow.mk
 -include scripts/checks.mk
+-include scripts/handoff.mk
 
 # layout pictures of the placed levels, committed in runs/
 pictures: $(foreach level,$(LEVELS),runs/$(level)_place.png)
