@@ -226,4 +226,8 @@ strap. The bumps of ``VDD`` stand on every other ``VDD`` strap of M9, at x = 34.
 um and y = 40 + 50k um, and those of ``VSS`` at x = 6.08 + 50k um and y = 15 + 50k um.
 M9 is thin, so each bump is given to sign-off as three feed points along its strap under a
 16 um pad (at its centre and 6 um to either side), since a single point reads about twice
-the drop.
+the drop. ``scripts/bump_sources.py`` writes the 288 points of each rail into
+``signoff/isabelline_rtu.bumps.toml``, which the top's sign-off configuration includes.
+Until that file was added, no sign-off run of the top had these feed points, so the IR
+figures of the top's earlier builds are those of a grid fed over every M9 strap and read
+lower than the bumps give.

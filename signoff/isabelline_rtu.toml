@@ -1,4 +1,4 @@
-include = "signoff/isabelline_rtu.limits.toml"
+include = ["signoff/isabelline_rtu.limits.toml", "signoff/isabelline_rtu.bumps.toml"]
 design = "designs/isabelline_rtu.json"
 
 [files]
