@@ -6,7 +6,9 @@ Each finding below gives the failing case they worked through, its severity, the
 made or the reason for none, and the test or run that covers it. Findings DR1 to DR9
 come from the first round. DR10 to DR14 come from a second reading of the plan, in which
 nothing was run. DR15 comes from the node cache's global route on the outline that faces
-each bank row to its lane.
+each bank row to its lane. DR16 to DR19 are faults of the plan that the closure runs
+showed, and DR20 to DR26 come from a reading of the clock budget (Floorplan, Clocking) by
+a reviewer with no part in it, in which nothing was run.
 
 .. list-table::
    :header-rows: 1
@@ -155,3 +157,90 @@ each bank row to its lane.
      - node cache global route, 18,306 track units of overflow at 105 um and none at
        172.8 um (run records, Node cache on a tall outline and Node cache at the
        crossbar's width)
+   * - DR16
+     - The partitions' own trees spent nearly the whole skew budget: the lane's hook padded
+       every group of registers up to its slowest gate's tree (298.3 to 395.1 ps at SS), the
+       node cache's tree builder left 281.7 to 375.9 ps, and the trunk added about 268 ps,
+       so the seventh build read 566.3 to 682.5 ps flat at SS and 144.5 ps of skew at FF.
+       The lane's regular-threshold dispatch branch led the mean at FF and lagged it at SS,
+       and hold repair then took the dispatch inputs' setup.
+     - high
+     - A budget for the trunk and one window for both partitions at each corner (Floorplan,
+       Clocking), and H-trees of one cell family in both partitions, without delay
+       buffers (Floorplan, Partition trees).
+     - clock check at the clock tree stage, both corners and modes: lane 264.2 to 309.1 ps,
+       node cache 254.1 to 297.9 ps at SS (run records, Partition H-trees); the flat
+       clock check waits for the top on these partitions
+   * - DR17
+     - The ECO stage put its smallest delay cell (33.8 ps at SS) in front of any hold miss
+       that repair_timing left, whatever its setup slack, and the lane of 167db5c missed
+       setup by 35.1 ps at ``disp_valid`` through it.
+     - high
+     - A delay cell that leaves a path under the stage's 40 ps setup margin is taken out
+       again, and its hold miss stays for the stage that caused it (Floorplan, Clock tree).
+     - the ECO stage of the partitions on the H-trees (running)
+   * - DR18
+     - The top's nets from the central channel to the south strip (about 177 um, 369.1 ps
+       at SS) and the dispatch nets to the lanes' pins (up to 555 ps) got whatever repeaters
+       the ECO stage's repair left, which had no parasitics for the nets that it made.
+     - medium
+     - Open. Planned repeaters for these nets in the top's flow before routing.
+     - not yet run
+   * - DR19
+     - The node cache's BIST command inputs cross the partition on wire to bank 3's data
+       collar and missed setup by 15.2 ps at SS.
+     - medium
+     - Open. A register stage for the command in each bank.
+     - not yet run
+   * - DR20
+     - The budget's first form bounded each partition's spread and the offset between the
+       two partitions' means. A lane with registers from 191 to 241 ps and a node cache from
+       255 to 305 ps met it, and the flat skew was 124 ps.
+     - high
+     - Every sink of both partitions lies in one window after the partition clock pin, the
+       same window for both, and the clock check holds each partition to it.
+     - clock check at the clock tree stage (run records, Partition H-trees)
+   * - DR21
+     - The port budgets said that the node-buffer registers sat 55 ps before the mean, more
+       than the spread that the budget allowed and more than half of it from the mean.
+     - medium
+     - That was the lane's earlier tree. The H-tree holds every register in the window, and
+       the Port budgets section says so.
+     - clock check at the clock tree stage
+   * - DR22
+     - Each partition's port budgets have minimum delays of 0 ps from its own mean, but the
+       windows allow a launch register earlier than the capture register across a
+       partition boundary by more than the hold uncertainty, so flat hold can fail with
+       both partitions clean.
+     - medium
+     - Hold between partitions is the top's to close at FF with the partitions' views, and
+       the budget says so (Floorplan, Clocking).
+     - the top's sign-off and flat timing at FF (the seventh build met hold at every
+       corner; not yet run on the new partitions)
+   * - DR23
+     - The budget was given in arrivals without derate, while the clock check reads late
+       derated arrivals, 5% later.
+     - medium
+     - Every figure of the budget is a late derated arrival, as the check reads it.
+     - clock check at the clock tree stage
+   * - DR24
+     - The clock slew is read at register clock pins only, not at the tree's other pins.
+     - low
+     - No change. The requirements ask for a reading at every pin of the tree only where
+       the constraints set a slew limit on clock paths, and none does. Sign-off's own clock
+       check holds the clock-pin slew.
+     - sign-off's clocks check
+   * - DR25
+     - ``axi_clk`` had no budget, so its registers beside their pin could arrive hundreds of
+       picoseconds before the ``clk`` band.
+     - medium
+     - The top's own registers on ``clk`` and ``axi_clk`` take the partitions' window
+       after the trunk.
+     - the flat clock check on the top's next build (not yet run)
+   * - DR26
+     - The top's delay chains, which bring its near registers into the band, are built of
+       other cells than the trunk's wire-heavy stages, so a chain tuned at SS arrives 25 to
+       48 ps early, relative to the partitions, at FF (estimate).
+     - medium
+     - Open. The top's chains are to be built of the trunk's cells over comparable wire.
+     - not yet run

@@ -413,52 +413,102 @@ limit of 3% is shared: 1% inside a partition and 2% at the top.
 Clocking
 --------
 
-``clk`` and ``axi_clk`` enter at the southeast corner. The top's trunk runs from the pin
-west along the south strip, up the central channel to its middle, and splits north and
-south, to the clock pins of
-the lanes at the middle of their east edges and to the node cache's at the middle of its
-west edge, so that the four lanes and the node cache see one arrival. The budget is
-about 300 ps of trunk and 200 ps inside a partition, under the 595 ps limit, and the
-skew limit of 100 ps holds across both levels. The partitions' own trees are described
-below.
+``clk`` and ``axi_clk`` enter at the south edge near the southeast corner. The top's trunk
+carries ``clk`` to the clock pins of the four lanes, at the middle of their east edges, and
+to the node cache's, at the middle of its west edge. Each partition builds its own tree
+from its clock pin, and the top hangs its own registers on taps of the trunk (Top clock
+tree and routing, Clock trunk). The limits hold across both levels, at SS and at FF in
+both modes: every register and macro clock pin at most 595 ps after the tile's clock pin,
+and at most 100 ps between the earliest and the latest.
+
+The budget splits the insertion between the trunk and the partitions, and places every
+sink of both partitions in one window after the partition clock pin, so that the skew
+across the levels is the window plus the trunk's mismatch. All figures are late arrivals
+with the constraints' 5% late derate, as the project's clock check reads them (Own checks,
+Clock tree).
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - SS
+     - FF
+   * - trunk, tile clock pin to each partition clock pin
+     - at most 270 ps, every partition pin within 10 ps of the others
+     - every partition pin within 10 ps of the others
+   * - partition tree, clock pin to each register and macro clock pin
+     - 250 to 315 ps
+     - 170 to 215 ps
+   * - top's own registers, on ``clk`` and ``axi_clk``
+     - the partitions' window after the trunk
+     - the partitions' window after the trunk
+   * - flat, both levels
+     - at most 585 ps, skew at most 75 ps
+     - skew at most 55 ps
+
+The trunk's figure is what the seventh build's trunk took at SS (268 ps between the
+tile's clock pin and the earliest lane register less that register's own arrival). A
+partition's latest sink then has 315 ps, and 10 ps of insertion are left for the routes.
+The windows are 65 and 45 ps wide, so the flat skew is at most 75 ps at SS and 55 ps at
+FF, and 25 ps remain for the routes and for the top's registers. The FF window is placed
+from the trees' own scaling: a tree whose every branch is built from the same cells over
+about the same wire shrinks alike in every branch from SS to FF, which is why the
+partitions' trees below have no delay buffers and no branch of another threshold. The
+top's delay chains, which bring its near registers into the window, are held to the same
+rule (Top clock tree and routing, Clock trunk).
+
+Hold between two partitions is the top's to close. Each partition's port budgets have
+minimum delays of 0 ps from its own mean arrival, while the two windows allow a launch
+register 65 ps earlier than a capture register across the boundary. The top repairs such
+paths at FF with the partitions' views, which carry each port's clock arrival.
+
+Partition trees
+~~~~~~~~~~~~~~~
+
+Each partition builds an H-tree from its clock pin over a grid of regions: the lane over
+8 by 4 regions of 33.9 by 22.7 um, the node cache over 4 by 8 regions of 43.2 by 47.5 um.
+A root buffer beside the clock pin drives a line of repeaters, at most 70 um apart in the
+lane, to the centre of the die, and from there each branch point drives two branches of equal length
+to the centres of the two halves of its part of the grid, the longer side halved first,
+down to the centre of each region. Regions with no register, such as those over the node
+cache's macros, get no branch.
+
+Below each region's end of the H-tree, the registers are taken in groups of at most 20
+that span at most 25 um in width and height together. A group of free registers gets a
+leaf buffer at its centre. A group of a clock gate's registers gets the gate or a copy of
+it, with the same enable inputs, at its centre. A tap buffer at the centre of each set of
+at most 8 groups drives their leaf buffers and gates. Every register is therefore reached
+through the root, the repeaters, the H-tree's branch points, one tap and one leaf buffer
+or gate. The trees use ``BUFx24_ASAP7_75t_SL`` at the root and at the H-tree's ends,
+``BUFx12f_ASAP7_75t_SL`` for the repeaters, the other branch points and the taps,
+``BUFx16f_ASAP7_75t_SL`` for the leaves and ``ICGx4_ASAP7_75t_SL`` for the gates, all of
+the super-low threshold. The RTL's gates are
+``ICGx1_ASAP7_75t_R``, and the tree swaps them.
+
+The gates are the slower stage: in the lane their registers arrive about 12 ps after the
+free registers, on average, and the slot table's gates in the dense regions at the lane's
+east end are its latest sinks. The H-tree's ends, whose load is one to seven taps, are
+therefore ``BUFx24_ASAP7_75t_SL``, which took 9 ps off the lane's latest register and 14 ps
+off its spread against ``BUFx12f`` ends at the clock tree stage (run records, Partition
+H-trees). The node cache's clock pin is 86 um from the centre of its die, and its root
+drives that line without a repeater, which took 12 ps off every register.
 
 Clock tree
 ----------
 
-Each level builds its tree on its placed scan database with OpenROAD's tree builder,
-from the clock pin to every register. The buffers are the strong LVT clock buffers
-(``BUFx12f``, ``BUFx16f``, with ``BUFx24`` at the root), in clusters of at most 30
-registers within 60 um, with repeaters at most 80 um apart. Clock wires are estimated on
-M5, which has 19 ohm/um against the 51 ohm/um that the platform assumes for clock wires.
-The settings are in ``flow/LEVEL/cts.tcl``.
+The partitions build the trees above on their placed scan databases. Clock wires are
+estimated on M5, which has 19 ohm/um against the 51 ohm/um that the platform assumes for
+clock wires. The settings are in ``flow/LEVEL/cts.tcl``, and the tree in
+``flow/htree.tcl``. The top builds its trunk in a hook of its own (Top clock tree and
+routing, Clock trunk).
 
-The tree builder puts macros on a tree of their own, balanced apart from the registers.
-The macro clock pins are therefore taken off the clock before the tree is built.
+OpenROAD's tree builder puts macros on a tree of their own, balanced apart from the
+registers, and the top still uses it below its taps. The macro clock pins are therefore
+taken off the clock before any tree is built.
 Afterwards each one gets a buffer of its own beside it, a copy of the leaf buffer of the
 nearest register that no clock gate drives, fed from that leaf buffer's input. A macro clock pin loads as much as 50 register clock pins, and
 on a leaf net itself it made the node cache's macros about 80 ps later than the
 registers.
-
-The lane builds its tree in a hook of its own, because most of its registers sit behind
-the RTL's 220 clock gates, which the tree builder balances only coarsely against the free
-registers:
-
-- A gate whose registers lie in two groups more than 50 um apart along the lane gets a
-  copy for the far group.
-- A gate of at most 30 registers drives a leaf buffer at the centre of each cluster of its
-  registers, where a cluster spans at most 35 um in width and height together. A gate with
-  more than one leaf buffer becomes an ``ICGx4``. The 26 registers of a slot-table entry
-  are spread over up to 49 by 29 um, and one leaf buffer for them gave 89.4 ps of
-  clock-pin slew at SS once routed (run records, Routed with the column branch).
-- The larger gates get trees from the tree builder, and are fed in clusters by buffers of
-  their own, from the clock pin and along a line of repeaters through the middle of the
-  lane.
-- Every group of registers, behind one gate or one leaf buffer, gets delay buffers in front
-  of it until it reaches one target arrival at SS.
-- The dispatch input registers in the column at the west edge get a branch of their own
-  with regular-threshold cells, which slow down more from FF to SS than wire does, so that
-  the column leads the mean arrival by at least 30 ps at FF and its inputs need no hold
-  delay cells.
 
 Once the tree is built, the constraints are read again with the clock propagated, so
 that every port budget counts from the registers' mean clock arrival (Port budgets).
@@ -557,10 +607,12 @@ other 710 ps, enough for the longest top net, the wake from the node cache to la
 lane 3, about 250 um. The partition's budget outside is then 1,250 - 40 - 250 = 960 ps.
 
 The node response is the exception. It crosses only the central channel, about 10 um,
-from the bank row that faces the lane, so the lane keeps 410 ps of it. The node-buffer
-registers that capture it sit behind clock gates whose clock arrives up to 55 ps before
-the mean, and their hold delay cells, up to 170 ps at SS, did not fit in 250 ps. The node
-cache keeps its 250 ps for the same path, and the top's wire then has 550 ps.
+from the bank row that faces the lane, so the lane keeps 410 ps of it. On the lane's
+earlier clock tree the node-buffer registers that capture it sat behind clock gates whose
+clock arrived up to 55 ps before the mean, and their hold delay cells, up to 170 ps at
+SS, did not fit in 250 ps. The H-tree puts every register in the budget's window, and
+the 410 ps stay. The node cache keeps its 250 ps for the same path, and the top's wire
+then has 550 ps.
 
 The node cache's L1 ports are the tile's, so their budget outside is the tile's 680 ps
 and 60 ps for the top's port buffers in the north strip, 740 ps in all. In shift mode

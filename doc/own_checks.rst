@@ -32,7 +32,8 @@ or a simulation that does not reach its end fails the check.
      - ``clock_tree.tcl``
      - ``check-clock-LEVEL-CORNER-MODE``
      - insertion is over 595 ps, skew over 100 ps, SLVT cells over 35%, or a clock
-       slew over the constraints' clock-path limit
+       slew over the constraints' clock-path limit; a partition alone, insertion over
+       305 ps or skew over 50 ps at SS, or skew over 35 ps at FF
    * - flat timing
      - ``flat_timing.tcl``
      - ``check-flat-CORNER-MODE``
@@ -106,7 +107,9 @@ node cache are measured alone, and the top is measured flat with its partitions.
 For each clock, the insertion delay is the latest clock arrival, with the late derate
 of the constraints, at every register and macro clock pin. The skew is the latest such
 arrival minus the earliest at the same corner. A sink that the clock does not reach
-fails the check. The SLVT share counts every standard cell other than taps, fillers and
+fails the check. A partition read alone is held to its share of the clock budget
+(Floorplan, Clocking): at most 305 ps of insertion and 50 ps of skew at SS, and 35 ps of
+skew at FF. The top, read flat, is held to the specification's 595 and 100 ps. The SLVT share counts every standard cell other than taps, fillers and
 decaps, with each partition instance counted once. Where the level's constraints set
 ``set_max_transition -clock_path``, the clock tree is traced from each clock's source
 through every cell that is not a register or macro, and the slew at every pin of it

@@ -365,4 +365,4 @@ detailed routing, Top through scan and clock tree (with Top on the tall node cac
 cache on a tall outline, Lane rebuilt to closure, Sustained node visits per cycle, Lane on
 the frozen RTL, Node cache at the crossbar's width, and the top's Fourth build, lanes on
 M6's track period, Fifth build, delay chains spread out, Sixth build, far registers and a
-wider slew margin, and Seventh build, the trunk at the plain width and an ECO stage.
+wider slew margin, Seventh build, the trunk at the plain width and an ECO stage, and Partition H-trees.

@@ -5,6 +5,13 @@ set insertion_limit 595.0
 set skew_limit 100.0
 set slvt_limit 35.0
 
+# a partition read alone is held to its share of the clock budget (Floorplan, Clocking): every sink
+# inside one window after its clock pin, the same window for both partitions
+set window {}
+if {$level ne "isabelline_rtu"} {
+    set window [dict get {SS {250.0 315.0} FF {170.0 215.0}} $corner]
+}
+
 set failures 0
 proc over {message} {
     global failures
@@ -42,6 +49,12 @@ foreach clock [all_clocks] {
     set skew [expr {$late - $early}]
     puts [format "%s: %s at %d sinks, insertion %.1f to %.1f ps, skew %.1f ps" $label $name [llength $arrivals] $early $late $skew]
     puts "  earliest $early_pin, latest $late_pin"
+    if {[llength $window]} {
+        lassign $window window_early window_late
+        if {$early < $window_early || $late > $window_late} {
+            over [format "%s arrives %.1f to %.1f ps, window %.0f to %.0f ps" $name $early $late $window_early $window_late]
+        }
+    }
     if {$late > $insertion_limit} {
         over [format "%s insertion %.1f ps, limit %.0f ps" $name $late $insertion_limit]
     }

@@ -1,12 +1,24 @@
 # clock tree
-# strong buffers, clusters of 30 registers and repeaters at most 80 um apart gave the least insertion and
-# spread of the settings tried, about 300 ps at the slow corner
+# an H-tree over 4 by 8 regions from the west clock pin. the regions over the macros hold no register
+# and get no branch (Clocking, Partition trees)
+source flow/htree.tcl
 set clock_ports {clk}
-set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set clock_root_buffer BUFx24_ASAP7_75t_L
-set cluster_size 30
-set cluster_diameter 60
-set buffer_distance 80
+set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set htree_columns 4
+set htree_rows 8
+set htree_root BUFx24_ASAP7_75t_SL
+set htree_buffer BUFx12f_ASAP7_75t_SL
+set htree_end_buffer BUFx24_ASAP7_75t_SL
+set htree_step 100.0
+set htree_tap_fanout 8
+set htree_gate ICGx4_ASAP7_75t_SL
+set htree_leaf BUFx16f_ASAP7_75t_SL
+set htree_leaf_size 20
+set htree_leaf_reach 25.0
+
+proc build_clock_tree {} {
+    build_htree
+}
 
 # repair
 # the hold margin covers the few picoseconds by which hold inside a block reads worse in flat timing

@@ -1,0 +1,119 @@
+Partition H-trees
+=================
+
+Both partitions' clock trees were built again as H-trees to the clock budget (Floorplan,
+Clocking). The lane's earlier tree padded every group of registers to the arrival of its
+slowest gate's tree, and its routed registers spread from 298.3 to 395.1 ps at SS
+(4bec0e2). The node cache's tree from the tree builder spread from 281.7 to 375.9 ps
+(9be697f). With the top's trunk of about 268 ps, the seventh build read 566.3 to 682.5 ps
+flat at SS, against 595 ps.
+
+Trials of the tree alone
+------------------------
+
+Each trial built the tree and the macro clock buffers on the placed scan database of the
+lane of 167db5c or the node cache of 9fa28e5, without timing repair and legalization, and
+read every sink's arrival midway between early and late, with parasitics estimated from
+the placement. The trials ran from a scratch script beside the flow, which is not
+committed. Their figures are therefore a little below the clock check's, which reads late
+derated arrivals after repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - tree
+     - SS (ps)
+     - FF (ps)
+   * - lane
+     - ``BUFx16f`` branch points, a driver stage for every six leaf buffers
+     - 277.8 to 333.0
+     - 193.3 to 227.6
+   * - lane
+     - no driver stage, gates drive their registers
+     - 265.8 to 312.9
+     - 184.5 to 214.9
+   * - lane
+     - as above, ``BUFx24`` for arms of 40 um and more, ``ICGx5``
+     - 273.3 to 319.6
+     - 191.0 to 221.3
+   * - lane
+     - as above, ``ICGx8DC``
+     - 273.3 to 321.5
+     - 191.0 to 224.6
+   * - lane
+     - ``BUFx12f`` branch points
+     - 254.3 to 308.2
+     - 172.6 to 207.2
+   * - lane
+     - as above, ends and taps sized by the arrival below them, three rounds
+     - 261.9 to 307.2
+     - 176.1 to 210.7
+   * - lane
+     - ``BUFx12f`` branch points, ``BUFx16f`` ends
+     - 255.5 to 301.6
+     - 173.9 to 203.9
+   * - lane
+     - ``BUFx12f`` branch points, ``BUFx24`` ends
+     - 259.4 to 299.1
+     - 176.9 to 204.5
+   * - node cache
+     - ``BUFx16f`` branch points, a driver stage
+     - 280.8 to 317.7
+     - 196.5 to 218.1
+   * - node cache
+     - no driver stage
+     - 267.3 to 308.2
+     - 187.4 to 215.0
+   * - node cache
+     - ``BUFx12f`` branch points
+     - 254.6 to 301.5
+     - 174.6 to 204.6
+
+A stronger buffer on the long arms made every sink later, since its input loads the stage
+before it. The stronger gates were no faster than ``ICGx4``. Sizing ends and taps by the
+arrival below them moved the mean up and left the latest register where it was. The
+latest sinks were the slot table's gated registers in the dense regions at the lane's east
+end, whose H-tree ends drove up to seven taps (53.6 fF at SS), so only the ends became
+``BUFx24``. At the clock tree stage the node cache's root drove its 86 um line to the
+centre without the repeater, and every register came 11.7 ps earlier (259.6 to 312.2 ps
+with the repeater, 247.9 to 300.5 ps without, at SS).
+
+Clock tree stage
+----------------
+
+The committed trees, built by ``make`` to ``9_cts`` at 4 threads from the same placed scan
+databases, and read by the project's clock check (``make check-clock-LEVEL-CORNER-MODE
+CHECK_STAGE=9_cts``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - SS, both modes (ps)
+     - FF, both modes (ps)
+     - window SS, FF
+     - hold buffers at the stage
+   * - lane
+     - 264.2 to 309.1, skew 44.9
+     - 182.1 to 213.6, skew 31.5
+     - met
+     - 12 (13 on the earlier tree)
+   * - node cache
+     - 254.1 to 297.9, skew 43.8
+     - 178.8 to 208.0, skew 29.2
+     - met
+     - 981 (1,950 on the earlier tree)
+
+The two partitions' windows together span 254.1 to 309.1 ps at SS and 178.8 to 213.6 ps
+at FF, 55.0 and 34.8 ps. After the stage's repair, setup was -0.9 ps at SS in the lane and
+-7.3 ps in the node cache, and hold -2.9 ps at FF in the node cache. The lane has 280 taps
+and 540 leaf buffers, and its 220 clock gates became 1,115 with their copies; the node
+cache has 103 taps and 570 leaf buffers.
+
+The check failed once on the node cache's first tree at the tighter limits that the
+budget first had (insertion 305 ps and skew 50 ps at SS): ``over: clk insertion 312.2 ps,
+limit 305 ps``.
+
+Not run here: the routes, the ECO stage and sign-off on these trees, flat timing and the
+flat clock check, which need the top built on the new partitions.
