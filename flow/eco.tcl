@@ -307,12 +307,43 @@ foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1
         dict lappend misses [get_full_name [get_nets -of_objects $pin]] $pin
     }
 }
+# a delay cell that would leave a path under the setup margin comes out again, and its hold miss stays
+# for the stage that caused it
+proc setup_slack {pins} {
+    tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin slack_max}]
+}
+
+proc remove_delay_cell {name} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $name]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            $iterm disconnect
+            $iterm connect $input
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+
 unset_dont_use [get_lib_cells */HB*]
 set mended {}
+set refused 0
 dict for {name pins} $misses {
     set index [llength $mended]
+    if {[setup_slack $pins] < $eco_setup_margin} {
+        incr refused
+        continue
+    }
     insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins $pins -buffer_name hold_eco_$index \
         -net_name hold_eco_net_$index
+    if {[setup_slack $pins] < $eco_setup_margin} {
+        remove_delay_cell hold_eco_$index
+        incr refused
+        continue
+    }
     set driver [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction == output"]
     lappend mended [list [get_full_name [get_cells -of_objects $driver]] $pins]
 }
@@ -333,7 +364,7 @@ foreach size [lrange $delay_cells 1 end] {
     }
 }
 set_dont_use [get_lib_cells */HB*]
-puts "eco: [llength $mended] delay cells for the hold misses that repair_timing left at [dict size $misses] nets"
+puts "eco: [llength $mended] delay cells for the hold misses that repair_timing left at [dict size $misses] nets, none at $refused nets whose setup slack is under $eco_setup_margin ps"
 
 # legalize
 # only new and resized cells move, so that the other cells keep their wires
