@@ -524,7 +524,9 @@ functional ones too. After global routing it therefore keeps 40 ps of setup slac
 a buffer put in front of a scan input there took a box-tester path of the lane to -87 ps
 once routed. What it leaves is repaired in the ECO stage after detailed routing, with the
 extracted wiring, by a delay cell in front of the failing loads alone, grown while setup
-keeps the same 40 ps. Every level runs that stage (ECO stage on the routed lane). In both
+keeps the same 40 ps. A delay cell that would leave a path under that margin is taken
+out again, and the hold miss stays, since on the lane of 167db5c such a cell of 33.8 ps
+took ``disp_valid`` to -35.1 ps of setup. Every level runs that stage (ECO stage on the routed lane). In both
 partitions the ECO stage also repairs setup by sizing and threshold swaps, without new
 buffers, whose nets would have no guides on the routed database. After it, every signal
 net is routed again along its kept guides, since a route of the touched nets alone stopped
