@@ -140,3 +140,15 @@ names = [
     "node_rsp_data[511]",
 ]
 reason = "the node layout leaves these bits of a node line zero, so the node buffer keeps only the 423 bits that the node test reads and gives it zeros in their place (Lane, Node buffer)"
+
+# the lane on its own, with the bench as the node cache, for what the top's ports can't show
+[[extra_bench]]
+top = "rtu_lane_tb"
+files = [
+    "tb/macros/fakeram7_64x256.sv",
+    "tb/macros/fakeregfile_128x64.sv",
+    "tb/macros/fakeregfile_64x64.sv",
+    "tb/lane/rtu_lane_tb.sv",
+]
+timescale = "1ns/1ps"
+plusargs = ["+test=woken_order"]
