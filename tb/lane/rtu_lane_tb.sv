@@ -51,6 +51,14 @@ module rtu_lane_tb;
 
   always #(period_ns / 2.0) clk = ~clk;
 
+  // every input is driven from flops of the bench, after a rising edge
+  int reset_edges = 0;
+
+  always @(posedge clk) begin
+    if (reset_edges < RESET_CYCLES) reset_edges <= reset_edges + 1;
+    rst_n <= (reset_edges == RESET_CYCLES);
+  end
+
   rtu_lane dut (
     .clk             (clk),
     .rst_n           (rst_n),
@@ -364,7 +372,11 @@ module rtu_lane_tb;
     else answer_hit(ray, at, 1'b1);
   endfunction
 
-  task automatic dispatch(input int ray, input logic [7:0] tag);
+  // dispatches wait in a queue and leave two cycles apart, as from the top's dispatch register
+  int dispatch_queue [$];
+  int dispatch_gap = 0;
+
+  function automatic void dispatch(input int ray);
     int slot;
     slot = -1;
     for (int candidate = SLOTS - 1; candidate >= 0; candidate--) begin
@@ -376,10 +388,10 @@ module rtu_lane_tb;
     ray_woken[ray] = 1'b0;
     ray_state[ray] = RayUnknown;
     disp_valid <= 1'b1;
-    disp_data <= ray_word(tag);
+    disp_data <= ray_word(8'(ray));
     disp_root <= node_of(ray, 0);
     rays_dispatched++;
-  endtask
+  endfunction
 
   // the cache's side, the leaf port and the checks, one edge at a time
   always @(posedge clk) begin
@@ -391,6 +403,14 @@ module rtu_lane_tb;
       node_rsp_data <= plan_data[cycle % 8];
       node_rsp_mshr <= plan_mshr[cycle % 8];
       plan_kind[cycle % 8] = KindNone;
+
+      disp_valid <= 1'b0;
+      if (dispatch_gap > 0) begin
+        dispatch_gap--;
+      end else if (dispatch_queue.size() > 0) begin
+        dispatch(dispatch_queue.pop_front());
+        dispatch_gap = 2;
+      end
 
       if (node_req_valid) take_request(cycle);
 
@@ -440,9 +460,7 @@ module rtu_lane_tb;
   // the calibration ray, then the churn with its bursts of woken rays, then the drain
   task automatic run_woken_order();
     longint limit;
-    dispatch(63, 8'd63);
-    @(posedge clk);
-    disp_valid <= 1'b0;
+    dispatch_queue.push_back(63);
     while (rays_ended < 1 && cycle < 2000) @(posedge clk);
     if (rays_ended < 1) begin
       error("calibration: the calibration ray did not end");
@@ -457,12 +475,7 @@ module rtu_lane_tb;
     calibrating = 1'b0;
     churn_end = cycle + churn_cycles;
 
-    for (int ray = 0; ray < ray_count; ray++) begin
-      dispatch(ray, 8'(ray));
-      @(posedge clk);
-      disp_valid <= 1'b0;
-      repeat (2) @(posedge clk);
-    end
+    for (int ray = 0; ray < ray_count; ray++) dispatch_queue.push_back(ray);
 
     while (cycle < churn_end) begin
       repeat (burst_period) @(posedge clk);
@@ -499,9 +512,7 @@ module rtu_lane_tb;
     for (int mshr = 0; mshr < MSHRS; mshr++) mshr_held[mshr] = 1'b0;
     for (int entry = 0; entry < 8; entry++) plan_kind[entry] = KindNone;
 
-    rst_n = 1'b0;
-    repeat (RESET_CYCLES) @(posedge clk);
-    rst_n <= 1'b1;
+    wait (rst_n === 1'b1);
     repeat (4) @(posedge clk);
 
     case (test_name)
