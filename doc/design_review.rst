@@ -135,8 +135,8 @@ each bank row to its lane.
      - high
      - Woken rays are scheduled ahead of all other ready rays, round robin among
        themselves, until each has read its pinned line.
-     - top bench run ``workload``; node-cache bench run ``woken_retry``; no directed test
-       of the scheduling order yet
+     - lane bench run ``woken_order``; top bench run ``workload``; node-cache bench run
+       ``woken_retry``
    * - DR15
      - On the tall outline every horizontal cut of the node cache between bank rows 1 and
        2 is crossed by the 2,048 response wires of the crossbar, since the two lanes on

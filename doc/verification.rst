@@ -475,8 +475,10 @@ What is not checked
 * A fault run keeps its stuck bit in every BIST, so the clear of ``BIST_FAIL`` at the
   start of a BIST is seen only in the read while the second BIST runs.
 * The round-robin order among lanes, among a lane's ready rays and among its finished
-  rays is free at the ports, so a pick that is unfair but never starves is not seen,
-  except where every ray of a lane is woken together in ``wake``.
+  rays is free at the tile's ports, so this bench does not see a pick that is unfair but
+  never starves, except where every ray of a lane is woken together in ``wake``. The
+  order among a lane's ready rays is checked at the lane's ports by the lane testbench.
+  The order among lanes and among finished rays is not checked.
 * A fault that only slows the tile shows in ``node_visits_per_cycle`` alone, which
   sign-off judges as a goal and the bench does not fail on, unless it slows a lane that
   walks the chain of ``held`` alone, as a lost read-ahead in the node test feed does. The request rate of the lanes is checked only while every
@@ -603,6 +605,16 @@ bench is at the stage given.
      - with ``wake``, ``held`` and the last rounds of ``tags``
      - 27 of 30
      - 20 of 20
+   * - ``rtu_lane``
+     - default
+     - as described here, with the lane testbench's ``woken_order``
+     - 27 of 30
+     - 20 of 20
+   * - ``rtu_lane``
+     - 2
+     - as described here, with the lane testbench's ``woken_order``
+     - 26 of 30
+     - 20 of 20
 
 The four groups of cancelling rays in ``boxes`` came after the last of these runs. In
 the mutant simulation of its draw they catch a fault in the normalization of a near
@@ -623,16 +635,26 @@ an end-of-ray record. ``held`` catches the top's feed that made a node without l
 children wait for a leaf group, and, in its groups of one lane, the feed's two read-ahead
 faults, which held a lane to one node every four cycles. The last rounds of ``tags`` catch
 the top's in-flight map that cleared one tag on the retire of the tag 128 away, which left
-that tag in flight for good and stopped the run. The survivors of the lane's two draws are
-these.
+that tag in flight for good and stopped the run.
 
-* The seed-2 draw's test of the last grant's group in the round-robin pick, which the
-  bench has not been run against since ``wake`` was added.
+The two rows with the lane testbench were run with ``signoff run signoff/rtu_lane.toml
+--only bench,mutants``, the second with ``--seed 2``, on the lane's RTL of da4ca57. The
+mutants check then runs the lane testbench as well (Lane testbench), and reports the
+same figures for the top-level testbench alone. In the seed-2 draw ``overflow`` now
+catches the test of the last grant's group in the round-robin pick and the wake of slot
+33 on any wake, which survived before ``wake`` was added. Neither bench catches the
+survivors below, and none of them can be seen at the functional ports of the lane or of
+the tile.
+
 * The NaN test of the right operand in the comparison of a returned distance with the
   ray's nearest one. That operand is the nearest distance written so far, or ``+inf``
   when there is none, and a distance is written only when the comparison finds it
   smaller, which it never does for a NaN. The operand is therefore never a NaN, and the
-  ``nearest`` case returns a NaN first in 124 rays.
+  ``nearest`` case returns a NaN first in 124 rays. The default draw holds the test stuck
+  at zero and the seed-2 draw its significand term. A BIST writes only words of all
+  zeros or all ones, and no distance compares below all ones, a NaN whose order key is
+  the lowest, with or without the test. Even a BIST between a ray's distances could
+  therefore not show it.
 * The sign of an exact zero difference in the node setup, rounded down. It changes only
   the sign of a zero near or far bound and so of a zero entry or exit, and the hit test
   and the order treat ``-0`` and ``+0`` as equal (Traversal, Box-test arithmetic).
@@ -650,10 +672,6 @@ these.
   second power of two. That case needs the top 24 bits of the product ``(t + 1) * d`` of
   two 24-bit significands to be ones with a bit set below them. The largest such product,
   ``2^24 * (2^24 - 1)``, has zeros below, so the case never arises.
-
-The seed-2 draw's control survivor wakes ray slot 33 on any wake. The ray then asks for
-its line before the fill, and the runs pass, so its records and the tile's idle state
-do not change, only the number of requests.
 
 Node-cache testbench
 --------------------
@@ -736,3 +754,94 @@ fill port's data changes meanwhile, because the RTL then reloads the low half an
 mutant does not. Scan shift overwrites that state in any case, so no case tests it.
 Sign-off sets such a mutant aside when the configuration holds ``scan_en`` at zero under
 ``[[inserted]]``, and a run with that setting caught 30 of 30.
+
+Lane testbench
+--------------
+
+The lane testbench ``rtu_lane_tb`` drives one lane at its ports and answers its node
+requests in place of the node cache, so that it sees the order in which the lane
+launches them, which the tile's ports do not show. The top-level testbench remains the
+lane's own bench in the design description. This bench is listed under
+``[[extra_bench]]`` in the lane's sign-off configuration. Sign-off's bench check runs only
+the design description's runs, but the mutants and coverage checks run the extra bench
+too, once without a mutant and then with each one, so CI runs it in the lane's mutants
+check. The extra bench does not count for the mutants at a release.
+
+Every ray of the bench starts at a node of its own and follows a chain of its own, so
+that a request's index gives the ray and its depth. A chain node has one inner child whose
+box holds the ray's origin, and a node without children ends the ray. A dispatch takes the
+lowest free slot (Lane, Ray slots), which gives the bench the slot of every ray. Every
+input is driven from the bench's clocked block after a rising edge, and the responses
+come seven cycles after the request (Interface, Partition ports).
+
+``+test=woken_order`` tests the scheduling rule of DR14 in the design review (Lane,
+Scheduler and request launch). It runs in three parts.
+
+1. One ray on an idle lane gets a retry, a miss, a wake 30 cycles later, a retry of its
+   woken request and two hits. From it the bench takes the cycles from a request to the
+   ray's next request after a retry (10), and from a wake on the port to the woken
+   request (5).
+2. For 3,000 cycles, 64 rays get mostly retries, so that they stay ready and the six
+   node-buffer entries, not the rays, limit the launches. A request gets a miss on an
+   MSHR of its own with 8% probability, woken 8 to 48 cycles later, and a hit with 5%.
+   Every 250 cycles the next eight requests get misses whose wakes fall on consecutive
+   cycles. Half of the woken requests get a retry, which keeps the woken flag.
+3. Every request then gets a hit on a node without children, also after the last wakes,
+   and every ray ends.
+
+A ray counts as ready from the measured number of cycles after its retry or its wake.
+The bench does not know when a ray is ready after a dispatch or a hit, so it holds no
+such ray against another's launch until the ray has launched once more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+   * - each request is for the node that its ray has reached, from a ray that is neither
+       fetching, parked nor ending, and not sooner after its retry or wake than on the
+       idle lane
+   * - ``node_req_woken`` is high on every request of a woken ray until one of them
+       hits, also after a retry, and on no other request, and ``node_req_mshr`` then
+       carries the ray's MSHR
+   * - no ray that is not woken is launched while a woken ray is ready
+   * - the launched ray is the first ready ray after the slot of the last launch, counting
+       up and from slot 0 after slot 63, among the woken rays when one is ready and
+       among all ready rays otherwise. A ray whose woken request has hit counts as not
+       woken, so a priority that outlives the read of the pinned line fails here
+   * - every ray ends with one end-of-ray record and one ``slot_release``, ``busy`` is low
+       at the end, the top's leaf buffer never holds more than two records, and
+       ``dist_match`` stays low
+   * - the run judged at least 100 woken launches while a ray that was not woken was
+       ready, 50 while another woken ray was ready, 1,000 launches while another ray of
+       the same kind was ready, 30 of them past slot 63, and 100 launches after a hit
+
+The run passes on the RTL in 0.1 s of simulation. With the default seed it judged 342
+woken launches, all with other rays ready and 129 with another woken ray ready, 1,520
+launches checked against the round-robin order, 59 of them past slot 63, and 233 launches
+after a hit. Seeds 1 to 12 pass as well.
+
+The run was also made on copies of the RTL with one fault each, which were not kept.
+Each fault failed it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - errors
+     - first error
+   * - the scheduler picks from all ready rays, with no preference for woken ones
+     - 14,273
+     - cycle 216, a ray launched ahead of a woken ray ready since that cycle
+   * - the round-robin pick takes the lowest ready slot
+     - 2,723, 94 of them among woken rays
+     - cycle 199, slot 4 launched after slot 5 ahead of slot 6
+   * - a second priority flag that is set with the woken flag and cleared only at
+       dispatch, so the priority outlives the hit while ``node_req_woken`` clears
+     - 3,787
+     - cycle 270, slot 12 launched after slot 31 ahead of slot 0
+
+In the lane's two draws of the mutants check (Results, Mutants), the run alone catches
+15 of the default draw's 50 mutants and 21 of the seed-2 draw's. Among them are the
+round-robin mutants of both draws and the seed-2 draw's wake of slot 33 on any wake. The
+top-level testbench's runs come first and catch each of these too, so the counts do not
+change.
