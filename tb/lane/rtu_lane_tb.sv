@@ -100,9 +100,8 @@ module rtu_lane_tb;
     errors++;
   endfunction
 
-  // nodes
-  // a chain node has one inner child in slot 0 whose box [0, 255] on every axis holds the
-  // bench's ray origin, and a last node has no child, so that the ray ends there
+  // a chain node has one inner child in slot 0 whose box, 0 to 255 on every axis, holds the
+  // ray origin (1, 1, 1), and the last node has no child, so that the ray ends there
   function automatic logic [511:0] chain_node(input logic [25:0] child, input bit last);
     logic [511:0] line;
     line = '0;
@@ -136,7 +135,7 @@ module rtu_lane_tb;
   longint     ray_ready_at [RAYS];
   bit         slot_taken [SLOTS];
 
-  // mshr model: one ray a line and a line an mshr, woken at wake_at
+  // mshrs, each with one ray parked on its own line
   bit         mshr_held [MSHRS];
   int         mshr_ray [MSHRS];
   longint     mshr_wake_at [MSHRS];
@@ -186,9 +185,9 @@ module rtu_lane_tb;
     return ray_state[ray] == RayReady && ray_ready_at[ray] > 0 && ray_ready_at[ray] <= at;
   endfunction
 
-  // the checks of one request against the scheduling rules: a woken ray goes ahead of every
-  // other ready ray, and the pick is the first ready slot after the last grant among the rays
-  // of the kind that goes first
+  // a woken ray goes ahead of every other ready ray, and the pick is the first ready slot
+  // after the last grant among the rays of the kind that goes first. a ray counts as ready
+  // only where the calibration gives the cycle
   function automatic void check_launch(input int ray, input longint at);
     int distance;
     int ordinary_waiting;
