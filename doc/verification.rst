@@ -6,7 +6,8 @@ written from the specification and the reference model's cases, without referenc
 the RTL. Models of the shader core, the primitive unit, the L1 and an AXI4-Lite master
 drive every port, and every leaf and end-of-ray record is compared with the record that
 the reference model expects. The same testbench tests the lane partition where it
-stands (instance ``dut.u_lane0``), because the lanes are exercised only through the top.
+stands (instance ``dut.u_lane0``) as the lane's own bench in sign-off. The lane
+testbench adds the order of the lane's node requests, which only the lane's ports show.
 
 Testbench
 ---------
