@@ -6,7 +6,8 @@ CHECK_CORNERS := SS FF
 CHECK_MODES := func shift
 
 # the stage that the scan, clock and flat timing checks read: final, or an earlier database such as
-# 9_cts, which is first written out as a netlist with parasitics estimated from its placement
+# 9_cts, which is first written out as a netlist with parasitics estimated from its placement. that
+# netlist is a stage of its own, with a stamp like the flow's
 CHECK_STAGE ?= final
 
 # a check passes only when its script ends with CHECK PASS and a zero status
@@ -26,11 +27,13 @@ else ifeq ($(CHECK_STAGE),final)
 check_views_$(1) := build/$(1)/final.odb
 else
 check_views_$(1) := build/checks/views/$(CHECK_STAGE)/$(1).v
-build/checks/views/$(CHECK_STAGE)/$(1).v: build/$(1)/$(CHECK_STAGE).odb scripts/stage_netlist.tcl
+$(call stage,checks/views/$(CHECK_STAGE)/$(1),$(foreach type,v spef,build/checks/views/$(CHECK_STAGE)/$(1).$(type)),\
+	$(1)/$(CHECK_STAGE),scripts/stage_netlist.tcl $(call openroad_stage,$(1)),,$(openroad_tool))
+build/checks/views/$(CHECK_STAGE)/$(1).v: $$$$(call stage_needs,checks/views/$(CHECK_STAGE)/$(1))
 	@mkdir -p build/checks/views/$(CHECK_STAGE)
-	LEVEL=$(1) STAGE=$(CHECK_STAGE) FLOW_BUILD=build/checks/views/$(CHECK_STAGE) $(OPENROAD) -no_init -exit \
-		scripts/stage_netlist.tcl > build/checks/views/$(CHECK_STAGE)/$(1).log 2>&1 \
-		|| { tail -20 build/checks/views/$(CHECK_STAGE)/$(1).log; rm -f $$@; exit 1; }
+	@exec $(PYTHON) scripts/stamps.py run build checks/views/$(CHECK_STAGE)/$(1) --log build/checks/views/$(CHECK_STAGE)/$(1).log -- \
+		env LEVEL=$(1) STAGE=$(CHECK_STAGE) FLOW_BUILD=build/checks/views/$(CHECK_STAGE) $(OPENROAD) -no_init -exit \
+		scripts/stage_netlist.tcl
 endif
 endef
 $(foreach level,$(CHECK_LEVELS),$(eval $(call level_views,$(level))))
