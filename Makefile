@@ -12,7 +12,7 @@ selftest:
 	$(PYTHON) -m model.selftest
 
 # sign-off's source checks at every level, each level in its own folder
-CI_ONLY := lock,design,bench,mutants
+CI_ONLY := lock,design,bench,mutants,coverage
 ci-bench-%:
 	signoff run signoff/$*.toml --only $(CI_ONLY) -j 4 --out build/signoff/ci_$* > build/ci_bench_$*.log 2>&1 \
 		|| { tail -40 build/ci_bench_$*.log; exit 1; }
