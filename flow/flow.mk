@@ -4,8 +4,8 @@ PYTHON ?= python3
 FLOW_LEVELS := rtu_lane rtu_node_cache isabelline_rtu
 VIEWS_STAGE ?= final
 
-# results differ between thread counts, so every OpenROAD stage gets the count explicitly and its stamp
-# records it
+# a run repeats exactly only at the same thread count, so every OpenROAD stage gets the count explicitly
+# and its stamp records it
 FLOW_THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_THREADS FLOW_HOME
@@ -30,8 +30,12 @@ STAGE_ENV_$(1) := $(5)
 STAGE_TOOL_$(1) := $(6)
 endef
 
+empty :=
+space := $(empty) $(empty)
+comma := ,
 stage_plan = stage:$(1) $(addprefix out:,$(STAGE_OUT_$(1))) $(addprefix after:,$(STAGE_AFTER_$(1))) \
-	$(addprefix file:,$(STAGE_FILES_$(1))) $(foreach name,$(STAGE_ENV_$(1)),env:$(name)=$($(name))) \
+	$(addprefix file:,$(STAGE_FILES_$(1))) \
+	$(foreach name,$(STAGE_ENV_$(1)),env:$(name)=$(subst $(space),$(comma),$(strip $($(name))))) \
 	$(addprefix tool:,$(STAGE_TOOL_$(1)))
 export STAMP_PLAN = $(addprefix kit:,$(KIT_FILES)) $(foreach id,$(STAGES),$(call stage_plan,$(id)))
 

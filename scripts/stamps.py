@@ -89,7 +89,8 @@ class Inputs:
 
 
 # the plan comes from make in STAMP_PLAN: kit:FILE for each kit file, then for each stage
-# stage:ID followed by out:FILE, after:ID, file:FILE, env:NAME=VALUE and tool:NAME=COMMAND
+# stage:ID followed by out:FILE, after:ID, file:FILE, env:NAME=VALUE and tool:NAME=COMMAND. a value
+# of several words comes with commas between them
 class Plan:
     def __init__(self, build, text):
         self.build = build
@@ -129,9 +130,10 @@ class Plan:
         if name in self.manifests:
             return self.manifests[name]
         if self.kit_digest is None:
+            # by file name, so that the kit may be installed elsewhere
             kit = hashlib.sha256()
-            for path in sorted(set(self.kit)):
-                kit.update(("%s %s\n" % (path, self.inputs.digest(path))).encode())
+            for path in sorted(set(self.kit), key=os.path.basename):
+                kit.update(("%s %s\n" % (os.path.basename(path), self.inputs.digest(path))).encode())
             self.kit_digest = kit.hexdigest()
         stage = self.stages[name]
         lines = ["stage " + name]
@@ -178,19 +180,23 @@ class Plan:
                 changes.append("%s gone" % entry)
         if not changes:
             return "stamp unreadable"
+        if len(changes) > 4:
+            changes[3:] = ["%d more" % (len(changes) - 3)]
         return ", ".join(changes)
 
 
 def entries(text):
     found = {}
     for line in text.splitlines():
-        words = line.split(" ")
-        if words[0] in ("after", "file", "tool") and len(words) == 3:
-            found[words[0] + " " + words[1]] = words[2]
-        elif words[0] == "env" and len(words) == 2:
-            found["env " + words[1].partition("=")[0]] = words[1]
-        elif words[0] in ("stage", "kit") and len(words) == 2:
-            found[words[0]] = words[1]
+        kind = line.partition(" ")[0]
+        if kind in ("after", "file", "tool"):
+            words = line.split(" ", 2)
+            if len(words) < 3:
+                return {}
+            found[kind + " " + words[1]] = words[2]
+        elif kind in ("env", "stage", "kit"):
+            value = line.partition(" ")[2]
+            found[kind + " " + value.partition("=")[0] if kind == "env" else kind] = value
         else:
             return {}
     return found
