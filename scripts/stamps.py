@@ -306,6 +306,7 @@ def main():
     if options.action == "stale":
         print(" ".join(name for name in plan.order if plan.reason(name)))
     elif options.action == "status":
+        signal.signal(signal.SIGPIPE, signal.SIG_DFL)
         for name in plan.order:
             if options.stage and name != options.stage and not name.startswith(options.stage + "/"):
                 continue
