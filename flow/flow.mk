@@ -71,6 +71,10 @@ FLOORPLAN_ENV_isabelline_rtu := TOP_WIDTH
 
 PARTITIONS_isabelline_rtu := rtu_lane rtu_node_cache
 
+# the partitions' clock hooks source the H-tree
+CTS_FILES_rtu_lane := flow/htree.tcl
+CTS_FILES_rtu_node_cache := flow/htree.tcl
+
 ROUTED_STAGE_rtu_lane := 13_eco_route
 ROUTED_STAGE_rtu_node_cache := 13_eco_route
 ROUTED_STAGE_isabelline_rtu := 13_eco_route
@@ -83,6 +87,7 @@ backend_files = $(openroad_files) flow/backend.tcl
 sdc_files = constraints/$(1).sdc $(SIGNOFF_SDC)
 openroad_stage = $(openroad_files) $(sdc_files)
 backend_stage = $(backend_files) $(sdc_files)
+cts_files = flow/$(1)/cts.tcl $(CTS_FILES_$(1))
 openroad_tool := openroad=$(OPENROAD)
 
 define level_stages
@@ -104,14 +109,14 @@ $(call stage,$(1)/7_place,build/$(1)/7_place.odb,$(1)/6_resize,\
 $(call stage,$(1)/8_scan,build/$(1)/8_scan.odb,$(1)/7_place,\
 	flow/scan.tcl flow/$(1)/place.tcl $(wildcard flow/$(1)/scan.tcl) $(call backend_stage,$(1)),FLOW_THREADS,$(openroad_tool))
 $(call stage,$(1)/9_cts,build/$(1)/9_cts.odb,$(1)/8_scan,\
-	flow/cts.tcl flow/$(1)/place.tcl flow/$(1)/cts.tcl $(call backend_stage,$(1)),FLOW_THREADS,$(openroad_tool))
+	flow/cts.tcl flow/$(1)/place.tcl $(call cts_files,$(1)) $(call backend_stage,$(1)),FLOW_THREADS,$(openroad_tool))
 $(call stage,$(1)/10_groute,build/$(1)/10_groute.odb,$(1)/9_cts,\
-	flow/groute.tcl flow/$(1)/place.tcl flow/$(1)/cts.tcl flow/$(1)/route.tcl $(call backend_stage,$(1)),\
+	flow/groute.tcl flow/$(1)/place.tcl $(call cts_files,$(1)) flow/$(1)/route.tcl $(call backend_stage,$(1)),\
 	FLOW_THREADS FIRST_PASS,$(openroad_tool))
 $(call stage,$(1)/11_route,build/$(1)/11_route.odb,$(1)/10_groute,\
 	flow/route.tcl $(call backend_stage,$(1)),FLOW_THREADS ROUTE_ITERATIONS,$(openroad_tool))
 $(call stage,$(1)/12_eco,build/$(1)/12_eco.odb,$(1)/11_route,\
-	flow/eco.tcl flow/$(1)/place.tcl flow/$(1)/cts.tcl flow/$(1)/route.tcl $(call backend_stage,$(1)),FLOW_THREADS,$(openroad_tool))
+	flow/eco.tcl flow/$(1)/place.tcl $(call cts_files,$(1)) flow/$(1)/route.tcl $(call backend_stage,$(1)),FLOW_THREADS,$(openroad_tool))
 $(call stage,$(1)/13_eco_route,build/$(1)/13_eco_route.odb,$(1)/12_eco,\
 	flow/eco_route.tcl $(call openroad_files,$(1)),FLOW_THREADS ROUTE_ITERATIONS,$(openroad_tool))
 $(call stage,$(1)/final,$(foreach file,final.odb final.def final.v parasitics/SS.spef parasitics/TT.spef parasitics/FF.spef,build/$(1)/$(file)),\
