@@ -693,7 +693,7 @@ is lifted while its fanout is buffered.
 
 ``scripts/scan_map.tcl`` traces the chains of a database from its scan inputs, through
 any buffers that repair put in, and writes the chain map (``make scan-map``). The node
-cache's 8,626 flops form 14 chains of 616 or 617 flops.
+cache's 8,638 flops form 14 chains of 617 flops (the node cache of 9fa28e5).
 
 Routing
 -------

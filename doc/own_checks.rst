@@ -87,7 +87,10 @@ bit that has no chain in the maps also fails it.
 The chain map of a level is ``build/LEVEL/scan_chains.csv``, which
 ``scripts/scan_map.tcl`` traces from the level's database (``make scan-map``). It has a
 row for each scan input, with the scan input, where its chain ends, the chain's length
-in flops, its clock, and its first and last flop. A chain that ends anywhere but at a
+in flops, its clock, its first and last flop, the partition that holds the chain and the
+scan output by which it leaves the level. The last two columns come from a later
+version of the script than the committed map, which keeps the first seven until the
+map is written again. A chain that ends anywhere but at a
 scan output fails the check. ``make scan-map`` also joins the three maps into
 ``runs/scan_chains.csv``, which is committed. Its present rows come from the lane of commit
 4bec0e2, the node cache of commit 9fa28e5 and the top's fourth build (commit 1138198).
