@@ -403,3 +403,10 @@ pins are the same, and it blocks no more than the old one.
 
 The routed picture ``rtu_lane_routed.png`` is now this lane's (``make runs/rtu_lane_routed.png``
 on its final database).
+
+Size at synthesis
+-----------------
+
+Sign-off's size check on the lane of 4bec0e2 counts 67,222 cells at synthesis of the
+frozen RTL, against the specification's planned 67,000 and sign-off's ceiling of 134,000.
+The lane of 167db5c, on the same RTL, recorded the same count in runs/signoff.csv.

@@ -779,3 +779,36 @@ the same partitions and the same power grid, and they can no longer be run on th
 The recorded figures therefore have no power, and the top's rows in runs/signoff.csv come
 from this run. Slack, clocks, electrical and LVS give the figures of the partial run
 before.
+
+Flat checks of the sixth and seventh builds
+-------------------------------------------
+
+The project's flat checks ran on both builds, each with the lane of 4bec0e2 and the node
+cache of 9fa28e5 (Project checks, Sixth build of the top and Seventh build of the top).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - sixth build (b12097f)
+     - seventh build (6c096c1)
+   * - setup at SS
+     - -9.1 ps inside lane 2
+     - -9.1 ps inside lane 2
+   * - hold at FF
+     - -1.3 ps at lane 0's reset input
+     - met, +1.5 ps
+   * - ``clk`` insertion and skew at SS
+     - 566.7 to 682.4 ps, 115.7 ps
+     - 566.3 to 682.5 ps, 116.2 ps
+   * - ``axi_clk`` insertion at SS
+     - 579.0 to 594.6 ps
+     - up to 596.0 ps, 1.0 ps over
+   * - scan shift
+     - 102 chains shift as mapped
+     - not finished
+
+The setup miss is a path from lane 2's node buffer into its slot table, inside the lane of
+4bec0e2, and the lanes' own trees set the insertion and the skew.
+The levels check stays open until the partitions' own sign-off runs on the GDS files that
+the top places are clean in the top's build folder.
