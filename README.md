@@ -8,8 +8,8 @@ levels with 28 SRAM macros: the lane (`rtu_lane`, placed four times), the node c
 (`rtu_node_cache`) and the top (`isabelline_rtu`) with ray dispatch, the AXI4-Lite
 registers and the BIST controllers.
 
-**The design is not signed off.** No level has passed sign-off, and the release run
-(`make signoff`) has not been made. The kit's SRAM macros have typical-only timing views,
+**The design is not signed off.** The RTL is frozen at b55aced. No level has passed
+sign-off, and the release run (`make signoff`) has not been made. The kit's SRAM macros have typical-only timing views,
 so every timing figure below is an estimate.
 
 <img src="runs/isabelline_rtu_routed.png" width="480" alt="routed top, seventh build">
