@@ -74,7 +74,7 @@ Python 3 with NumPy, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_H
 | `make model` | runs the Murphi models (outside CI) |
 | `make place` | synthesis, floorplan, power grid, pins and placement of every level |
 | `make LEVEL-route`, `make LEVEL-final` | scan, clock tree, global and detailed routing, then the final database and GDS of a level through its ECO stage (`make LEVEL-eco`). Trial settings: `FIRST_PASS=1` leaves out the repair after global routing, `ROUTE_ITERATIONS=N` stops the router after N passes, `ROUTED_STAGE_LEVEL=11_route` (for example `ROUTED_STAGE_rtu_lane=11_route`) finishes from detailed routing |
-| `make LEVEL-views`, `make runs/LEVEL_routed.png` | a level's views, each corner in a session of its own, and its routed picture |
+| `make LEVEL-views`, `make runs/LEVEL_routed.png` | a level's views, each corner in its own OpenROAD run, and its routed picture |
 | `make flow-status` | each flow stage (of one level with `LEVEL=`) as current or why it would run. A stage reruns only when what it reads changes: its scripts, the level's RTL and constraints, its settings with `FLOW_THREADS` among them, the kit, the tool version or a stage before it. Dates don't count, so a new checkout with the build folder kept rebuilds nothing |
 | `make signoff` | the release run: the two partitions side by side (`SIGNOFF_JOBS`, default 2), then the top, at one pinned `FLOW_THREADS` (default 8). It refuses trial settings, keeps every current stage, then runs `signoff run` at each level and the project's own checks (hours, outside CI) |
 | `make handoff` | hand-off views of every level from the final databases (GDS, LEF, Liberty, netlist, SPEF, SDC) into `build/handoff`, with a manifest |
