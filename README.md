@@ -9,8 +9,8 @@ levels with 28 SRAM macros: the lane (`rtu_lane`, placed four times), the node c
 registers and the BIST controllers.
 
 **The design is not signed off.** The RTL is frozen at b55aced. No level has passed
-sign-off, and the release run (`make signoff`) has not been made. The kit's SRAM macros have typical-only timing views,
-so every timing figure below is an estimate.
+sign-off, and the release run (`make signoff`) has not been made. The kit's SRAM macros
+have typical-only timing views, so every timing figure below is an estimate.
 
 <img src="runs/isabelline_rtu_routed.png" width="480" alt="routed top, seventh build">
 
@@ -46,7 +46,8 @@ Run records are cited by title and section, each with the commit that gave the f
 
 ## Open items
 
-Each miss stands in signoff/pending with its figure and cause.
+signoff/pending lists each miss with its figure and cause, except the top's power and IR
+drop and its middle channel, which are not yet listed.
 
 - Lane: setup at `disp_valid`, where a delay cell of the ECO stage took the margin, and 0.2 ps of hold (Lane on the frozen RTL).
 - Node cache: setup on the BIST command inputs, hold at FF and four slew pins (Node cache at the crossbar's width, Second ECO round).
