@@ -566,10 +566,10 @@ is 3 mW for each 64x256 and 1.5 mW for each other macro.
        whose partitions' build folders were deleted during the run
      - to be filled
 
-Sign-off's IR check of the top, as configured, feeds each rail over its supply pins on M9,
-which are the full straps, and not at the bump centres above. Its figure for the top is
-therefore lower than a feed at the bumps alone would give, and the chip's own IR analysis
-must feed the block at its bumps.
+Sign-off's IR check of the top is fed at the bumps, three points along the M9 strap under
+each (Top clock tree and routing, Power sources). The top's earlier builds were checked
+with a feed over every M9 strap, which reads lower than a feed at the bumps, and no build
+has yet been checked with the bump feed.
 
 Test
 ----

@@ -28,7 +28,7 @@ Levels
      - ``rtu_lane``
      - ``u_lane0`` to ``u_lane3``
      - 4 each
-     - 67,000 each (corrected from 24,000: measured at the first synthesis with ``BOX_TESTS_PER_CYCLE`` at 1)
+     - 67,000 each (corrected from 24,000: measured at synthesis with ``BOX_TESTS_PER_CYCLE`` at 1, its smallest value)
    * - node cache
      - ``rtu_node_cache``
      - ``u_node_cache``
