@@ -30,7 +30,7 @@ Run records are cited by title and section, each with the commit that gave the f
 | cells at synthesis | lane 67,000 planned and 134,000 at most, node cache 42,000, top's own 18,000 | 67,222, 36,552 and 10,926 | met | Lane on the frozen RTL (4bec0e2), `make LEVEL-synth` (46bf381) |
 | die area | top 236,938 um2 (596.16 by 397.44 um, 3:2), lane 24,612 um2 (271.296 by 90.72 um), node cache 65,692 um2 (172.8 by 380.16 um) | the same | met, not yet judged as goals | recorded by Full sign-off of the seventh build (6c096c1), Sign-off of the lane with clock clusters (167db5c), Full sign-off after the ECO stage (9fa28e5) |
 | starting utilization | lane 54%, node cache 48% | 53.7% and 28.8% | node cache missed (DR15) | Lane on the frozen RTL, Node cache at the crossbar's width, 4bec0e2 |
-| plain top channels | at most 12 um | central 10.4 um, middle 12.96 um | middle channel missed, not yet listed | Top through scan and clock tree, Fourth build, 51693ea |
+| plain top channels | at most 12 um | central 10.4 um, middle 12.96 um | middle channel missed, listed | Top through scan and clock tree, Fourth build, 51693ea |
 | placed WNS at SS | no worse than -63 ps | lane +1.0, node cache +3.9, top +54.1 ps | met | Runs, 4bec0e2 and b2dec04 |
 | pin edges, layers | as specified | sign-off's routing check passes at every level | layers met, pin sides in no record | the runs below |
 | setup and hold at SS and FF, both modes, port budgets included | no negative slack | lane -35.1 ps setup and -0.2 ps hold, node cache -15.2 and -9.2 ps, top on the partitions' views met, flat -9.1 ps setup inside lane 2 | missed | Sign-off of the lane with clock clusters (167db5c), Second ECO round (8e1d501), Full sign-off of the seventh build and Project checks, Seventh build of the top (6c096c1) |
@@ -46,15 +46,14 @@ Run records are cited by title and section, each with the commit that gave the f
 
 ## Open items
 
-signoff/pending lists each miss with its figure and cause, except the top's power and IR
-drop and its middle channel, which are not yet listed.
+signoff/pending lists each miss with its figure and cause.
 
 - Lane: setup at `disp_valid`, where a delay cell of the ECO stage took the margin, and 0.2 ps of hold (Lane on the frozen RTL).
 - Node cache: setup on the BIST command inputs, hold at FF and four slew pins (Node cache at the crossbar's width, Second ECO round).
 - Node cache: starting utilization, since its width follows from the crossbar (DR15).
 - Top: four slew pins on repeaters that the ECO stage made (Top through scan and clock tree, The slew misses traced).
 - Top: power and IR drop did not run on the seventh build (Full sign-off of the seventh build).
-- Top: the middle channel is 12.96 um wide, over the 12 um limit, and not yet listed.
+- Top: the middle channel is 12.96 um wide, over the 12 um limit.
 - Flat: setup inside lane 2, clock insertion and skew (Project checks, Seventh build of the top).
 - The top still takes the lane of 4bec0e2 and the node cache of 9fa28e5, so its levels check is open.
 
