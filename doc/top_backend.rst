@@ -4,7 +4,8 @@ Top clock tree and routing
 The top runs the flow's scan, clock tree, routing and final stages on its placed
 database, with the lanes and the node cache as blocks. Its own settings for these stages
 are in ``flow/isabelline_rtu/scan.tcl``, ``cts.tcl`` and ``route.tcl``. The top builds
-its clock trunk itself, and the tree builder builds only the trees below the trunk's taps.
+its clock trunk itself, and below each of the trunk's taps an H-tree of the partitions'
+kind over the registers of that tap.
 
 Scan chains
 -----------
@@ -130,13 +131,14 @@ Top registers
 
 The top's own registers are grouped by region, and each group hangs on a tap of the
 trunk. East of the lanes, each register then joins the group whose mean place is nearest,
-because the regions' edges split clusters of registers that serve one partition port. The
-tree builder builds a tree below each tap from the registers' places, with the settings of
-the partitions (clusters of at most 30 registers within 60 um, repeaters at most 80 um
-apart). A register more than 50 um from its leaf buffer then moves to a copy of that
-buffer, on the buffer's input net and at the centre of the far registers within 15 um of
-each other, since the tree builder had hung a lone register at the north edge on a leaf
-net about 100 um away.
+because the regions' edges split clusters of registers that serve one partition port.
+Each tap drives an H-tree over the box of its registers, halved into regions of at most
+40 um a side, with the partitions' taps of at most 8 groups, leaf buffers for groups of at
+most 20 registers within 25 um, and the same super-low-threshold cells (Floorplan,
+Partition trees). On the seventh build the tree builder's trees below the taps, of
+low-threshold cells, put the top's own registers up to 70 ps after the partitions' at SS
+once the partitions had H-trees, and a lone register far from its leaf buffer took 98 ps
+in the copy of that buffer that served it (run records, Partition H-trees).
 
 .. list-table::
    :header-rows: 1
@@ -171,9 +173,10 @@ mean arrival at each group is balanced to the mean arrival at the partitions' re
 A partition's registers arrive at its clock pin's arrival plus its inside latency, which
 is taken midway between the earliest and the latest register in the clock tree paths of
 its slow view. After the trees are built, a tap whose registers arrive early gets delay
-buffers (``BUFx4_ASAP7_75t_L``) in front of it, one at a time, until its mean arrival is
-within half a buffer of the partitions' mean. The first buffer is taken to add 25 ps at
-the slow corner, and each later one what the one before it added. ``axi_clk`` is timed
+buffers (``BUFx4_ASAP7_75t_SL``, of the trees' own threshold) in front of it, one at a
+time, until its mean arrival is within half a buffer of the partitions' mean. The first
+buffer is taken to add 15 ps at the slow corner, and each later one what the one before
+it added. ``axi_clk`` is timed
 with ``clk``, so its registers are balanced to the same arrival.
 
 A placed view has no tree, and its clock pin carries the load of every register in the

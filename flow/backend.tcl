@@ -22,14 +22,14 @@ proc read_corner_libraries {corners} {
 }
 
 # after the tree, the constraints are read with the clock propagated, so that port budgets count from
-# the mean clock arrival at the registers, and clock wires are estimated on M5
+# the mean clock arrival at the registers, and clock wires are estimated on the level's clock layer
 proc load_clocked_stage {stage corners} {
     global build
     read_corner_libraries $corners
     read_db $build/$stage.odb
     set ::clock_tree_built 1
     read_constraints
-    set_wire_rc -clock -layer M5
+    set_wire_rc -clock -layer $::clock_wire_layer
     set_layers
 }
 

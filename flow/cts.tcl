@@ -5,12 +5,8 @@ read_db $build/8_scan.odb
 read_constraints
 set_layers
 source flow/$level/place.tcl
-set clock_wire_layer M5
 source flow/$level/cts.tcl
 set block [ord::get_db_block]
-
-# clock wires are estimated on M5, where the tree's trunks run, unless the level's hook names another
-# layer. the platform's default is a resistance of 51 ohm/um, M5 has 19
 set_wire_rc -clock -layer $clock_wire_layer
 
 # macro clock pins

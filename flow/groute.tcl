@@ -17,7 +17,7 @@ estimate_parasitics -global_routing
 # the port budgets count from the register nearest the mean clock arrival, which the constraints pick
 # from the session's arrivals, so they are read again once the routes give the wires
 read_constraints
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -global_routing
 report_stage 10_before_repair
 

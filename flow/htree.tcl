@@ -158,12 +158,10 @@ proc build_htree {} {
     set block [ord::get_db_block]
     set dbu [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
     set die [$block getDieArea]
-    set ::htree_x0 [expr {[$die xMin] / $dbu}]
-    set ::htree_y0 [expr {[$die yMin] / $dbu}]
-    set ::htree_width [expr {([$die xMax] - [$die xMin]) / $dbu / $::htree_columns}]
-    set ::htree_height [expr {([$die yMax] - [$die yMin]) / $dbu / $::htree_rows}]
-    set ::htree_leaves 0
-    set ::htree_buffers 0
+    set x0 [expr {[$die xMin] / $dbu}]
+    set y0 [expr {[$die yMin] / $dbu}]
+    set width [expr {([$die xMax] - [$die xMin]) / $dbu}]
+    set height [expr {([$die yMax] - [$die yMin]) / $dbu}]
 
     # sinks off the port
     set port [$block findBTerm clk]
@@ -183,12 +181,49 @@ proc build_htree {} {
         $iterm disconnect
     }
 
+    # H-tree: a root at the pin, repeaters to the centre of the die, and the branches
+    lassign [centre_of $port] pin_x pin_y
+    set net [add_buffer $::htree_root clk_root $clock_net $pin_x $pin_y]
+    set centre_x [expr {$x0 + $width / 2.0}]
+    set centre_y [expr {$y0 + $height / 2.0}]
+    set length [expr {abs($centre_x - $pin_x) + abs($centre_y - $pin_y)}]
+    set count [expr {int(ceil($length / $::htree_step)) - 1}]
+    for {set step 1} {$step <= $count} {incr step} {
+        set x [expr {$pin_x + ($centre_x - $pin_x) * $step / ($count + 1.0)}]
+        set y [expr {$pin_y + ($centre_y - $pin_y) * $step / ($count + 1.0)}]
+        set net [add_buffer $::htree_buffer clk_trunk_$step $net $x $y]
+    }
+    htree_over $net clk_h $x0 $y0 $width $height $::htree_columns $::htree_rows $registers $gates
+}
+
+# an H-tree from a net over a box of COLUMNS by ROWS regions, and below each end the taps, leaf buffers
+# and gates of the registers and clock gates in that region
+proc htree_over {input name x0 y0 width height columns rows registers gates} {
+    set block [ord::get_db_block]
+    set ::htree_x0 $x0
+    set ::htree_y0 $y0
+    set ::htree_columns $columns
+    set ::htree_rows $rows
+    set ::htree_width [expr {$width / $columns}]
+    set ::htree_height [expr {$height / $rows}]
+    foreach counter {htree_leaves htree_buffers htree_taps htree_copies} {
+        if {![info exists ::$counter]} {
+            set ::$counter 0
+        }
+    }
+    set buffers $::htree_buffers
+    set leaves $::htree_leaves
+    set taps $::htree_taps
+    set copies $::htree_copies
+
     # units below the taps: groups of free registers, each behind a leaf buffer, and groups of a gate's
     # registers, each behind the gate or a copy of it. a gate keeps its name for its first group
     set units {}
-    set items [lmap iterm $registers {list [centre_of [$iterm getInst]] $iterm}]
-    foreach group [bisect $items $::htree_leaf_size $::htree_leaf_reach] {
-        lappend units [list free "" $group]
+    if {[llength $registers]} {
+        set items [lmap iterm $registers {list [centre_of [$iterm getInst]] $iterm}]
+        foreach group [bisect $items $::htree_leaf_size $::htree_leaf_reach] {
+            lappend units [list free "" $group]
+        }
     }
     foreach gate $gates {
         set iterms {}
@@ -217,30 +252,16 @@ proc build_htree {} {
         dict lappend ::htree_sinks [region_of {*}$centre] [list $centre $unit]
     }
 
-    # H-tree: a root at the pin, repeaters to the centre of the die, and the branches
-    lassign [centre_of $port] pin_x pin_y
-    set net [add_buffer $::htree_root clk_root $clock_net $pin_x $pin_y]
-    set centre_x [expr {$::htree_x0 + $::htree_columns * $::htree_width / 2.0}]
-    set centre_y [expr {$::htree_y0 + $::htree_rows * $::htree_height / 2.0}]
-    set length [expr {abs($centre_x - $pin_x) + abs($centre_y - $pin_y)}]
-    set count [expr {int(ceil($length / $::htree_step)) - 1}]
-    for {set step 1} {$step <= $count} {incr step} {
-        set x [expr {$pin_x + ($centre_x - $pin_x) * $step / ($count + 1.0)}]
-        set y [expr {$pin_y + ($centre_y - $pin_y) * $step / ($count + 1.0)}]
-        set net [add_buffer $::htree_buffer clk_trunk_$step $net $x $y]
-    }
     set ends [dict create]
-    htree_branch $net clk_h 0 0 $::htree_columns $::htree_rows ends
+    htree_branch $input $name 0 0 $columns $rows ends
 
     # below each H-tree end: taps for at most a tap's fanout of units each, then the units' drivers and
     # gates, each with leaf buffers of its own
     set gates_used [dict create]
-    set tap_count 0
-    set copies 0
     dict for {region items} $::htree_sinks {
         foreach chunk [bisect $items $::htree_tap_fanout inf] {
             lassign [mean_of [lmap unit $chunk {mean_of [lmap iterm [lindex $unit 2] {centre_of [$iterm getInst]}]}]] x y
-            set tap [add_buffer $::htree_buffer clk_tap_[incr tap_count] [dict get $ends $region] $x $y]
+            set tap [add_buffer $::htree_buffer clk_tap_[incr ::htree_taps] [dict get $ends $region] $x $y]
             foreach unit $chunk {
                 lassign $unit kind gate iterms
 
@@ -250,7 +271,7 @@ proc build_htree {} {
                 }
                 set name [$gate getName]
                 if {[dict exists $gates_used $name]} {
-                    set instance [copy_gate $gate ${name}_copy[incr copies]]
+                    set instance [copy_gate $gate ${name}_copy[incr ::htree_copies]]
                     set output [odb::dbNet_create $block [$instance getName]_clock]
                     $output setSigType CLOCK
                     [$instance findITerm GCLK] connect $output
@@ -273,8 +294,10 @@ proc build_htree {} {
             }
         }
     }
-    puts [format "cts: H-tree of %d buffers to %d ends over %d by %d regions of %.1f by %.1f um" \
-        $::htree_buffers [dict size $ends] $::htree_columns $::htree_rows $::htree_width $::htree_height]
-    puts "cts: $tap_count taps, $::htree_leaves leaf buffers and [dict size $gates_used] gates with $copies copies below them"
+    puts [format "cts: %s, H-tree of %d buffers to %d ends over %d by %d regions of %.1f by %.1f um" $name \
+        [expr {$::htree_buffers - $buffers}] [dict size $ends] $columns $rows $::htree_width $::htree_height]
+    puts [format "cts: %s, %d taps, %d leaf buffers and %d gates with %d copies below them" $name \
+        [expr {$::htree_taps - $taps}] [expr {$::htree_leaves - $leaves}] [dict size $gates_used] \
+        [expr {$::htree_copies - $copies}]]
 }
 

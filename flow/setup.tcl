@@ -50,6 +50,9 @@ set flatten 1
 # a level whose flow constraints hold the test ports by case analysis gets the case back after each
 # repair_design, which leaves nets under a case alone
 set test_ports_held 1
+# clock wires are estimated on M5, where the partitions' trees run, unless the level names another
+# layer. the platform's default is a resistance of 51 ohm/um, M5 has 19
+set clock_wire_layer M5
 source flow/$level/setup.tcl
 
 set macro_lefs {}

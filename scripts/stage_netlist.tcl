@@ -15,7 +15,7 @@ if {[regexp {cts|route|final} $stage]} {
     set ::clock_tree_built 1
 }
 read_constraints
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer $clock_wire_layer
 set_layers
 
 estimate_parasitics -placement -spef_file $build/$level.spef

@@ -1,22 +1,24 @@
 # tree below the trunk
-# the partitions' clock pins hang on the trunk, so no block clock pin waits for the register tree, and
-# the tree builder builds only the trees below the taps that feed the top's own registers
+# the partitions' clock pins hang on the trunk, so no block clock pin waits for the register tree. each
+# tap of the top's own registers drives an H-tree over its registers, of the partitions' cells, so that
+# the top's registers scale with the partitions' from SS to FF (Floorplan, Clocking)
+source flow/htree.tcl
 set clock_ports {}
-set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set clock_root_buffer BUFx24_ASAP7_75t_L
-set cluster_size 30
-set cluster_diameter 60
-set buffer_distance 80
+set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set htree_region 40.0
+set htree_buffer BUFx12f_ASAP7_75t_SL
+set htree_end_buffer BUFx24_ASAP7_75t_SL
+set htree_tap_fanout 8
+set htree_gate ICGx4_ASAP7_75t_SL
+set htree_leaf BUFx16f_ASAP7_75t_SL
+set htree_leaf_size 20
+set htree_leaf_reach 25.0
 
 # repair
 set hold_margin 10
 
 # the top runs on four threads
 set_thread_count 4
-
-# the trunk is estimated on M7, the more resistive of the two layers that it takes
-set clock_wire_layer M7
-set_wire_rc -clock -layer $clock_wire_layer
 
 # trunk
 # repeaters stand at most 110 um apart. BUFx16f in SLVT reached the partition clock pins in 265 ps at the
@@ -28,9 +30,9 @@ set trunk_step 110.0
 # balance
 # a tap whose registers arrive early gets delay buffers in front of it, one at a time, until its mean
 # arrival is within half a buffer of the partitions' mean register arrival. the first buffer is taken
-# to add 25 ps at the slow corner, and each later one what the one before it added
-set delay_buffer BUFx4_ASAP7_75t_L
-set delay_step 25.0
+# to add 15 ps at the slow corner, and each later one what the one before it added
+set delay_buffer BUFx4_ASAP7_75t_SL
+set delay_step 15.0
 set padding_limit 40
 
 # a placed view has no tree, and its clock pin carries the load of every register in the partition,
@@ -54,6 +56,7 @@ proc centre_of {object} {
 # a clock buffer of its own name, driving the net NAME_net. a netlist cannot give a cell and a net one name
 proc add_buffer {master name input x y} {
     set block [ord::get_db_block]
+    lassign [clear_of_macros $x $y] x y
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
     set output [odb::dbNet_create $block ${name}_net]
     $output setSigType CLOCK
@@ -245,63 +248,6 @@ proc spread_chain {tap} {
         set x [expr {$x0 + ($x1 - $x0) * $index / ($count + 1.0)}]
         set y [expr {$y0 + ($y1 - $y0) * $index / ($count + 1.0)}]
         $buffer setLocation [micron $x] [micron $y]
-    }
-    estimate_parasitics -placement
-}
-
-# registers far from their leaf buffer
-# the tree builder hung u_reset/north_rst_n, alone at the north edge, on a leaf net with the lane 0 BIST
-# registers about 100 um away, and its clock pin saw 178 ps of slew after routing (Fifth build, delay
-# chains spread out). registers over far_reach from their leaf buffer move to a copy of that buffer on
-# its input net, at the centre of those within 15 um of each other. a buffer after the leaf buffer
-# made them 40 ps late
-set far_reach 50.0
-proc buffer_far_registers {} {
-    set block [ord::get_db_block]
-    set far [dict create]
-    foreach pin [all_registers -clock_pins] {
-        set iterm [sta::sta_to_db_pin $pin]
-        set driver [driver_of [$iterm getNet]]
-        if {$driver eq "" || ![string match clkbuf_* [[$driver getInst] getName]]} {
-            continue
-        }
-        lassign [centre_of [$iterm getInst]] x y
-        lassign [centre_of [$driver getInst]] driver_x driver_y
-        if {abs($x - $driver_x) + abs($y - $driver_y) > $::far_reach} {
-            dict lappend far [[$driver getInst] getName] [list $iterm $x $y]
-        }
-    }
-    set count 0
-    dict for {leaf sinks} $far {
-        set leaf [$block findInst $leaf]
-        while {[llength $sinks]} {
-            lassign [lindex $sinks 0] first first_x first_y
-            set group {}
-            set rest {}
-            foreach sink $sinks {
-                lassign $sink iterm x y
-                if {abs($x - $first_x) + abs($y - $first_y) <= 15.0} {
-                    lappend group $sink
-                } else {
-                    lappend rest $sink
-                }
-            }
-            set sinks $rest
-            set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
-            set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / [llength $group]}]
-            set buffer [odb::dbInst_create $block [$leaf getMaster] clkbuf_far_$count]
-            set net [odb::dbNet_create $block clknet_far_$count]
-            $net setSigType CLOCK
-            [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
-            [$buffer findITerm Y] connect $net
-            foreach sink $group {
-                [lindex $sink 0] connect $net
-            }
-            $buffer setLocation [micron $x] [micron $y]
-            $buffer setPlacementStatus PLACED
-            puts [format "cts: %d registers of %s on clkbuf_far_%d at (%.1f, %.1f)" [llength $group] [$leaf getName] $count $x $y]
-            incr count
-        }
     }
     estimate_parasitics -placement
 }
@@ -499,15 +445,28 @@ proc build_clock_tree {} {
         }
     }
 
-    # trees below the taps
-    clock_tree_synthesis -clk_nets $tap_nets -buf_list $::clock_buffers -root_buf $::clock_root_buffer \
-        -sink_clustering_enable -sink_clustering_size $::cluster_size -sink_clustering_max_diameter $::cluster_diameter \
-        -distance_between_buffers $::buffer_distance -apply_ndr none
+    # H-trees below the taps, over regions of at most 40 um a side, whose nets keep the plain rule
+    set trunk_count [llength $::trunk_nets]
+    dict for {tap members} $taps {
+        set xs [lmap iterm $members {lindex [centre_of [$iterm getInst]] 0}]
+        set ys [lmap iterm $members {lindex [centre_of [$iterm getInst]] 1}]
+        set x0 [tcl::mathfunc::min {*}$xs]
+        set y0 [tcl::mathfunc::min {*}$ys]
+        set width [expr {max(1.0, [tcl::mathfunc::max {*}$xs] - $x0)}]
+        set height [expr {max(1.0, [tcl::mathfunc::max {*}$ys] - $y0)}]
+        set columns [expr {2 ** int(ceil(log(max(1.0, $width / $::htree_region)) / log(2)))}]
+        set rows [expr {2 ** int(ceil(log(max(1.0, $height / $::htree_region)) / log(2)))}]
+        set net [$block findNet ${tap}_net]
+        foreach iterm $members {
+            $iterm disconnect
+        }
+        htree_over $net ${tap}_h $x0 $y0 $width $height $columns $rows $members {}
+    }
+    set ::trunk_nets [lrange $::trunk_nets 0 $trunk_count-1]
 
     # partitions' mean register arrival
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
-    buffer_far_registers
     stand_in_untreed
     set pin_arrivals {}
     set register_arrivals {}

@@ -8,6 +8,8 @@ set partitions {rtu_lane rtu_node_cache}
 # M7 is the only layer that crosses a partition, and M8 and M9 carry power
 set signal_layers M2-M7
 set clock_layers M4-M7
+# its clock wires are estimated on M7, the more resistive of the two layers that the trunk takes
+set clock_wire_layer M7
 
 # the top keeps its modules, so that the floorplan can find each module's cells by name
 set flatten 0
