@@ -115,5 +115,77 @@ The check failed once on the node cache's first tree at the tighter limits that 
 budget first had (insertion 305 ps and skew 50 ps at SS): ``over: clk insertion 312.2 ps,
 limit 305 ps``.
 
-Not run here: the routes, the ECO stage and sign-off on these trees, flat timing and the
-flat clock check, which need the top built on the new partitions.
+Top on the trees' early views
+-----------------------------
+
+The top's clock tree stage ran again on the seventh build's placed scan database (the
+placement of 6c096c1), with views written from the partitions' clock tree stage above,
+at 3 threads in a scratch checkout. The project's clock check then read all three levels
+flat at that stage, with parasitics estimated from placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top's trees below the taps
+     - flat ``clk``, SS (ps)
+     - flat ``clk``, FF (ps)
+     - top's own registers, SS (ps)
+   * - tree builder, low threshold, as on the seventh build
+     - 560.2 to 687.5, skew 127.3
+     - 346.1 to 492.0, skew 145.9
+     - 570.4 to 687.5, median 608.5
+   * - tree builder, super-low threshold
+     - 560.2 to 686.2, skew 125.9
+     - 368.8 to 505.0, skew 136.2
+     -
+   * - H-trees below the taps (8ea49ce)
+     - 555.6 to 635.1, skew 79.5
+     - 362.5 to 451.5, skew 89.0
+     - 555.6 to 635.1, median 628.5
+
+In the last run the lanes' registers read 560.3 to 619.5 ps flat at SS and the node
+cache's 572.0 to 615.8 ps, so the partitions alone span 59.2 ps. Shift mode gave the same
+figures. ``axi_clk`` read 547.8 to 553.2 ps. The latest registers of the seventh build's
+tree were in the west strip, behind a copy of a leaf buffer that served a lone register
+far from its tree (97.9 ps in that buffer alone), and the tree builder's low-threshold
+trees there.
+
+In these three runs the top's own registers arrived late at flat level, although the flow
+balanced every tap to within 9 ps of the partitions' mean. The flow estimates the top's
+clock wires on M7, and the check's netlist of that stage estimated them on M5, which is
+more resistive: the trunk read 296.6 ps at lane 0's root buffer in the check against
+254.7 ps at its clock pin in the flow. The check's stage netlist now estimates each
+level's clock wires on the level's own layer (8ea49ce). Read so, the run with H-trees
+below the taps meets the budget across both levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sinks
+     - SS (ps)
+     - FF (ps)
+   * - every ``clk`` sink, flat
+     - 515.8 to 571.1, skew 55.3
+     - 351.4 to 400.5, skew 49.1
+   * - lanes
+     - 515.8 to 571.1
+     - 360.8 to 400.5
+   * - node cache
+     - 520.3 to 564.1
+     - 370.0 to 399.2
+   * - top's own registers
+     - 534.7 to 568.1
+     - 351.4 to 390.9
+   * - ``axi_clk``
+     - 546.9 to 552.1
+     - 348.2 to 351.6
+
+The clock check passes at both corners in the functional mode on it (shift mode was not
+run with this estimate).
+
+The trunk's partition pins spread over 14.7 ps in the flow's estimate (lanes 251.1 to
+261.7 ps, node cache 265.8 ps), against the budget's 10 ps: the node cache's leaf buffer
+hangs on the north branch 95 um from the branch's end.
+
+Not run here: the routes, the ECO stage and sign-off on these trees, and flat timing,
+which need the top built again on the routed partitions.

@@ -374,9 +374,13 @@ proc build_clock_tree {} {
         $iterm connect $leaf
         lappend partitions $name
     }
+    # the node cache's clock pin is level with the centre, so it gets a branch of its own there, with the
+    # lanes' number of stages. on the north branch, 95 um past its end, it was 14.7 ps later than the
+    # earliest lane
     lassign [centre_of $cache_pin] x y
     set name [$cache getName]
-    set leaf [add_buffer $::trunk_buffer clk_leaf_$name $north [expr {$x - 2.0}] $y]
+    set cache_branch [add_line clk_trunk_cache $centre [list $channel_x $centre_y] [list $channel_x $y]]
+    set leaf [add_buffer $::trunk_buffer clk_leaf_$name $cache_branch [expr {$x - 2.0}] $y]
     $cache_pin connect $leaf
     lappend partitions $name
 

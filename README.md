@@ -36,7 +36,7 @@ Run records are cited by title and section, each with the commit that gave the f
 | setup and hold at SS and FF, both modes, port budgets included | no negative slack | lane -35.1 ps setup and -0.2 ps hold, node cache -15.2 and -9.2 ps, top on the partitions' views met, flat -9.1 ps setup inside lane 2 | missed | Sign-off of the lane with clock clusters (167db5c), Second ECO round (8e1d501), Full sign-off of the seventh build and Project checks, Seventh build of the top (6c096c1) |
 | slew (320 ps), capacitance, fanout | sign-off's | lane passes, node cache 4 pins up to 324.6 ps, top 4 pins up to 369.1 ps | missed | the same |
 | clock-pin slew, port skew, routing, DRC, LVS | sign-off's, clean | pass at every level (the top's DRC on 480 of 2,400 windows) | met | the same |
-| clock insertion and skew across the levels | at most 595 and 100 ps | flat at SS 566.3 to 682.5 ps and 116.2 ps, `axi_clk` 596.0 ps. Partition H-trees alone: lane 264.2 to 309.1 ps, node cache 254.1 to 297.9 ps | missed, H-trees not yet in the top | Project checks, Seventh build of the top (6c096c1), Partition H-trees (8cde9c2) |
+| clock insertion and skew across the levels | at most 595 and 100 ps | routed seventh build: flat at SS 566.3 to 682.5 ps and 116.2 ps, `axi_clk` 596.0 ps. H-trees at every level, at the clock tree stage with estimated wires: flat 515.8 to 571.1 ps and 55.3 ps at SS, 351.4 to 400.5 ps and 49.1 ps at FF | missed on the routed top; met at the clock tree stage, not yet routed | Project checks, Seventh build of the top (6c096c1); Partition H-trees, Top on the trees' early views (8ea49ce) |
 | SLVT cells | at most 35% | flat 12.6%, lane 12.3%, node cache 11.9% | met | the same (6c096c1), Lane on the frozen RTL (4bec0e2), Node cache at the crossbar's width (9be697f) |
 | static IR drop | 3% per rail, 1% in each partition and 2% at the top | node cache 0.97% and 0.93%, lane passes, top passed on the sixth build fed over every M9 strap | top open | Full sign-off after the ECO stage (9fa28e5), Sign-off of the lane with clock clusters (167db5c), Sign-off of the sixth build (b12097f) |
 | test logic on macro paths | at most one mux ahead of a macro input | one 2:1 mux in each macro wrapper (Test, Macro wrappers) | not measured | none |
