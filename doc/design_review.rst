@@ -169,8 +169,9 @@ a reviewer with no part in it, in which nothing was run.
        Clocking), and H-trees of one cell family in both partitions, without delay
        buffers (Floorplan, Partition trees).
      - clock check at the clock tree stage, both corners and modes: lane 264.2 to 309.1 ps,
-       node cache 254.1 to 297.9 ps at SS (run records, Partition H-trees); the flat
-       clock check waits for the top on these partitions
+       node cache 254.1 to 297.9 ps at SS; flat across all levels on the seventh build's
+       placement, 515.8 to 571.1 ps at SS and 351.4 to 400.5 ps at FF (run records,
+       Partition H-trees); not yet routed
    * - DR17
      - The ECO stage put its smallest delay cell (33.8 ps at SS) in front of any hold miss
        that repair_timing left, whatever its setup slack, and the lane of 167db5c missed
@@ -236,11 +237,16 @@ a reviewer with no part in it, in which nothing was run.
      - medium
      - The top's own registers on ``clk`` and ``axi_clk`` take the partitions' window
        after the trunk.
-     - the flat clock check on the top's next build (not yet run)
+     - flat clock check at the clock tree stage: ``axi_clk`` 546.9 to 552.1 ps among
+       ``clk``'s 515.8 to 571.1 ps at SS (run records, Partition H-trees, Top on the trees'
+       early views); not yet routed
    * - DR26
      - The top's delay chains, which bring its near registers into the band, are built of
        other cells than the trunk's wire-heavy stages, so a chain tuned at SS arrives 25 to
        48 ps early, relative to the partitions, at FF (estimate).
      - medium
-     - Open. The top's chains are to be built of the trunk's cells over comparable wire.
-     - not yet run
+     - The top's chains and the H-trees below its taps are of the partitions' super-low
+       threshold, and the chains stand spread along the line to their taps. Their wire is
+       still shorter than the partitions' paths.
+     - flat clock check at the clock tree stage at FF: the top's registers 351.4 to 390.9 ps
+       among 351.4 to 400.5 ps (run records, Partition H-trees); not yet routed
