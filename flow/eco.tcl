@@ -313,9 +313,9 @@ proc setup_slack {pins} {
     tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin slack_max}]
 }
 
-proc remove_delay_cell {name} {
-    set block [ord::get_db_block]
-    set inst [$block findInst $name]
+proc remove_delay_cell {pins} {
+    set driver [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction == output"]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
     set input [[$inst findITerm A] getNet]
     set output [[$inst findITerm Y] getNet]
     foreach iterm [$output getITerms] {
@@ -340,7 +340,7 @@ dict for {name pins} $misses {
     insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins $pins -buffer_name hold_eco_$index \
         -net_name hold_eco_net_$index
     if {[setup_slack $pins] < $eco_setup_margin} {
-        remove_delay_cell hold_eco_$index
+        remove_delay_cell $pins
         incr refused
         continue
     }

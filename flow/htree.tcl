@@ -255,42 +255,62 @@ proc htree_over {input name x0 y0 width height columns rows registers gates} {
     set ends [dict create]
     htree_branch $input $name 0 0 $columns $rows ends
 
-    # below each H-tree end: taps for at most a tap's fanout of units each, then the units' drivers and
-    # gates, each with leaf buffers of its own
+    # below each H-tree end: taps for at most a tap's fanout of units each, then the units' leaf buffers
+    # and gates. a dense region's end gets copies on its own input for every further end's fanout of
+    # taps: one end of the lane's east end drove 32 taps, 99.4 fF once routed, and its taps came 70 ps
+    # later (run records, Partition H-trees)
     set gates_used [dict create]
     dict for {region items} $::htree_sinks {
+        set chunks {}
         foreach chunk [bisect $items $::htree_tap_fanout inf] {
-            lassign [mean_of [lmap unit $chunk {mean_of [lmap iterm [lindex $unit 2] {centre_of [$iterm getInst]}]}]] x y
-            set tap [add_buffer $::htree_buffer clk_tap_[incr ::htree_taps] [dict get $ends $region] $x $y]
-            foreach unit $chunk {
-                lassign $unit kind gate iterms
-
-                if {$kind eq "free"} {
-                    add_leaves $tap $iterms
-                    continue
+            set centre [mean_of [lmap unit $chunk {mean_of [lmap iterm [lindex $unit 2] {centre_of [$iterm getInst]}]}]]
+            lappend chunks [list $centre [list $centre $chunk]]
+        }
+        set end [dict get $ends $region]
+        set end_buffer [[driver_of $end] getInst]
+        set feed [[$end_buffer findITerm A] getNet]
+        set copy 0
+        foreach group [bisect $chunks $::htree_end_fanout inf] {
+            set source $end
+            if {$copy} {
+                lassign [mean_of [lmap entry $group {lindex $entry 0}]] x y
+                set source [add_buffer [[$end_buffer getMaster] getName] [$end_buffer getName]_$copy $feed $x $y]
+                incr ::htree_buffers
+            }
+            incr copy
+            foreach entry $group {
+                lassign $entry centre chunk
+                lassign $centre x y
+                set tap [add_buffer $::htree_buffer clk_tap_[incr ::htree_taps] $source $x $y]
+                foreach unit $chunk {
+                    lassign $unit kind gate iterms
+                    if {$kind eq "free"} {
+                        add_leaves $tap $iterms
+                        continue
+                    }
+                    set gate_name [$gate getName]
+                    if {[dict exists $gates_used $gate_name]} {
+                        set instance [copy_gate $gate ${gate_name}_copy[incr ::htree_copies]]
+                        set output [odb::dbNet_create $block [$instance getName]_clock]
+                        $output setSigType CLOCK
+                        [$instance findITerm GCLK] connect $output
+                    } else {
+                        set instance $gate
+                        set output [[$gate findITerm GCLK] getNet]
+                        dict set gates_used $gate_name 1
+                    }
+                    if {[[$instance getMaster] getName] ne $::htree_gate} {
+                        $instance swapMaster [[ord::get_db] findMaster $::htree_gate]
+                    }
+                    [$instance findITerm CLK] connect $tap
+                    foreach iterm $iterms {
+                        $iterm connect $output
+                    }
+                    set centres [list [mean_of [lmap iterm $iterms {centre_of [$iterm getInst]}]]]
+                    lassign [clear_of_macros {*}[mean_of $centres]] x y
+                    $instance setLocation [micron $x] [micron $y]
+                    $instance setPlacementStatus PLACED
                 }
-                set name [$gate getName]
-                if {[dict exists $gates_used $name]} {
-                    set instance [copy_gate $gate ${name}_copy[incr ::htree_copies]]
-                    set output [odb::dbNet_create $block [$instance getName]_clock]
-                    $output setSigType CLOCK
-                    [$instance findITerm GCLK] connect $output
-                } else {
-                    set instance $gate
-                    set output [[$gate findITerm GCLK] getNet]
-                    dict set gates_used $name 1
-                }
-                if {[[$instance getMaster] getName] ne $::htree_gate} {
-                    $instance swapMaster [[ord::get_db] findMaster $::htree_gate]
-                }
-                [$instance findITerm CLK] connect $tap
-                foreach iterm $iterms {
-                    $iterm connect $output
-                }
-                set centres [list [mean_of [lmap iterm $iterms {centre_of [$iterm getInst]}]]]
-                lassign [clear_of_macros {*}[mean_of $centres]] x y
-                $instance setLocation [micron $x] [micron $y]
-                $instance setPlacementStatus PLACED
             }
         }
     }

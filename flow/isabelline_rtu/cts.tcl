@@ -9,6 +9,7 @@ set htree_region 40.0
 set htree_buffer BUFx12f_ASAP7_75t_SL
 set htree_end_buffer BUFx24_ASAP7_75t_SL
 set htree_tap_fanout 8
+set htree_end_fanout 8
 set htree_gate ICGx4_ASAP7_75t_SL
 set htree_leaf BUFx16f_ASAP7_75t_SL
 set htree_leaf_size 20
@@ -374,12 +375,13 @@ proc build_clock_tree {} {
         $iterm connect $leaf
         lappend partitions $name
     }
-    # the node cache's clock pin is level with the centre, so it gets a branch of its own there, with the
-    # lanes' number of stages. on the north branch, 95 um past its end, it was 14.7 ps later than the
-    # earliest lane
+    # the node cache's clock pin is level with the centre. it gets a branch of its own, with the lanes'
+    # number of stages, whose buffer stands 60 um north of the centre, so that its wire there and back is
+    # about as long as a lane's branch. hung on the north branch's end it came 14.7 ps after the lanes,
+    # and with its branch buffer at the centre 26.4 ps before them
     lassign [centre_of $cache_pin] x y
     set name [$cache getName]
-    set cache_branch [add_line clk_trunk_cache $centre [list $channel_x $centre_y] [list $channel_x $y]]
+    set cache_branch [add_buffer $::trunk_buffer clk_trunk_cache $centre $channel_x [expr {$centre_y + 60.0}]]
     set leaf [add_buffer $::trunk_buffer clk_leaf_$name $cache_branch [expr {$x - 2.0}] $y]
     $cache_pin connect $leaf
     lappend partitions $name

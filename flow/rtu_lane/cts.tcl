@@ -12,6 +12,7 @@ set htree_buffer BUFx12f_ASAP7_75t_SL
 set htree_end_buffer BUFx24_ASAP7_75t_SL
 set htree_step 70.0
 set htree_tap_fanout 8
+set htree_end_fanout 8
 set htree_gate ICGx4_ASAP7_75t_SL
 set htree_leaf BUFx16f_ASAP7_75t_SL
 set htree_leaf_size 20
