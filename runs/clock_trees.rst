@@ -183,9 +183,73 @@ below the taps meets the budget across both levels:
 The clock check passes at both corners in the functional mode on it (shift mode was not
 run with this estimate).
 
+With the node cache's leaf buffer moved from the north branch's end to a branch of its
+own 60 um north of the centre (a3122d5 and the commit after it), the partition clock pins
+came within 7.0 ps of one another in the flow's estimate (lanes 251.7 to 254.3 ps, node
+cache 247.3 ps), against 14.7 ps before and 26.4 ps with the branch buffer at the centre
+itself. Flat, in both modes: 502.9 to 566.0 ps and 63.1 ps of skew at SS, 351.4 to 394.5
+ps and 43.1 ps at FF. The west strip's tap stopped 14.5 ps early, since its one delay
+buffer added more than twice that.
+
+Routed
+------
+
+Both partitions were routed from these clock tree stages at 6 threads, the lane and the
+node cache side by side: global route with no overflow, then detailed routing to no
+violation in about an hour each (lane 54 minutes, peak 13.3 GB). Read with the extracted
+parasitics of the detailed route, the trees came out later and wider than the clock tree
+stage had estimated them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clock tree stage, SS (ps)
+     - detailed route, SS (ps)
+     - setup and hold after detailed route
+   * - lane
+     - 264.2 to 309.1
+     - 278.7 to 350.7, 5% to 95% from 284.1 to 323.8
+     - -18.8 ps at SS, -16.2 ps at FF
+   * - node cache
+     - 254.1 to 297.9
+     - 267.9 to 345.4, 5% to 95% from 276.5 to 336.8
+     - -85.2 ps at SS (TNS -4.4 ns), +0.3 ps at FF
+
+The routed figures are late arrivals read by OpenROAD on the routed database with the
+flow's extraction, not by the project's clock check, which reads the final stage.
+
+The latest lane register sat behind an H-tree end in the dense region at the east end
+that drove 32 taps, 99.4 fF once routed, where the clock tree stage had estimated its
+regions' ends at about 50 fF. That end's output slew was 56.6 ps and its taps took 70.2 ps.
+In the node cache the same held for an end in the middle bank rows (69.4 fF, its tap
+59.7 ps), and the first H-tree arms, 95 um long, took 61.2 ps in their branch buffer
+against 49 ps estimated. The node cache's worst setup path runs from bank 3's collar
+register ``wrapper_mode``, clocked at 326.9 ps, through the collar's write-data multiplexers
+and ten repeaters to the data-high macro's ``wd_in``, clocked at 265.0 ps early.
+
+An end now gets copies on its own input for every eight taps (539d675). At the clock tree
+stage that gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - SS (ps)
+     - FF (ps)
+   * - lane
+     - 264.2 to 299.0, skew 34.8
+     - 182.1 to 204.5, skew 22.4
+   * - node cache
+     - 254.1 to 295.9, skew 41.8
+     - 178.8 to 206.1, skew 27.3
+
+The node cache's long first arms are not yet cut by repeaters. Neither change has been
+routed.
+
 The trunk's partition pins spread over 14.7 ps in the flow's estimate (lanes 251.1 to
 261.7 ps, node cache 265.8 ps), against the budget's 10 ps: the node cache's leaf buffer
 hangs on the north branch 95 um from the branch's end.
 
-Not run here: the routes, the ECO stage and sign-off on these trees, and flat timing,
-which need the top built again on the routed partitions.
+Not run here: the routes and sign-off of the trees with the end copies, and the top built
+again on routed partitions with them, which flat timing needs.
