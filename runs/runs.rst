@@ -354,6 +354,26 @@ and the global router's after it. DRC is the detailed router's violation count.
      - 0 after the seventh pass
      -
      -
+   * - ``rtu_lane``, H-tree
+     - 8cde9c2
+     - clock tree stage, global and detailed routing at 6 threads
+     - -18.8 (extracted route)
+     - -0.040
+     - SS +8.0, TT -4.2, FF -16.2 ps (extracted route)
+     - 0
+     - 0
+     -
+     -
+   * - ``rtu_node_cache``, H-tree
+     - 8cde9c2
+     - clock tree stage, global and detailed routing at 6 threads
+     - -85.2 (extracted route)
+     - -4.419
+     - SS +29.2, TT +15.0, FF +0.3 ps (extracted route)
+     - 0
+     - 0
+     -
+     -
 
 The top's run through scan and its clock trunk with the lane's placed views, its
 global-route trials and its placement with the 87 um west strip (-60.8 ps, commit d8c1c88,
