@@ -477,7 +477,9 @@ Below each region's end of the H-tree, the registers are taken in groups of at m
 that span at most 25 um in width and height together. A group of free registers gets a
 leaf buffer at its centre. A group of a clock gate's registers gets the gate or a copy of
 it, with the same enable inputs, at its centre. A tap buffer at the centre of each set of
-at most 8 groups drives their leaf buffers and gates. Every register is therefore reached
+at most 8 groups drives their leaf buffers and gates. A region with more than 8 taps gets
+a copy of its H-tree end, on the end's own input, for every further 8 taps, so that no end
+drives more than 8. Every register is therefore reached
 through the root, the repeaters, the H-tree's branch points, one tap and one leaf buffer
 or gate. The trees use ``BUFx24_ASAP7_75t_SL`` at the root and at the H-tree's ends,
 ``BUFx12f_ASAP7_75t_SL`` for the repeaters, the other branch points and the taps,
@@ -487,10 +489,11 @@ the super-low threshold. The RTL's gates are
 
 The gates are the slower stage: in the lane their registers arrive about 12 ps after the
 free registers, on average, and the slot table's gates in the dense regions at the lane's
-east end are its latest sinks. The H-tree's ends, whose load is one to seven taps, are
-therefore ``BUFx24_ASAP7_75t_SL``, which took 9 ps off the lane's latest register and 14 ps
-off its spread against ``BUFx12f`` ends at the clock tree stage (run records, Partition
-H-trees). The node cache's clock pin is 86 um from the centre of its die, and its root
+east end are its latest sinks. The H-tree's ends are therefore ``BUFx24_ASAP7_75t_SL``,
+which took 9 ps off the lane's latest register and 14 ps off its spread against
+``BUFx12f`` ends at the clock tree stage. Once routed, an end there that drove 32 taps
+(99.4 fF) made its taps 70 ps late, which the end copies above answer (run records,
+Partition H-trees). The node cache's clock pin is 86 um from the centre of its die, and its root
 drives that line without a repeater, which took 12 ps off every register.
 
 Clock tree
