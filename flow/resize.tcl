@@ -12,7 +12,12 @@ buffer_ports -inputs -outputs
 # of slew, so each load gets a tie cell of its own beside it
 repair_tie_fanout -separation 0.5 [join $tie_low /]
 repair_tie_fanout -separation 0.5 [join $tie_high /]
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+# a level may cap the wire between repeaters
+set wire_args {}
+if {[info exists max_wire_length]} {
+    set wire_args [list -max_wire_length $max_wire_length]
+}
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin {*}$wire_args
 
 # setup, with the clock still ideal
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
