@@ -185,8 +185,10 @@ a reviewer with no part in it, in which nothing was run.
        at SS) and the dispatch nets to the lanes' pins (up to 555 ps) got whatever repeaters
        the ECO stage's repair left, which had no parasitics for the nets that it made.
      - medium
-     - Open. Planned repeaters for these nets in the top's flow before routing.
-     - not yet run
+     - The top's placement repair caps every wire at 160 um between repeaters, just over
+       the 151 um below which repair_design warns that repeaters add delay.
+     - the top's resize stage on the seventh build's global placement, at 150 um: 595
+       such nets and 1,667 buffers; not yet routed
    * - DR19
      - The node cache's BIST command inputs cross the partition on wire to bank 3's data
        collar and missed setup by 15.2 ps at SS.
