@@ -44,17 +44,8 @@ set untreed_leaf 30.0
 set untreed_slew 20.0
 set untreed_latency 200.0
 
-proc micron {value} {
-    expr {round($value * [[ord::get_db_tech] getDbUnitsPerMicron])}
-}
-
-proc centre_of {object} {
-    set box [$object getBBox]
-    set dbu [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
-    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-}
-
-# a clock buffer of its own name, driving the net NAME_net. a netlist cannot give a cell and a net one name
+# a clock buffer of its own name, driving the net NAME_net, as in the H-tree, and counted among the trunk's
+# nets. a netlist cannot give a cell and a net one name
 proc add_buffer {master name input x y} {
     set block [ord::get_db_block]
     lassign [clear_of_macros $x $y] x y
