@@ -117,8 +117,10 @@ proc copy_gate {gate name} {
 }
 
 # the H-tree over the regions from COLUMN0, ROW0 up to but not including COLUMN1, ROW1, from a buffer at
-# their centre. a part of the grid that holds no sink gets no branch
-proc htree_branch {input name column0 row0 column1 row1 ends} {
+# their centre, reached from the parent's buffer at FROM. an arm longer than the hook's htree_arm gets
+# repeaters at even steps along it; every arm of one level of the tree has the same length, so every
+# branch gets the same number. a part of the grid that holds no sink gets no branch
+proc htree_branch {input name column0 row0 column1 row1 ends {from {}}} {
     upvar $ends end_nets
     set occupied 0
     for {set column $column0} {$column < $column1} {incr column} {
@@ -137,6 +139,16 @@ proc htree_branch {input name column0 row0 column1 row1 ends} {
     set rows [expr {$row1 - $row0}]
     set across [expr {$rows == 1 || ($columns > 1 && $columns * $::htree_width >= $rows * $::htree_height)}]
     set master [expr {$columns == 1 && $rows == 1 ? $::htree_end_buffer : $::htree_buffer}]
+    if {[llength $from] && [info exists ::htree_arm]} {
+        lassign $from from_x from_y
+        set count [expr {int(ceil((abs($x - $from_x) + abs($y - $from_y)) / $::htree_arm)) - 1}]
+        for {set step 1} {$step <= $count} {incr step} {
+            set input [add_buffer $::htree_buffer ${name}_r$step $input \
+                [expr {$from_x + ($x - $from_x) * $step / ($count + 1.0)}] \
+                [expr {$from_y + ($y - $from_y) * $step / ($count + 1.0)}]]
+            incr ::htree_buffers
+        }
+    }
     set net [add_buffer $master $name $input $x $y]
     incr ::htree_buffers
     if {$columns == 1 && $rows == 1} {
@@ -145,12 +157,12 @@ proc htree_branch {input name column0 row0 column1 row1 ends} {
     }
     if {$across} {
         set middle [expr {$column0 + $columns / 2}]
-        htree_branch $net ${name}_w $column0 $row0 $middle $row1 end_nets
-        htree_branch $net ${name}_e $middle $row0 $column1 $row1 end_nets
+        htree_branch $net ${name}_w $column0 $row0 $middle $row1 end_nets [list $x $y]
+        htree_branch $net ${name}_e $middle $row0 $column1 $row1 end_nets [list $x $y]
     } else {
         set middle [expr {$row0 + $rows / 2}]
-        htree_branch $net ${name}_s $column0 $row0 $column1 $middle end_nets
-        htree_branch $net ${name}_n $column0 $middle $column1 $row1 end_nets
+        htree_branch $net ${name}_s $column0 $row0 $column1 $middle end_nets [list $x $y]
+        htree_branch $net ${name}_n $column0 $middle $column1 $row1 end_nets [list $x $y]
     }
 }
 

@@ -10,6 +10,9 @@ set htree_root BUFx24_ASAP7_75t_SL
 set htree_buffer BUFx12f_ASAP7_75t_SL
 set htree_end_buffer BUFx24_ASAP7_75t_SL
 set htree_step 100.0
+# the first arms run 95 um north and south from the centre, and routed they took 61 ps against the
+# estimate's much less, so each gets a repeater at its middle (run records, Partition H-trees)
+set htree_arm 60.0
 set htree_tap_fanout 8
 set htree_end_fanout 8
 set htree_gate ICGx4_ASAP7_75t_SL
