@@ -872,6 +872,66 @@ def held(leaf_rays=4, chain_rays=8, paced_rays=16, levels=16, seed=15):
     return case
 
 
+def empty_node(rng, parent, parent_slot):
+    node = spanning_root(rng, 0, inner=0)
+    node.present = 0
+    node.leaf = 0
+    node.count = [0, 0, 0, 0]
+    node.is_root = False
+    node.parent = parent
+    node.parent_slot = parent_slot
+    return node
+
+
+def backtrack(seed=16):
+    """Two trees that one ray walks with the same node tests, for the cost of one level of
+    backtracking. Under a root, a first child and its first child have four inner children
+    each, all hit, so that the ninth push loses the root's slot 3, and every other child is
+    a node without children, but for the side node, which has an inner child in slot 0 and
+    leaf children in slots 1 to 3. The side node takes the root's slot 1 in the first tree,
+    where a pop reaches it, and slot 3 in the second, where the climb from slot 2 finds it.
+    The second tree's last climb then passes through the side node, one level more than the
+    first tree's."""
+    case = Crafted('backtrack', CRAFTED_BASE_INDEX + 0x6000)
+    rng = random.Random(seed)
+    counts = [rng.randint(1, 15) for _ in range(3)]
+    origin = [vectors.random_float(rng, -64.0, 64.0) for _ in range(3)]
+    inverse = [inverse_of(rng.gauss(0, 1)) for _ in range(3)]
+    for side_slot in (1, 3):
+        root = case.next_index()
+        level_one = root + 1
+        level_two = level_one + 4
+        level_three = level_two + 4
+        below_side = level_three + 4
+        nodes = [spanning_root(rng, level_one)]
+        for slot in range(4):
+            if slot == 0:
+                node = spanning_root(rng, level_two)
+            elif slot == side_slot:
+                node = spanning_root(rng, below_side, inner=0x1, leaf_counts=counts)
+            else:
+                node = empty_node(rng, root, slot)
+            node.is_root = False
+            node.parent = root
+            node.parent_slot = slot
+            nodes.append(node)
+        for slot in range(4):
+            if slot == 0:
+                node = spanning_root(rng, level_three)
+                node.is_root = False
+                node.parent = level_one
+                node.parent_slot = 0
+            else:
+                node = empty_node(rng, level_one, slot)
+            nodes.append(node)
+        nodes += [empty_node(rng, level_two, slot) for slot in range(4)]
+        nodes.append(empty_node(rng, level_one + side_slot, 0))
+        for node in nodes:
+            case.node(node)
+        case.group(root, [(origin, inverse, 0, INFINITY, [])])
+    return case
+
+
 def main(arguments):
     if len(arguments) != 1:
         sys.stderr.write('usage: %s OUT\n' % GENERATOR)
@@ -888,7 +948,7 @@ def main(arguments):
         sys.stderr.write('workload: estimated hit rate %.3f to %.3f is not inside 90.5%% to 94.5%%\n' % (low, high))
         return 1
 
-    for build in (directed, parallel, extreme, overflow, tags, boxes, nearest, climb, spread, wake, held):
+    for build in (directed, parallel, extreme, overflow, tags, boxes, nearest, climb, spread, wake, held, backtrack):
         case = build()
         summary.append((case.name, write_case(root, case), ''))
 
