@@ -29,6 +29,7 @@ module isabelline_rtu_tb;
   localparam logic [1:0] OKAY = 2'b00;
   localparam int CORE_RESET_CYCLES = 32;
   localparam int AXI_RESET_CYCLES = 8;
+  localparam int NODE_HIT_CYCLES = 7;
   localparam int GROUPS_MAX = 256;
   localparam int TILE_RAYS = 256;
 
@@ -633,6 +634,109 @@ module isabelline_rtu_tb;
     check_counters("after case wake");
   endtask
 
+  // One ray walks the two trees of the backtrack case with the same node tests, and in the
+  // second its last climb passes through one node more (Reference model). Each copy of the
+  // ray runs alone with every line in the node cache, and copy n of both trees goes to the
+  // same lane, since the lanes take rays round robin and the copies are four rays apart
+  // (Interface, Ray port). A climbed level fetches a node, so it costs at least the seven
+  // cycles of a hit (Specification, Data flow).
+  task automatic backtrack_cost();
+    longint unsigned ray_cycles [2][4];
+    logic [31:0] hits_before;
+    logic [31:0] hits_after;
+    int unsigned misses_before;
+    int unsigned requests_before;
+    int unsigned retired_before;
+    int unsigned ray;
+    int cost;
+    int cost_low;
+    int cost_high;
+    bit measured;
+
+    environment("fast");
+    u_primitive.delay_min = 4;
+    u_primitive.delay_max = 4;
+    u_axi.delay_max = 0;
+    misses_before = all_misses();
+    load_case("backtrack");
+    measured = all_misses() == misses_before && case_groups == 2 && case_rays == 8
+            && group_line[0][31:0] == 4 && group_line[1][31:0] == 4;
+    if (!measured) begin
+      miss("backtrack: the case does not hold two trees of four rays each");
+      return;
+    end
+    for (int copy = 0; copy < 4; copy++)
+      if (ray_visits[4 + copy] != ray_visits[copy] + 1) begin
+        miss($sformatf("backtrack: ray %0d has %0d node visits, ray %0d %0d, not one more", 4 + copy,
+                       ray_visits[4 + copy], copy, ray_visits[copy]));
+        measured = 0;
+      end
+    if (!measured)
+      return;
+
+    // warm the node cache
+    invalidate();
+    configure();
+    run_groups();
+
+    for (int tree = 0; tree < 2; tree++) begin
+      register_write(ROOT, group_line[tree][63:32]);
+      for (int copy = 0; copy < 4; copy++) begin
+        ray = 4 * tree + copy;
+        misses_before = all_misses();
+        requests_before = u_l1.requests;
+        retired_before = u_shader.retired;
+        register_read(NODE_HITS, hits_before);
+        run_rays(ray, 1, 0);
+        register_read(NODE_HITS, hits_after);
+        ray_cycles[tree][copy] = u_shader.last_end_cycle - u_shader.first_take_cycle;
+        if (all_misses() != misses_before || u_shader.retired != retired_before + 1
+            || u_shader.first_take_cycle == 0 || u_shader.last_end_cycle <= u_shader.first_take_cycle) begin
+          miss($sformatf("backtrack: ray %0d was not timed", ray));
+          measured = 0;
+        end
+        if (u_l1.requests != requests_before) begin
+          miss($sformatf("backtrack: ray %0d sent %0d L1 requests with every line cached", ray,
+                         u_l1.requests - requests_before));
+          measured = 0;
+        end
+        if (hits_after - hits_before != ray_visits[ray]) begin
+          miss($sformatf("backtrack: NODE_HITS rose by %0d for ray %0d, the case has %0d node visits", hits_after
+                         - hits_before, ray, ray_visits[ray]));
+          measured = 0;
+        end
+      end
+    end
+
+    cost_low = 0;
+    cost_high = 0;
+    for (int copy = 0; copy < 4 && measured; copy++) begin
+      cost = int'(ray_cycles[1][copy]) - int'(ray_cycles[0][copy]);
+      $display("backtrack: copy %0d, %0d cycles with the side node under a popped slot, %0d with it on the last climb",
+               copy, ray_cycles[0][copy], ray_cycles[1][copy]);
+      if (cost < NODE_HIT_CYCLES)
+        miss($sformatf("backtrack: copy %0d, one more climbed level cost %0d cycles, less than a node fetch",
+                       copy, cost));
+      if (copy == 0 || cost < cost_low)
+        cost_low = cost;
+      if (copy == 0 || cost > cost_high)
+        cost_high = cost;
+    end
+    if (!measured) begin
+      miss("backtrack: the cost of a climbed level was not measured");
+      return;
+    end
+    $display("backtrack: one level of backtracking costs %0d to %0d cycles over the four lanes", cost_low,
+             cost_high);
+    $display("FIGURE backtrack_level_cycles %0d", cost_high);
+    check_counters("after the backtrack case");
+  endtask
+
+  task automatic test_backtrack();
+    bring_up();
+    backtrack_cost();
+  endtask
+
   task automatic test_overflow();
     environment("normal");
     bring_up();
@@ -651,6 +755,7 @@ module isabelline_rtu_tb;
     // the last grant in the last group of slots and in the third
     woken_together(256);
     woken_together(80);
+    backtrack_cost();
   endtask
 
   // NODE_HITS read at an axi_clk edge with the master's delays off, so that two such reads
@@ -1076,6 +1181,16 @@ module isabelline_rtu_tb;
     register_expect(STATUS, STICKY, 0, {"STATUS after the refusal of ", name, " was cleared"});
   endtask
 
+  // the word read is printed for the run records
+  task automatic expect_bist_fail(input logic [31:0] expected, input string when);
+    logic [31:0] fail_word;
+
+    register_read(BIST_FAIL, fail_word);
+    $display("bist: BIST_FAIL reads 0x%08h %s", fail_word, when);
+    if ((fail_word & 32'h0fff_ffff) !== (expected & 32'h0fff_ffff))
+      miss($sformatf("BIST_FAIL %s reads 0x%08h, expected 0x%08h", when, fail_word, expected));
+  endtask
+
   task automatic test_bist();
     int unsigned cycles;
 
@@ -1085,7 +1200,7 @@ module isabelline_rtu_tb;
     clocks(8);
     bist(BIST_START, cycles);
     $display("FIGURE bist_cycles %0d", cycles);
-    register_expect(BIST_FAIL, 32'h0fff_ffff, 0, "BIST_FAIL after the BIST");
+    expect_bist_fail(0, "after the BIST");
     register_write(STATUS, BIST_DONE);
     register_expect(STATUS, STICKY, 0, "STATUS after BIST_DONE cleared");
 
@@ -1129,13 +1244,18 @@ module isabelline_rtu_tb;
       miss("bist_fault needs +mem_fault");
     if (!$value$plusargs("bist_expect=%h", expected))
       miss("bist_fault needs +bist_expect");
+
+    // a fault run that expects no failing macro would pass with a fault that no model took
+    if ((expected & 32'h0fff_ffff) == 0 || (expected & 32'hf000_0000) != 0)
+      miss($sformatf("+bist_expect=%08h names no macro or a bit above 27", expected));
     environment("normal");
     bring_up();
     register_write(CTRL, 1);
     clocks(8);
     for (int run = 0; run < 2; run++) begin
       bist(BIST_START, cycles);
-      register_expect(BIST_FAIL, 32'h0fff_ffff, expected, {"BIST_FAIL with a fault in ", fault});
+      $display("bist_fault: run %0d with a fault in %s took %0d cycles", run, fault, cycles);
+      expect_bist_fail(expected, {"with a fault in ", fault});
       register_write(STATUS, BIST_DONE);
     end
   endtask
@@ -1341,6 +1461,7 @@ module isabelline_rtu_tb;
     case (test)
       "directed": test_directed();
       "overflow": test_overflow();
+      "backtrack": test_backtrack();
       "workload": test_workload();
       "random": test_random();
       "errors": test_errors();
