@@ -38,6 +38,7 @@ ci:
 -include flow/flow.mk
 -include scripts/checks.mk
 -include scripts/handoff.mk
+-include scripts/bench_records.mk
 
 # layout pictures of the placed levels, committed in runs/
 pictures: $(foreach level,$(LEVELS),runs/$(level)_place.png)
