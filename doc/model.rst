@@ -262,6 +262,11 @@ bits 263:256 of the ray and bits 7:0 of each of its records. The distance for th
      - a tree of four levels of disjoint boxes (85 nodes) with rays along z, in two
        groups. The bench sends the second while the L1 is stalled, so that every MSHR
        fills and most requests are answered with a retry
+   * - ``backtrack``
+     - 8
+     - 132
+     - two trees that one ray walks with the same node tests, the second with one more
+       level in its last climb, for the cost of a climbed level
    * - ``refit/first``, ``refit/second``
      - 64 each
      - 348, 402

@@ -43,7 +43,7 @@ in for the kit's macros.
 Hand-made cases
 ---------------
 
-Six cases are not built from a scene. Their nodes are written directly by
+Seven cases are not built from a scene. Their nodes are written directly by
 ``model/gen_cases.py``, with the node test vector generators of the reference model
 (ordinary, axis-parallel, tied, extreme, scaled and random nodes) and one more kind on
 coarse grids, whose origins are multiples of 1/8 or 1/16 and whose inverse directions
@@ -148,6 +148,15 @@ each and no leaf child. The first 16 rays, four for each lane, send four leaf re
 each, and the other 32 walk the chain and end without a leaf record. In each of four
 more groups of 64 rays the rays of one lane walk the chain, and the others miss the root's
 children and end at once.
+
+``backtrack`` holds two trees of 14 nodes, with four copies of one ray for each. Under the
+root, the first child and its first child have four inner children each, all hit by every
+ray, so that the ninth push loses the root's slot 3. Every other child has no children,
+except the side node, which has an inner child in slot 0 and leaf children in slots 1 to
+3. In the first tree the side node takes the root's slot 1, where a pop reaches it, and in
+the second it takes slot 3, where the climb from slot 2 finds it. The ray makes the same
+node tests in both trees, and in the second its last climb passes through the side node,
+one level more (16 and 17 node visits, with 2 and 3 backtracking fetches).
 
 ``nearest`` runs with the distance delay at zero or one cycle and ``leaf_ready`` always
 high, so that the three distances of a ray often arrive on consecutive cycles, before
@@ -347,6 +356,7 @@ sets the models' random draws (1 unless given).
        that a repeated tag waits in the dispatch register, every tag once. Last, the
        first 256 and then the first 80 rays of ``wake``, so that the last grant of each
        lane before the wake lies in its last group of eight slots and then in its third.
+       Last, the backtracking cost (Backtracking cost).
    * - ``+test=workload``
      - workload
      - Every ray in the fast setting after ``CLEAR_COUNTERS``, each with the tag that has
@@ -401,8 +411,26 @@ sets the models' random draws (1 unless given).
        released in each cycle of a read that waits on it.
 
 A fault run names the macro by a part of its instance path and gives the expected
-``BIST_FAIL`` word, so a macro model that is not found leaves ``BIST_FAIL`` clear and
-the run fails.
+``BIST_FAIL`` word, which is compared with all 28 bits read. A macro model that is not
+found leaves ``BIST_FAIL`` clear and the run fails, and a run whose expected word names no
+macro fails at once, because it would pass with no fault in any model. Each BIST run prints
+the word it read.
+
+``+test=backtrack`` runs the backtracking cost alone after the resets. The twelve runs of
+the design description reach it through ``overflow``, so it has no run of its own there.
+
+Backtracking cost
+~~~~~~~~~~~~~~~~~
+
+The bench runs every ray of the ``backtrack`` case once, so that the node cache holds
+every line, and then each copy alone, with ``ROOT`` written before each tree, the leaf
+port always ready and every distance returned four cycles after its record. The lanes take
+rays round robin (Interface, Ray port), so copy ``n`` of both trees runs in the same lane.
+A ray's time runs from its take at the ray port to the take of its end-of-ray record, and
+the cost of one level is the second tree's time less the first tree's. The run fails when a
+timed ray sends an L1 request, when ``NODE_HITS`` does not rise by the case's node visits
+for it, when its records are wrong, or when the cost is below the seven cycles of a hit,
+and it prints ``FIGURE backtrack_level_cycles``, the largest cost of the four lanes.
 
 Figures
 -------
@@ -440,6 +468,10 @@ Figures
      - bist
      - the cycles for which ``ray_ready`` is low after a ``BIST_START`` write on an idle
        tile with ``CTRL.ENABLE`` set
+   * - ``backtrack_level_cycles``
+     - overflow, backtrack
+     - the cycles that one more level of backtracking adds to a ray alone in its lane,
+       the largest of the four lanes (Backtracking cost)
 
 The specification asks for a sustained rate at a hit rate above 90%, so both goals are
 judged on one window in which the shader core keeps the tile full. The window opens when
