@@ -6,7 +6,9 @@ slow corner (SS, 0.63 V, 100 C) with 5% OCV and 40 ps uncertainty, with ideal cl
 to placement and propagated clocks from the clock tree on, as the flow's own timer
 reports them after the stage reached. Hold is not judged before the
 clock tree. Overflow is the global placer's share of overflowed tiles up to placement,
-and the global router's after it. DRC is the detailed router's violation count.
+and the global router's after it. DRC is the detailed router's violation count. The rows
+of RTL simulations give their result as the stage reached and leave the layout columns
+empty.
 
 .. list-table::
    :header-rows: 1
@@ -374,6 +376,38 @@ and the global router's after it. DRC is the detailed router's violation count.
      - 0
      -
      -
+   * - ``isabelline_rtu``, BIST simulation
+     - 5f3050f
+     - RTL simulation (``make bench-records``): BIST of 28 macros in 1,301 cycles, a stuck bit
+       in lane 1's ring stack 1 read as ``BIST_FAIL`` 0x00000080 alone
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``rtu_node_cache``, hit latency
+     - 5f3050f
+     - RTL simulation (``make bench-records``): uncontended hit in 7 cycles on every lane
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``isabelline_rtu``, backtracking cost
+     - 5f3050f
+     - RTL simulation (``make bench-records``): one climbed level costs 37 cycles for a ray
+       alone with every line cached, in every lane
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 The top's run through scan and its clock trunk with the lane's placed views, its
 global-route trials and its placement with the 87 um west strip (-60.8 ps, commit d8c1c88,
@@ -386,3 +420,5 @@ cache on a tall outline, Lane rebuilt to closure, Sustained node visits per cycl
 the frozen RTL, Node cache at the crossbar's width, and the top's Fourth build, lanes on
 M6's track period, Fifth build, delay chains spread out, Sixth build, far registers and a
 wider slew margin, Seventh build, the trunk at the plain width and an ECO stage, and Partition H-trees.
+The BIST simulation, the hit latency and the backtracking cost are recorded in BIST
+simulation and measured hit latency.
