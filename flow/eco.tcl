@@ -290,18 +290,24 @@ dict for {name pins} $slow_pins {
 if {[info exists eco_hold_margin]} {
     set hold_margin $eco_hold_margin
 }
-repair_hold $hold_margin 40
+# hold repair keeps 25 ps of setup slack on every path that it delays, for the route of every signal
+# net that follows
+set eco_setup_margin 25
+repair_hold $hold_margin $eco_setup_margin
 
-# hold misses left
-# repair_timing stops at the node buffer's inputs with RSZ-0064, though their setup slack is over 100 ps.
-# each net with misses left gets a delay cell in front of its failing loads, and the cells grow a size
-# at a time while hold is short of the margin, as long as setup keeps the setup margin below. the new
-# nets have no wires here, and with a positive slack as the bound the routed wires took the rest of it
-# at 2,182 endpoints (ECO stage on the routed lane)
-set eco_setup_margin 40
-set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# hold short of the margin
+# repair_timing stops at the node buffer's inputs with RSZ-0064, though their setup slack is over 100 ps,
+# and leaves paths between zero and the margin, which the route of every signal net then takes below
+# zero: the lane's dispatch inputs came out at -1.3 ps at FF. each net with loads short of the margin
+# gets a buffer in front of them, which grows a size at a time while hold is short of the margin, as
+# long as setup keeps the setup margin below. the new nets have no wires here, and with a positive
+# slack as the bound the routed wires took the rest of it at 2,182 endpoints (ECO stage on the routed
+# lane)
+set delay_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R \
+    HB4xp67_ASAP7_75t_R}
 set misses [dict create]
-foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 100000 \
+    -endpoint_path_count 1] {
     set pin [get_property $path endpoint]
     if {![$pin is_top_level_port]} {
         dict lappend misses [get_full_name [get_nets -of_objects $pin]] $pin
@@ -364,7 +370,7 @@ foreach size [lrange $delay_cells 1 end] {
     }
 }
 set_dont_use [get_lib_cells */HB*]
-puts "eco: [llength $mended] delay cells for the hold misses that repair_timing left at [dict size $misses] nets, none at $refused nets whose setup slack is under $eco_setup_margin ps"
+puts "eco: [llength $mended] delay cells for the paths that repair_timing left short of the hold margin at [dict size $misses] nets, none at $refused nets whose setup slack is under $eco_setup_margin ps"
 
 # legalize
 # only new and resized cells move, so that the other cells keep their wires
