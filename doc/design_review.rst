@@ -8,7 +8,8 @@ come from the first round. DR10 to DR14 come from a second reading of the plan, 
 nothing was run. DR15 comes from the node cache's global route on the outline that faces
 each bank row to its lane. DR16 to DR19 are faults of the plan that the closure runs
 showed, and DR20 to DR26 come from a reading of the clock budget (Floorplan, Clocking) by
-a reviewer with no part in it, in which nothing was run.
+a reviewer with no part in it, in which nothing was run. DR27 and DR28 are faults of the
+ECO stage that the release build showed.
 
 .. list-table::
    :header-rows: 1
@@ -171,15 +172,19 @@ a reviewer with no part in it, in which nothing was run.
      - clock check at the clock tree stage, both corners and modes: lane 264.2 to 309.1 ps,
        node cache 254.1 to 297.9 ps at SS; flat across all levels on the seventh build's
        placement, 515.8 to 571.1 ps at SS and 351.4 to 400.5 ps at FF (run records,
-       Partition H-trees); not yet routed
+       Partition H-trees). Routed on the release build: lane 255.5 to 300.1 ps at SS and
+       176.5 to 206.2 ps at FF, node cache 250.8 to 309.6 ps and 175.6 to 218.4 ps, 3.4 ps
+       over the window at FF (run records, Release build)
    * - DR17
      - The ECO stage put its smallest delay cell (33.8 ps at SS) in front of any hold miss
        that repair_timing left, whatever its setup slack, and the lane of 167db5c missed
        setup by 35.1 ps at ``disp_valid`` through it.
      - high
-     - A delay cell that leaves a path under the stage's 40 ps setup margin is taken out
-       again, and its hold miss stays for the stage that caused it (Floorplan, Clock tree).
-     - the ECO stage of the partitions on the H-trees (running)
+     - A delay cell that leaves a path under the stage's setup margin (now 25 ps) is taken
+       out again, and its hold miss stays for the stage that caused it (Floorplan, Clock
+       tree).
+     - sign-off of the lane on the release build: setup and hold met in both modes at
+       every corner (run records, Release build)
    * - DR18
      - The top's nets from the central channel to the south strip (about 177 um, 369.1 ps
        at SS) and the dispatch nets to the lanes' pins (up to 555 ps) got whatever repeaters
@@ -193,7 +198,9 @@ a reviewer with no part in it, in which nothing was run.
      - The node cache's BIST command inputs cross the partition on wire to bank 3's data
        collar and missed setup by 15.2 ps at SS.
      - medium
-     - Open. A register stage for the command in each bank.
+     - Open. A register stage for the command in each bank. On the release build the
+       path to bank 2's tag collar had -5.3 ps before the ECO stage, and the stage's own
+       delay cell (DR28) took it to -30.0 ps.
      - not yet run
    * - DR20
      - The budget's first form bounded each partition's spread and the offset between the
@@ -252,3 +259,19 @@ a reviewer with no part in it, in which nothing was run.
        still shorter than the partitions' paths.
      - flat clock check at the clock tree stage at FF: the top's registers 351.4 to 390.9 ps
        among 351.4 to 400.5 ps (run records, Partition H-trees); not yet routed
+   * - DR27
+     - The ECO stage repaired hold only below zero where setup was short of 40 ps, so it
+       left paths between zero and its 10 ps margin, and its route of every signal net took
+       13 of the lane's dispatch inputs to -1.0 ps at FF.
+     - medium
+     - Hold repair keeps 25 ps of setup slack, and every net short of the hold margin gets
+       a buffer or a delay cell, the smallest first (Floorplan, Clock tree).
+     - sign-off of the lane on the release build (run records, Release build)
+   * - DR28
+     - The ECO stage repaired hold after its slew repair, whose new nets have no parasitics
+       in its session, so a path with a new repeater read as if it had no wire. The node
+       cache's ``bist_cmd_data`` path, with 82.5 ps of hold at FF, got a delay cell of
+       78.5 ps and missed setup by 30.0 ps once routed.
+     - high
+     - Hold is repaired ahead of the slew and capacitance repair.
+     - not yet run on a committed build

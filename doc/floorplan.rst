@@ -526,10 +526,12 @@ The hold repair puts its buffer at the driver, ahead of every load that it moves
 functional ones too. After global routing it therefore keeps 40 ps of setup slack, since
 a buffer put in front of a scan input there took a box-tester path of the lane to -87 ps
 once routed. What it leaves is repaired in the ECO stage after detailed routing, with the
-extracted wiring, by a delay cell in front of the failing loads alone, grown while setup
-keeps the same 40 ps. A delay cell that would leave a path under that margin is taken
-out again, and the hold miss stays, since on the lane of 167db5c such a cell of 33.8 ps
-took ``disp_valid`` to -35.1 ps of setup. Every level runs that stage (ECO stage on the routed lane). In both
+extracted wiring, which keeps 25 ps of setup slack. Each net with loads still short of the
+hold margin gets a buffer or delay cell in front of those loads alone, the smallest first,
+grown while setup keeps the 25 ps. Paths left between zero and the margin came out below
+zero after the route of every signal net that follows (Release build). A cell that would
+leave a path under the setup margin is taken out again, and the hold miss stays, since on
+the lane of 167db5c a delay cell of 33.8 ps took ``disp_valid`` to -35.1 ps of setup. Every level runs that stage (ECO stage on the routed lane). In both
 partitions the ECO stage also repairs setup by sizing and threshold swaps, without new
 buffers, whose nets would have no guides on the routed database. After it, every signal
 net is routed again along its kept guides, since a route of the touched nets alone stopped
