@@ -17,6 +17,7 @@ isabelline_rtu,setup_slack_ns,0.04972
 isabelline_rtu,synth_cells,11330
 isabelline_rtu,timed_endpoints,15183
 isabelline_rtu,wire_length_um,383439
+rtu_lane,bench_backtrack_level_cycles,37
 rtu_lane,bench_bist_cycles,1301
 rtu_lane,bench_cycles,8129
 rtu_lane,bench_hit_rate_pct,92.42
@@ -24,18 +25,18 @@ rtu_lane,bench_node_visits_per_cycle,1.008
 rtu_lane,bench_run_hit_rate_pct,92.76
 rtu_lane,bench_run_node_visits_per_cycle,0.929
 rtu_lane,bench_window_cycles,6694
-rtu_lane,cell_area_um2,12362.3
+rtu_lane,cell_area_um2,11781.5
 rtu_lane,core_area_um2,23834.7
 rtu_lane,die_area_um2,24612
 rtu_lane,excepted_endpoints,42
 rtu_lane,exceptions,4
-rtu_lane,hold_slack_ns,-0.000156
+rtu_lane,hold_slack_ns,0.002796
 rtu_lane,period_ns,1.25
-rtu_lane,power_mw,46.8452
-rtu_lane,setup_slack_ns,-0.035056
+rtu_lane,power_mw,49.5413
+rtu_lane,setup_slack_ns,0.007397
 rtu_lane,synth_cells,67222
-rtu_lane,timed_endpoints,58391
-rtu_lane,wire_length_um,570911
+rtu_lane,timed_endpoints,60169
+rtu_lane,wire_length_um,554639
 rtu_node_cache,bench_hit_latency_cycles,7
 rtu_node_cache,cell_area_um2,7597.8
 rtu_node_cache,core_area_um2,64502

@@ -1,0 +1,143 @@
+Release build
+=============
+
+Every level was built again from an empty build folder by the flow's own make rules, at
+``FLOW_THREADS=8``, the two partitions side by side and the top after them. The stamps
+that the rules write hold the hash of every input, so ``make flow-status`` names the
+commit's content that each database came from. Synthesis to the clock tree took about
+7 minutes a partition, the first detailed route about 30 minutes and the ECO stage with
+its route about 40.
+
+Partitions, first pass
+----------------------
+
+The first pass ran on a9771c6, with the H-trees' end copies and, in the node cache, a
+repeater in the middle of each 95 um first arm (92cc417). At the clock tree stage the
+lane read the same figures as its trial (264.2 to 299.0 ps at SS), and the node cache
+260.6 to 302.4 ps at SS and 181.5 to 208.8 ps at FF, the same spreads as without the
+repeaters and 6.5 ps later. Both passed the clock check in both modes there.
+
+Routed, the trees came out inside the window but for the node cache at FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clock tree stage, SS and FF (ps)
+     - final, SS (ps)
+     - final, FF (ps)
+   * - lane
+     - 264.2 to 299.0, 182.1 to 204.5
+     - 255.5 to 300.1, skew 44.6
+     - 176.5 to 206.2, skew 29.8
+   * - node cache
+     - 260.6 to 302.4, 181.5 to 208.8
+     - 250.8 to 309.6, skew 58.7
+     - 175.6 to 218.4, skew 42.7, over the window's 215 ps
+
+The node cache's latest registers are lane 2's output registers (``u_output2.rsp_data``),
+449 sinks over 212 ps at FF. Their tap, ``clk_tap_24``, one of eight that one H-tree end
+drives over about 34 by 20 um, took 35.5 ps routed against 22.9 ps at the clock tree stage.
+Lane 0's output registers came out 11 ps earlier than at the clock tree stage, so the
+routes moved the regions apart rather than all later. The figures are the project's
+clock check on the final databases.
+
+Sign-off of the lane found setup met and hold short at FF in both modes:
+
+.. code-block:: text
+
+   FAIL  slack   hold/func/FF: -0.001018 ns (at least 0), disp_data[139] to disp_q[139]$_DFFE_PN_/D;
+                 13 of 30083 endpoints miss, by 0.003885 ns in all
+
+The dispatch capture registers sit behind free leaf buffers, and the port budgets'
+reference register behind a clock gate. Without derates the capture registers arrive
+13 ps before the reference at SS and 11 ps after it at FF, since the gate's delay doubles
+from FF to SS and the wire-heavy leaf's does not. The dispatch inputs therefore have a
+narrow window, and the ECO stage had left them between zero and its 10 ps hold margin,
+which the route of every signal net after it took below zero. The node cache's run was
+stopped after its slack, electrical and macro checks to free memory: setup -4.5 ps at SS
+at one endpoint (below), hold and slew met.
+
+ECO stage, second pass
+----------------------
+
+The ECO stage now repairs hold with 25 ps of setup slack kept in place of 40, and gives
+every net that repair_timing leaves short of the hold margin, not only below zero, a
+buffer in front of its failing loads, the smallest cell first (09b9f30). Both partitions
+ran again from their routed databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - hold buffers and delay cells
+     - final setup at SS (ps)
+     - final hold at FF (ps)
+   * - lane
+     - 156 and 211
+     - +7.5
+     - +2.8
+   * - node cache
+     - 14 and 30
+     - -29.8
+     - +7.0
+
+These are the flow's own figures, at every corner loaded in one session. Sign-off of the
+lane then found no slack miss left, only its two pending rows with nothing under them, which
+were removed. Sign-off of the node cache:
+
+.. code-block:: text
+
+   FAIL  electrical   pending/slew/*: nothing fails under the pending row: remove the row
+   FAIL  slack        output_setup/func/SS: -0.000403 ns (at least 0), busy$_SDFF_PN0_/QN to busy
+                      setup/func/SS: -0.029992 ns (at least 0), bist_cmd_data to
+                      u_bank2.u_tag_collar.background$_SDFF_PN0_/D; 1 of 19618 endpoints miss
+                      pending/hold/*: nothing fails under the pending row: remove the row
+
+The node cache's setup miss is the ECO stage's own. On the routed database before it, the
+path from ``bist_cmd_data`` to bank 2's tag collar had -5.3 ps of setup at SS and
++82.5 ps of hold at FF, with the input buffer driving the wire across the partition
+alone. The stage's repair_design put a repeater (``wire13656``) on that wire, and the nets
+that it makes have no parasitics in the stage's session (EST-0027). The path then read as
+if it had no wire and short of hold, and the delay cell put in for it (``HB3xp67``,
+78.5 ps at SS) took setup to -29.8 ps once routed. The first pass had put an ``HB2xp67``
+there for the same reason (-4.5 ps).
+
+Top
+---
+
+The top was built on the partitions of the second pass, reading their views and GDS from
+the same build folder. Its clock tree stage put the partition clock pins at 247.3 to
+254.4 ps at SS in the flow's estimate, within the budget's 10 ps, with the registers'
+mean arrival through the partitions at 512.7 ps, and every tap of the top's own registers
+within 3.6 ps of it:
+
+.. code-block:: text
+
+   cts: partition clock pins from 247.3 to 254.4 ps, mean register arrival 512.7 ps
+   cts: clk_tap_west after 0 delay buffers, registers from 481.1 to 517.0 ps, mean 509.9 ps, -2.9 ps from the partitions
+   cts: clk_tap_channel_north after 3 delay buffers, registers from 483.7 to 543.5 ps, mean 516.1 ps, 3.4 ps from the partitions
+   cts: axi_clk_tap after 16 delay buffers, registers from 508.0 to 514.0 ps, mean 511.5 ps, -1.2 ps from the partitions
+
+The global route left 462 tiles overflowed. 275 lie in the south strip under the node
+cache, on M2, M3 and M6 by one or two tracks, where the seventh build had 119. The other
+314 entries of the report are two nets of scan chain 100, which runs from the pins at the
+southeast corner to its flops in the west strip. The placement repair's wire cap put its
+repeaters in the 4.32 um channel between lanes 2 and 3, so the two nets cross lane 3
+upright on M7, through tiles that the global router gives no M7 capacity (why was not
+traced). The detailed router routed both
+and converged in 29 minutes to no violation (peak 16.7 GB).
+
+Sign-off
+--------
+
+``signoff run signoff/rtu_lane.toml -j 3 --record`` on the lane of the second pass, with
+its two stale pending rows removed:
+
+.. code-block:: text
+
+   SIGNOFF PASS rtu_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures are in ``runs/signoff.csv``: setup +7.4 ps and hold +2.8 ps, 11,781 um2 of
+cells, 49.5 mW. The first run on the same database, before the rows were removed, failed
+only on them and on the recorded figures of the lane of 167db5c.
