@@ -273,5 +273,7 @@ ECO stage that the release build showed.
        cache's ``bist_cmd_data`` path, with 82.5 ps of hold at FF, got a delay cell of
        78.5 ps and missed setup by 30.0 ps once routed.
      - high
-     - Hold is repaired ahead of the slew and capacitance repair.
-     - not yet run on a committed build
+     - Open. Repairing hold ahead of the slew and capacitance repair is the proposed fix. Its
+       trial on the node cache's routed database did not finish its ECO route, so it is not
+       committed.
+     - trial stopped (run records, Release build)

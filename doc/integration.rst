@@ -8,9 +8,8 @@ strips and channels between them. The block runs on ``clk`` at 800 MHz and on ``
 at 400 MHz, both from one source, and holds 28 SRAM macros with their BIST.
 
 This chapter gives what the chip needs to place, clock, power, time and test the block.
-Figures that only the release run will give are marked *release run* in the tables. That
-run has not been made, and those cells are not yet filled. Every other figure names the
-run that measured it.
+The columns marked *release run* give the figures of the release build of 09b9f30
+(Release build). Every other figure names the run that measured it.
 
 Outline and layers
 ------------------
@@ -110,32 +109,35 @@ the chip's own skew budget.
    * - ``clk`` insertion at SS, earliest to latest register
      - 595 ps
      - 566.3 to 682.5 ps
-     - to be filled
+     - 472.5 to 572.1 ps
    * - ``clk`` skew at SS
      - 100 ps
      - 116.2 ps
-     - to be filled
+     - 99.6 ps
    * - ``clk`` insertion and skew at FF
      - 595 and 100 ps
      - 363.2 to 507.7 ps, 144.5 ps
-     - to be filled
+     - 336.4 to 412.8 ps, 76.4 ps
    * - ``axi_clk`` insertion at SS
      - 595 ps
      - up to 596.0 ps
-     - to be filled
-   * - partition clock pins from the ``clk`` pin at SS
+     - 501.4 to 510.4 ps
+   * - partition clock pins from the ``clk`` pin at SS, at each partition's root buffer
      - none
      - 236.8 to 248.1 ps
-     - to be filled
+     - 257.9 (node cache) to 268.3 ps (lane 3)
    * - share of SLVT cells
      - 35%
      - 12.6%
-     - to be filled
+     - 14.5%
 
-The insertion, skew and SLVT figures come from the project's flat clock check on the top's
-seventh build (commit 6c096c1) with the lane of commit 4bec0e2 and the node cache of commit
-9fa28e5 (Project checks, Seventh build of the top). The partition clock pins were measured
-on the fourth build (Project checks, Fourth build of the top).
+The last measured figures come from the project's flat clock check on the top's seventh
+build (commit 6c096c1) with the lane of commit 4bec0e2 and the node cache of commit 9fa28e5
+(Project checks, Seventh build of the top), and the partition clock pins of that column
+from the fourth build. The release run's figures come from the same check on the release
+build of 09b9f30 (Release build), the partition clock pins from late derated arrivals read
+at the partitions' root buffers in the same session. The earliest registers at SS are the
+top's own in the west strip (``u_leaf``, ``u_dispatch``), and the latest lane 3's.
 
 Resets
 ------
@@ -267,9 +269,10 @@ release run:
    * - clock
      - reference register's clock arrival at SS
    * - ``clk``
-     - release run, to be filled
+     - ``u_dispatch/disp_data[146]``, 509.7 ps in the flow's final report of the release
+       build
    * - ``axi_clk``
-     - release run, to be filled
+     - ``u_axi/request_data[22]``, among the ``axi_clk`` registers' 501.4 to 510.4 ps
 
 Partitions
 ~~~~~~~~~~
@@ -554,12 +557,12 @@ is 3 mW for each 64x256 and 1.5 mW for each other macro.
    * - lane
      - 1%
      - passed in sign-off on the lane of 167db5c; the figure was not recorded
-     - to be filled
+     - ``VDD`` 0.92%, ``VSS`` 0.86%
    * - node cache
      - 1%
      - ``VDD`` 0.97%, ``VSS`` 0.93%, sign-off of 9fa28e5 after its ECO stage (Node cache
        at the crossbar's width, Full sign-off after the ECO stage)
-     - to be filled
+     - ``VDD`` 0.97%, ``VSS`` 0.93%
    * - top
      - 2%
      - passed in sign-off on the sixth build (b12097f); not run on the seventh build,
@@ -644,15 +647,13 @@ odd length delivers its input inverted at ``scan_out``.
      - ``clk``
 
 A chain enters and leaves the block at the same bit of ``scan_in`` and ``scan_out``. The
-lengths are those of the committed chain map, ``runs/scan_chains.csv``, from the lane of
-commit 4bec0e2, the node cache of commit 9fa28e5 and the top's fourth build (commit
-1138198). The longest chain takes 675 shift cycles, 6.75 us at 100 MHz. Each row of the map
-gives the level, ``scan_in``, where the chain ends, its length, clock, and first and last
-flop. ``make scan-map`` writes it from the final databases, and now adds two columns, the
-partition that holds the chain and the ``scan_out`` by which it leaves the level, which the
-committed map does not yet have. On the seventh build every chain that enters a partition
-leaves the top at the ``scan_out`` bit of its ``scan_in``. The lengths of the release run
-are to be filled:
+lengths above are those of the lane of commit 4bec0e2, the node cache of commit 9fa28e5
+and the top's fourth build (commit 1138198). The committed chain map,
+``runs/scan_chains.csv``, is that of the release build of 09b9f30, which ``make scan-map``
+wrote from its final databases. Each row gives the level, ``scan_in``, where the chain
+ends, its length, clock, first and last flop, the partition that holds the chain and the
+``scan_out`` by which it leaves the level. The longest chain takes 675 shift cycles,
+6.75 us at 100 MHz. On the release build every chain shifts as mapped (Release build):
 
 .. list-table::
    :header-rows: 1
@@ -662,13 +663,13 @@ are to be filled:
      - flops a chain, release run
    * - lane
      - 21
-     - to be filled
+     - 674 or 675
    * - node cache
      - 14
-     - to be filled
+     - 617
    * - top
      - 4
-     - to be filled
+     - 141, 601, 601 and 602
 
 A chain can end on a macro's capture register, whose value is unknown until the macro's
 first read, so ``scan_out`` may be unknown in the first cycles after reset.

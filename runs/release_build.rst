@@ -128,6 +128,30 @@ upright on M7, through tiles that the global router gives no M7 capacity (why wa
 traced). The detailed router routed both
 and converged in 29 minutes to no violation (peak 16.7 GB).
 
+
+The ECO stage put in 6 hold buffers and 4 buffers for slew, and its route of every signal
+net converged to no violation in 38 minutes (peak 13.9 GB). The flow's own figures, at
+every corner loaded in one session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup at SS (ps)
+     - hold at FF (ps)
+   * - clock tree
+     - +6.6
+     - +9.7
+   * - global route, after repair
+     - +5.3
+     - +9.9
+   * - before the ECO stage
+     - +84.4
+     - +3.1
+   * - final
+     - +83.5
+     - +9.9
+
 Sign-off
 --------
 
@@ -141,3 +165,71 @@ its two stale pending rows removed:
 Its figures are in ``runs/signoff.csv``: setup +7.4 ps and hold +2.8 ps, 11,781 um2 of
 cells, 49.5 mW. The first run on the same database, before the rows were removed, failed
 only on them and on the recorded figures of the lane of 167db5c.
+
+The top's full run, ``signoff run signoff/isabelline_rtu.toml -j 8 --record``, passed
+lock, size, structure, equiv, design, rtl, crossings, bench, gatesim, coverage, mutants
+and power, whose only failure was its pending row with nothing under it, now removed. About
+50 minutes in, the machine ran out of memory while that run, the lane's ``--release`` run,
+the project's checks and a node-cache trial of the ECO stage ran side by side. The kernel
+stopped the top's sign-off process at 27.5 GB, so the run gave no verdict. The timing,
+electrical, clock and levels checks were then run alone (``--only``); power, IR drop,
+routing, DRC, LVS and the other layout checks of the top were not run again here.
+
+TOP_ONLY
+
+Project checks
+--------------
+
+``make -k -j 2 checks`` on the release build's final databases, with ``make scan-map``
+first:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - four-state reset, RTL and netlists, every level
+     - pass, no control output unknown in 200 cycles after reset
+   * - scan shift
+     - pass: the lane's 21 chains, the node cache's 14 and the top's 102 with its
+       partitions shift as mapped
+   * - clock tree, lane, SS and FF, both modes
+     - pass: 256.3 to 301.3 ps at SS, 176.9 to 207.0 ps at FF
+   * - clock tree, node cache
+     - pass at SS (250.0 to 309.0 ps); fails at FF in both modes, 175.0 to 217.6 ps against
+       the window's 215 ps
+   * - clock tree, top flat, SS
+     - pass: ``clk`` 472.5 to 572.1 ps, skew 99.6 ps; ``axi_clk`` 501.4 to 510.4 ps
+   * - clock tree, top flat, FF
+     - pass: ``clk`` 336.4 to 412.8 ps, skew 76.4 ps; ``axi_clk`` 320.3 to 327.7 ps
+   * - flat timing, SS
+     - pass: setup +9.6 ps, hold +27.2 ps in ``func``
+   * - flat timing, FF
+     - pass: setup +212.9 ps, hold +9.2 ps in both modes
+
+The SLVT share is 14.5% flat, 14.2% in the lane and 13.5% in the node cache. The flat
+setup slack at SS holds across the node cache's ``bist_cmd_data`` input, since the top's
+BIST controller drives it with less delay than the 960 ps of its port budget. The earliest
+flat registers at SS are the top's own in the west strip, 481.1 ps at the clock tree stage
+and 472.5 ps routed, and they set the skew of 99.6 ps against the limit of 100 ps.
+
+ECO stage with hold ahead of slew, not finished
+-----------------------------------------------
+
+A trial of the ECO stage with its hold repair moved ahead of the slew and capacitance
+repair ran on a copy of the node cache's routed database, at 4 threads in a scratch
+folder. The stage itself put in 14 hold buffers and 29 delay cells, against 14 and 30 in
+the second pass. Its ECO route was stopped three times by the kernel for memory, as the
+process that was marked to go first, at 22 violations in the second attempt, so neither
+its setup on ``bist_cmd_data`` nor its sign-off was read. The change is not committed.
+
+Not run
+-------
+
+- ``signoff run --release`` at the node cache and the top, and the node cache's sign-off
+  with ``--record``: its figures in ``runs/signoff.csv`` are still those of 9fa28e5.
+- The top's power, IR drop and layout checks on this build (above).
+- ``make signoff`` as one command: its stages ran here as ``make LEVEL-final LEVEL-views``
+  at ``FLOW_THREADS=8``, the same rules that it calls, and sign-off ran by hand at each
+  level.
+- ``make handoff``.

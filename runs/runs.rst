@@ -409,6 +409,57 @@ empty.
      -
      -
 
+   * - ``rtu_lane``, release build, first pass
+     - a9771c6
+     - final, after the ECO stage
+     - +7.2
+     - 0
+     - -1.3 ps at FF (sign-off -1.0 ps, 13 endpoints)
+     - none
+     - 0
+     - 14,186
+     - 60%
+   * - ``rtu_lane``, release build, ECO stage to the hold margin
+     - 09b9f30
+     - final, sign-off
+     - +7.4
+     - 0
+     - +2.8 ps at FF, SIGNOFF PASS
+     - none
+     - 0
+     - 14,219
+     - 60%
+   * - ``rtu_node_cache``, release build, first pass
+     - a9771c6
+     - final, after the ECO stage
+     - -4.4
+     - -0.004
+     - +6.9 ps at FF
+     - none
+     - 0
+     - 20,514
+     - 32%
+   * - ``rtu_node_cache``, release build, ECO stage to the hold margin
+     - 09b9f30
+     - final, sign-off
+     - -30.0
+     - -0.030
+     - +7.1 ps at FF
+     - none
+     - 0
+     - 20,529
+     - 32%
+   * - ``isabelline_rtu``, release build on the partitions of 09b9f30
+     - 09b9f30
+     - final
+     - +83.5
+     - 0
+     - +9.9 ps at FF
+     - 462 tiles at global route
+     - 0
+     - 166,667 with the partitions
+     - 71%
+
 The top's run through scan and its clock trunk with the lane's placed views, its
 global-route trials and its placement with the 87 um west strip (-60.8 ps, commit d8c1c88,
 on the earlier partition views) are recorded in Top through scan and clock tree.
@@ -419,6 +470,7 @@ detailed routing, Top through scan and clock tree (with Top on the tall node cac
 cache on a tall outline, Lane rebuilt to closure, Sustained node visits per cycle, Lane on
 the frozen RTL, Node cache at the crossbar's width, and the top's Fourth build, lanes on
 M6's track period, Fifth build, delay chains spread out, Sixth build, far registers and a
-wider slew margin, Seventh build, the trunk at the plain width and an ECO stage, and Partition H-trees.
+wider slew margin, Seventh build, the trunk at the plain width and an ECO stage, Partition H-trees,
+and Release build.
 The BIST simulation, the hit latency and the backtracking cost are recorded in BIST
 simulation and measured hit latency.
