@@ -5,9 +5,12 @@ Release 1.0 of Isabelline-RTU is the tile as ``make signoff`` and ``make handoff
 from one commit: the three levels routed to GDS, sign-off and the project's checks run at
 each level, and the hand-off views collected with their manifest (Integration, Views).
 
-The release run has not been made yet. The commit and every cell marked *to be filled*
-come from that run, and none of them is filled yet. The rest of these notes, the
-procedure, the causes of the listed misses and what is not run, stands as written.
+Release 1.0 is not signed off. Its figures come from the release build of 09b9f30, in
+which every level was built from an empty build folder by the flow's make rules at
+``FLOW_THREADS=8`` and sign-off was run at each level by hand (Release build). The lane
+passes sign-off. The node cache misses setup at one endpoint by 30.0 ps and at one output
+by 0.4 ps. The top's full sign-off run was stopped for memory, and only its timing,
+electrical, clock and levels checks were run again.
 
 Commit
 ------
@@ -17,12 +20,13 @@ Commit
 
    * - item
      - value
-   * - release commit (``git rev-parse HEAD`` in the hand-off manifest)
-     - to be filled
+   * - commit of the release build's inputs (``make flow-status`` names each stage as
+       current)
+     - 09b9f30
    * - RTL
      - frozen at b55aced (Specification, RTL freeze and outline)
    * - hand-off manifest
-     - ``build/handoff/manifest.csv`` of the release run, to be filled with its SHA-256
+     - not built: ``make handoff`` was not run on the release build
 
 Sign-off by level
 -----------------
@@ -39,17 +43,22 @@ when its run ends with SIGNOFF PASS.
      - checks passed
      - checks open or failed
    * - lane (``rtu_lane``)
-     - to be filled
-     - to be filled
-     - to be filled
+     - SIGNOFF PASS
+     - 28
+     - none
    * - node cache (``rtu_node_cache``)
-     - to be filled
-     - to be filled
-     - to be filled
+     - SIGNOFF FAIL
+     - 26
+     - slack (setup -30.0 ps at ``bist_cmd_data``, -0.4 ps at ``busy``), and electrical
+       and record on pending rows and recorded figures since brought up to date
    * - top (``isabelline_rtu``)
-     - to be filled
-     - to be filled
-     - to be filled
+     - no verdict: the full run was stopped for memory
+     - before it stopped: lock, size, structure, equiv, design, rtl, crossings, bench,
+       gatesim, coverage, mutants and power; run again alone: parasitics, slack, corners
+       and clocks
+     - electrical (slew, 4 pins up to 447.7 ps at SS), levels (the node cache); power's
+       stale pending row, since removed; IR drop, routing, DRC, LVS and the other layout
+       checks not run
 
 .. list-table::
    :header-rows: 1
@@ -59,16 +68,16 @@ when its run ends with SIGNOFF PASS.
      - result
    * - four-state reset, RTL and synthesized netlists
      - all three
-     - to be filled
+     - pass
    * - scan shift through every chain
      - all three, the top with its partitions
-     - to be filled
+     - pass
    * - clock tree, SS and FF, ``func`` and ``shift``
      - all three, the top flat
-     - to be filled
+     - pass but for the node cache's own window at FF (217.6 ps against 215 ps)
    * - flat timing, SS and FF, ``func`` and ``shift``
      - the top with its partitions
-     - to be filled
+     - pass, setup +9.6 ps at SS and hold +9.2 ps at FF
 
 Targets
 -------
@@ -81,45 +90,43 @@ Targets
      - release run
    * - node visits per cycle (top bench, ``+test=workload``)
      - at least 1.0
-     - to be filled
+     - 1.008 while the tile is full (sign-off's bench, lane and top runs)
    * - node-cache hit rate (top bench, ``+test=workload``)
      - 90 to 95%
-     - to be filled
+     - 92.42% while the tile is full
    * - BIST of all 28 macros (top bench, ``+test=bist``)
      - at most 10,000 cycles
-     - to be filled
+     - 1,301
    * - node-cache hit latency (node-cache bench, ``+test=latency``)
      - at most 7 cycles
-     - to be filled
+     - 7
    * - setup and hold slack, every level, SS and FF, both modes
      - 0 ps
-     - to be filled
+     - lane +7.4 and +2.8 ps; node cache -30.0 ps setup; top +79.7 and +9.4 ps
    * - flat setup and hold slack across the levels
      - 0 ps
-     - to be filled
+     - +9.6 ps setup at SS, +9.2 ps hold at FF
    * - clock insertion and skew, flat
      - at most 595 and 100 ps
-     - to be filled
+     - 472.5 to 572.1 ps and 99.6 ps at SS, 336.4 to 412.8 ps and 76.4 ps at FF
    * - SLVT cells
      - at most 35%
-     - to be filled
+     - 14.5% flat
    * - static IR drop: partitions, top
      - 1% and 2% of the 3% a rail
-     - to be filled
+     - lane 0.92%, node cache 0.97%; top not run
    * - scan chains
      - at most 800 flops, inside their partition
-     - to be filled
+     - at most 675 flops, each inside its partition
    * - DRC, LVS, routing
      - clean
-     - to be filled
+     - lane and node cache pass; top not run on this build
 
 Listed misses
 -------------
 
-A miss of the release run stands on sign-off's pending list or fails one of the project's
-checks. The rows below are the misses listed before the release run, with their causes.
-The release run fills each figure. A row whose miss that run clears is removed, and a miss
-that it finds for the first time gets a row of its own.
+A miss of the release build stands on sign-off's pending list or fails one of the
+project's checks.
 
 .. list-table::
    :header-rows: 1
@@ -127,48 +134,37 @@ that it finds for the first time gets a row of its own.
    * - level and check
      - cause
      - figure
-   * - lane, setup at SS at ``disp_valid``
-     - the ECO stage puts its smallest delay cell in front of every net that still misses
-       hold, whatever its setup slack, and ``disp_valid_q`` is clocked about 46 ps before
-       the reference register of the port budgets (Lane on the frozen RTL, ECO stage with
-       the signal wires cleared)
-     - to be filled
-   * - lane, hold at FF at ``dist_data``
-     - one input register left after the ECO stage's hold repair (as above)
-     - to be filled
-   * - node cache, setup at SS from ``bist_cmd_addr`` into bank 3's data collar
-     - the collar registers are clocked about 60 ps before the reference register, and
-       most of the path is the wire from the input buffer across the partition (Node cache
-       at the crossbar's width, Second ECO round)
-     - to be filled
-   * - node cache, hold at FF
-     - the worst on scan shift paths between bank 0's MSHR line registers, others at
-       ``l1_req_addr`` and the fill buffer's beat registers; not traced to their clock
-       arrivals (as above)
-     - to be filled
-   * - node cache, slew at SS
-     - pins left over 320 ps after the second ECO round (as above)
-     - to be filled
+   * - node cache, setup at SS from ``bist_cmd_data`` into bank 2's tag collar
+     - the ECO stage's repeater on the wire across the partition has no parasitics in its
+       session, so the path read short of hold and got a delay cell of 78.5 ps (design
+       review, DR28); the BIST command inputs have no register stage in each bank (DR19)
+     - -30.0 ps, 1 endpoint
+   * - node cache, setup at SS to the output ``busy``
+     - the register is clocked 11.6 ps after the port budgets' reference and drives its
+       pin through two repeaters
+     - -0.4 ps
+   * - node cache, its own clock window at FF
+     - lane 2's output registers behind one tap whose input wire took 35.5 ps routed
+       against 22.9 ps at the clock tree stage
+     - 217.6 ps against 215 ps
    * - node cache, starting utilization
      - the width follows from the crossbar's wires across the middle bank rows (design
        review, DR15; Floorplan, Node cache)
-     - to be filled
-   * - top, slew at SS and TT
-     - repeaters in the south strip about 177 um from their drivers, whose nets the ECO
-       stage's own ``repair_design`` made and judged without parasitics (Top through scan
-       and clock tree, The slew misses traced)
-     - to be filled
-   * - top, flat setup at SS
-     - a path inside lane 2, from its node buffer into its slot table (Project checks,
-       Seventh build of the top)
-     - to be filled
-   * - top, flat clock insertion and skew
-     - the lanes' own trees set both figures (as above)
-     - to be filled
+     - 28.8% against 48%
+   * - top, middle channel
+     - the lanes stand on multiples of M6's track period of 8.64 um, and a lane is 10.5
+       periods high (Floorplan, Top)
+     - 12.96 um against 12 um
    * - top, levels
-     - the partitions' own sign-off runs on the GDS files that the top places must be
-       clean, in the top's build folder
-     - to be filled
+     - the node cache's own run does not pass
+     - open
+   * - top, power, IR drop and layout checks
+     - the full sign-off run was stopped for memory (Release build)
+     - not run
+   * - top, slew at SS, TT and FF
+     - the ECO stage's ``repair_design`` put a ``BUFx2`` beside strong repeaters on scan
+       nets from the southeast pins, whose new nets it judges without parasitics
+     - 4 pins, worst 447.7 ps at SS
 
 Not run
 -------
@@ -183,7 +179,8 @@ These are not part of the release run, or are not judged by it:
   cells in the GDS, and its macro timing views are typical only. Every timing figure that
   rests on them is an estimate.
 - A scan capture cycle is not timed as a mode of its own (Integration, Test ports).
-- Whatever the release run could not run, with the reason: to be filled.
+- ``signoff run --release`` at the node cache and the top, ``make handoff``, and
+  ``make signoff`` as one command (Release build, Not run).
 
 Rebuilding the release
 ----------------------

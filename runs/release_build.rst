@@ -175,7 +175,27 @@ stopped the top's sign-off process at 27.5 GB, so the run gave no verdict. The t
 electrical, clock and levels checks were then run alone (``--only``); power, IR drop,
 routing, DRC, LVS and the other layout checks of the top were not run again here.
 
-TOP_ONLY
+``signoff run signoff/isabelline_rtu.toml --only parasitics,corners,slack,electrical,clocks,levels,goals -j 8``:
+
+.. code-block:: text
+
+   PASS  parasitics, slack (30 of 30), corners, clocks (16 of 16)
+   OPEN  electrical   slew/func/SS: 4 pins over; worst wire2386/A 0.4477 ns (at most 0.32), wire2286/A 0.3623 ns
+                      slew/func/TT: 2 pins over; slew/func/FF: 1 pin over, wire2386/A 0.3848 ns; the same in shift
+   OPEN  levels       rtu_node_cache: build/signoff/rtu_node_cache/report.json says FAIL
+   ERROR goals        this run measured no figure bench_node_visits_per_cycle (and three more)
+   SIGNOFF FAIL isabelline_rtu (not signed off): 4 passed; failed: goals; open: electrical, levels
+
+The top meets setup and hold at every corner in both modes, +79.7 ps and +9.4 ps, on the
+partitions' views. The goals check errs only because the bench and size checks that give
+its figures were left out of this run. The slew misses sit on ``scan_in`` and ``scan_out``
+nets between the pins at the southeast corner and the central channel. On each, the ECO
+stage's ``repair_design`` put a ``BUFx2`` (``wire3202``, ``wire3203``, ``wire3201``) within
+7 um of a strong repeater, and that ``BUFx2`` then drives 155 to 167 um of wire alone to the
+next repeater, whose input reads up to 447.7 ps at SS. The nets that ``repair_design``
+makes have no parasitics in the stage's session, so neither it nor the stage's slew sizing
+saw them, as on the seventh build. The placement repair's 160 um cap had given these nets
+their repeaters before routing; the ECO stage then spoiled them.
 
 Project checks
 --------------
