@@ -43,8 +43,8 @@ when its run ends with SIGNOFF PASS.
      - checks passed
      - checks open or failed
    * - lane (``rtu_lane``)
-     - SIGNOFF PASS
-     - 28
+     - SIGNOFF PASS, and SIGNOFF PASS with ``--release``
+     - 28, and 29 with ``--release``
      - none
    * - node cache (``rtu_node_cache``)
      - SIGNOFF FAIL
@@ -179,7 +179,7 @@ These are not part of the release run, or are not judged by it:
   cells in the GDS, and its macro timing views are typical only. Every timing figure that
   rests on them is an estimate.
 - A scan capture cycle is not timed as a mode of its own (Integration, Test ports).
-- ``signoff run --release`` at the node cache and the top, ``make handoff``, and
+- ``signoff run --release`` at the node cache and the top (the lane's passes), ``make handoff``, and
   ``make signoff`` as one command (Release build, Not run).
 
 Rebuilding the release

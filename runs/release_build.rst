@@ -4,7 +4,9 @@ Release build
 Every level was built again from an empty build folder by the flow's own make rules, at
 ``FLOW_THREADS=8``, the two partitions side by side and the top after them. The stamps
 that the rules write hold the hash of every input, so ``make flow-status`` names the
-commit's content that each database came from. Synthesis to the clock tree took about
+commit's content that each database came from: after the last commit of this record, which
+changes no input of the flow, ``make flow-status`` lists all 48 stages of the three levels as
+current. Synthesis to the clock tree took about
 7 minutes a partition, the first detailed route about 30 minutes and the ECO stage with
 its route about 40.
 
@@ -165,6 +167,14 @@ its two stale pending rows removed:
 Its figures are in ``runs/signoff.csv``: setup +7.4 ps and hold +2.8 ps, 11,781 um2 of
 cells, 49.5 mW. The first run on the same database, before the rows were removed, failed
 only on them and on the recorded figures of the lane of 167db5c.
+
+``signoff run signoff/rtu_lane.toml -j 3 --release`` on the same database, where nothing
+may be open, then read the recorded figures back:
+
+.. code-block:: text
+
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS rtu_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 The top's full run, ``signoff run signoff/isabelline_rtu.toml -j 8 --record``, passed
 lock, size, structure, equiv, design, rtl, crossings, bench, gatesim, coverage, mutants

@@ -9,7 +9,7 @@ levels with 28 SRAM macros: the lane (`rtu_lane`, placed four times), the node c
 registers and the BIST controllers.
 
 **The design is not signed off.** The RTL is frozen at b55aced. On the release build of
-09b9f30 (Release build) the lane passes sign-off (SIGNOFF PASS), and the project's flat
+09b9f30 (Release build) the lane passes sign-off (SIGNOFF PASS, also with `--release`), and the project's flat
 timing, flat clock tree, scan shift and four-state checks pass across all three levels.
 The node cache misses setup at one endpoint by 30.0 ps and at one output by 0.4 ps, and
 its own clock window at FF by 2.6 ps. The top meets setup and hold in sign-off, misses slew at four pins, and its full run was stopped for memory before its power, IR and layout checks ended. The kit's SRAM macros have typical-only timing views, so
