@@ -14,7 +14,13 @@ if {![file exists $spef] || [file mtime $spef] < [file mtime $build/11_route.odb
         "write_spef $spef"] \n] >@ stdout 2>@ stderr
 }
 
+# the extracted parasitics stand on every net that the router made. nets that the stage makes get the
+# placement's estimate, read first and then overwritten by the extraction on every other net: with no
+# estimate at all, repair_design and repair_timing took a new net for one without wire (EST-0027), so a
+# repeater put on the node cache's bist_cmd_data made a path with 82.5 ps of hold read short of it, and
+# a BUFx2 at the top drove 167 um alone, 447.7 ps at its load (design review, DR28)
 load_clocked_stage 11_route {SS TT FF}
+estimate_parasitics -placement
 foreach corner {SS TT FF} {
     read_spef -corner $corner $spef
 }
@@ -186,9 +192,13 @@ if {[info exists eco_setup_repair] && $eco_setup_repair} {
 # setup at the output ports
 # repair_timing stops here with RSZ-0074 on an output port's net, whose guides do not reach the port. an
 # output port is driven through an inverter and a buffer from a scan flop's QN, which alone drives the
-# wire across, so a flop on a failing output path grows a size at a time while that helps
+# wire across, so a flop on a failing output path grows a size at a time while that helps. the route that
+# follows moves these paths too: the node cache's busy output read no miss here on the first release
+# build and came out at -0.4 ps, so every output path under a margin counts
+set eco_output_margin 10
 set output_paths {}
-foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+foreach path [find_timing_paths -path_delay max -slack_max $eco_output_margin -group_path_count 1000 \
+    -endpoint_path_count 1] {
     set endpoint [get_property $path endpoint]
     set startpoint [get_property $path startpoint]
     if {[$endpoint is_top_level_port] && ![$startpoint is_top_level_port]} {
@@ -209,7 +219,7 @@ foreach entry $output_paths {
             break
         }
         set slack $now
-        if {$slack >= 0} {
+        if {$slack >= $eco_output_margin} {
             break
         }
     }
@@ -220,8 +230,15 @@ foreach entry $output_paths {
 # the hold margin is the flow's own, and every corner loaded is repaired. a partition's functional mode
 # holds the test ports by case analysis, under which repair_design leaves their nets alone, so the case
 # is lifted for this repair: the clock-gate clones on scan_en had slews of 408 ps
+# a level that bounds its wires between repeaters keeps the bound here: on the top's first release build,
+# with estimates for its new nets, the stage put a BUFx16f beside the BUFx12f or BUFx16f that drove each
+# of four nets of 157 to 169 um, which left the wire as long as it was
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin 10 -cap_margin 10
+set wire_args {}
+if {[info exists max_wire_length]} {
+    set wire_args [list -max_wire_length $max_wire_length]
+}
+repair_design -slew_margin 10 -cap_margin 10 {*}$wire_args
 if {$test_ports_held} {
     set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
