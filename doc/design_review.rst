@@ -190,10 +190,11 @@ ECO stage that the release build showed.
        at SS) and the dispatch nets to the lanes' pins (up to 555 ps) got whatever repeaters
        the ECO stage's repair left, which had no parasitics for the nets that it made.
      - medium
-     - The top's placement repair caps every wire at 160 um between repeaters, just over
-       the 151 um below which repair_design warns that repeaters add delay.
-     - the top's resize stage on the seventh build's global placement, at 150 um: 595
-       such nets and 1,667 buffers; not yet routed
+     - The top's placement repair caps every wire at 130 um between repeaters, and the ECO
+       stage's repair keeps that cap. At 160 um, four scan nets of 157 to 169 um, driven by
+       a ``BUFx12f`` or ``BUFx16f``, read 302 to 344 ps at SS once extracted on the first
+       release build.
+     - the top's sign-off on the second release build (run records, Second release build)
    * - DR19
      - The node cache's BIST command inputs cross the partition on wire to bank 3's data
        collar and missed setup by 15.2 ps at SS.
@@ -273,7 +274,9 @@ ECO stage that the release build showed.
        cache's ``bist_cmd_data`` path, with 82.5 ps of hold at FF, got a delay cell of
        78.5 ps and missed setup by 30.0 ps once routed.
      - high
-     - Open. Repairing hold ahead of the slew and capacitance repair is the proposed fix. Its
-       trial on the node cache's routed database did not finish its ECO route, so it is not
-       committed.
-     - trial stopped (run records, Release build)
+     - The stage reads the placement's estimate for every net before the extraction, which
+       then stands on every routed net, so the nets that it makes are timed with an
+       estimated wire (Floorplan, Clock tree). Repairing hold ahead of the slew repair, the
+       first proposal, would have left the same blind spot for the slew repair itself.
+     - the node cache's final stage and sign-off on the second release build (run records,
+       Second release build)

@@ -533,7 +533,10 @@ zero after the route of every signal net that follows (Release build). A cell th
 leave a path under the setup margin is taken out again, and the hold miss stays, since on
 the lane of 167db5c a delay cell of 33.8 ps took ``disp_valid`` to -35.1 ps of setup. Every level runs that stage (ECO stage on the routed lane). In both
 partitions the ECO stage also repairs setup by sizing and threshold swaps, without new
-buffers, whose nets would have no guides on the routed database. After it, every signal
+buffers, whose nets would have no guides on the routed database. At every level, the
+scan flop behind an output whose path has less than 10 ps of setup grows a size at a time
+while that helps, since the route that follows took the node cache's ``busy`` output from
+no miss in the stage to -0.4 ps on the first release build. After it, every signal
 net is routed again along its kept guides, since a route of the touched nets alone stopped
 with ``DRT-1231`` at pins beside new cells that had no access point left. The clock nets
 keep their wires there, as the tree was balanced on them and the ECO stage has already
@@ -555,9 +558,14 @@ time the last was left out (Clock clusters behind the small gates); without them
 through. Why the wires spoil those routes was not traced. After ``repair_design``, the driver of each pin of a kit cell that is still
 over 288 ps, the limit less 10%, on its extracted wires grows a size at a time within its
 family while that lowers the pin's slew, and its own inputs' slew is counted as well. The
-nets that ``repair_design`` has just made have no parasitics in that session, so a weak
-buffer that it puts far from its load is not seen there: on the top's seventh build one
-such buffer drove a repeater 160 um away, whose input read 369 ps at SS once routed. A
+stage reads the placement's estimate for every net before it reads the extraction, which
+then stands on every net that the router made, so the nets that ``repair_design`` and hold
+repair make are timed with an estimated wire. Without the estimate they were timed as if
+they had no wire: on the top's seventh build a ``BUFx2`` that repair put in drove a
+repeater 160 um away, whose input read 369 ps at SS once routed, and on the first release
+build a repeater on the node cache's ``bist_cmd_data`` made that path read short of hold,
+so that it got a delay cell of 78.5 ps (design review, DR28). A level that bounds its wires
+between repeaters keeps the bound in this repair: the top's is 130 um. A
 level may repair hold to a margin of its own in this stage. None does now: the node
 cache's second ECO round, repaired to 10 ps, missed by up to 9.2 ps at FF after its ECO
 route, and a third at 20 ps put in 3,323 hold buffers, whose ECO route did not converge
