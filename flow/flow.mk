@@ -77,7 +77,7 @@ CTS_FILES_rtu_node_cache := flow/htree.tcl
 
 ROUTED_STAGE_rtu_lane := 13_eco_route
 ROUTED_STAGE_rtu_node_cache := 13_eco_route
-ROUTED_STAGE_isabelline_rtu := 13_eco_route
+ROUTED_STAGE_isabelline_rtu := 14_drc_repair
 export ROUTED_STAGE_rtu_lane ROUTED_STAGE_rtu_node_cache ROUTED_STAGE_isabelline_rtu
 
 # what each stage reads, by level
@@ -128,6 +128,10 @@ $(call stage,$(1)/views,$(foreach file,$(1)_SS.lib $(1)_TT.lib $(1)_FF.lib $(1).
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call level_stages,$(level))))
+
+# the top's nets that its ECO route left with a violation are routed again (flow/drc_repair.tcl)
+$(eval $(call stage,isabelline_rtu/14_drc_repair,build/isabelline_rtu/14_drc_repair.odb,isabelline_rtu/13_eco_route,\
+	flow/drc_repair.tcl $(call openroad_files,isabelline_rtu),FLOW_THREADS ROUTE_ITERATIONS,$(openroad_tool)))
 
 # a stage runs under scripts/stamps.py, which removes its stamp first and writes it back only when the
 # stage ends well with all its outputs. a failed stage prints the end of its log and leaves no output
@@ -231,6 +235,9 @@ $(1)-gpl-check: build/$(1)/5_global.odb
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call level_rules,$(level))))
+
+build/isabelline_rtu/14_drc_repair.odb: $$(call stage_needs,isabelline_rtu/14_drc_repair)
+	$(call run_stage,isabelline_rtu,drc_repair,14_drc_repair)
 
 # each stage of a level (LEVEL=rtu_lane) or of every level, current or why it would run
 .PHONY: flow-status

@@ -25,28 +25,28 @@ rtu_lane,bench_node_visits_per_cycle,1.008
 rtu_lane,bench_run_hit_rate_pct,92.76
 rtu_lane,bench_run_node_visits_per_cycle,0.929
 rtu_lane,bench_window_cycles,6694
-rtu_lane,cell_area_um2,11781.5
+rtu_lane,cell_area_um2,11782.4
 rtu_lane,core_area_um2,23834.7
 rtu_lane,die_area_um2,24612
 rtu_lane,excepted_endpoints,42
 rtu_lane,exceptions,4
-rtu_lane,hold_slack_ns,0.002796
+rtu_lane,hold_slack_ns,0.003665
 rtu_lane,period_ns,1.25
-rtu_lane,power_mw,49.5413
-rtu_lane,setup_slack_ns,0.007397
+rtu_lane,power_mw,49.5417
+rtu_lane,setup_slack_ns,0.005223
 rtu_lane,synth_cells,67222
 rtu_lane,timed_endpoints,60169
-rtu_lane,wire_length_um,554639
+rtu_lane,wire_length_um,554675
 rtu_node_cache,bench_hit_latency_cycles,7
-rtu_node_cache,cell_area_um2,7597.8
-rtu_node_cache,core_area_um2,64502
-rtu_node_cache,die_area_um2,65692
+rtu_node_cache,cell_area_um2,7627.59
+rtu_node_cache,core_area_um2,64501.9
+rtu_node_cache,die_area_um2,65691.6
 rtu_node_cache,excepted_endpoints,28
 rtu_node_cache,exceptions,4
-rtu_node_cache,hold_slack_ns,-0.004995
+rtu_node_cache,hold_slack_ns,0.007291
 rtu_node_cache,period_ns,1.25
-rtu_node_cache,power_mw,72.14
-rtu_node_cache,setup_slack_ns,-0.010207
+rtu_node_cache,power_mw,75.982
+rtu_node_cache,setup_slack_ns,0.003056
 rtu_node_cache,synth_cells,36414
-rtu_node_cache,timed_endpoints,43426
-rtu_node_cache,wire_length_um,1.2035e+06
+rtu_node_cache,timed_endpoints,43486
+rtu_node_cache,wire_length_um,1.19624e+06
