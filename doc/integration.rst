@@ -8,8 +8,8 @@ strips and channels between them. The block runs on ``clk`` at 800 MHz and on ``
 at 400 MHz, both from one source, and holds 28 SRAM macros with their BIST.
 
 This chapter gives what the chip needs to place, clock, power, time and test the block.
-The columns marked *release run* give the figures of the release build of 09b9f30
-(Release build). Every other figure names the run that measured it.
+The columns marked *release run* give the figures of the second release build, whose
+inputs are those of ca1fda3 (Second release build). Every other figure names the run that measured it.
 
 Outline and layers
 ------------------
@@ -109,23 +109,24 @@ the chip's own skew budget.
    * - ``clk`` insertion at SS, earliest to latest register
      - 595 ps
      - 566.3 to 682.5 ps
-     - 472.5 to 572.1 ps
+     - 484.3 to 578.6 ps
    * - ``clk`` skew at SS
      - 100 ps
      - 116.2 ps
-     - 99.6 ps
+     - 94.3 ps
    * - ``clk`` insertion and skew at FF
      - 595 and 100 ps
      - 363.2 to 507.7 ps, 144.5 ps
-     - 336.4 to 412.8 ps, 76.4 ps
+     - 347.9 to 420.6 ps, 72.7 ps
    * - ``axi_clk`` insertion at SS
      - 595 ps
      - up to 596.0 ps
-     - 501.4 to 510.4 ps
+     - 502.2 to 511.8 ps
    * - partition clock pins from the ``clk`` pin at SS, at each partition's root buffer
      - none
      - 236.8 to 248.1 ps
-     - 257.9 (node cache) to 268.3 ps (lane 3)
+     - not read on the second release build; 257.9 (node cache) to 268.3 ps (lane 3) on
+       the first
    * - share of SLVT cells
      - 35%
      - 12.6%
@@ -134,9 +135,9 @@ the chip's own skew budget.
 The last measured figures come from the project's flat clock check on the top's seventh
 build (commit 6c096c1) with the lane of commit 4bec0e2 and the node cache of commit 9fa28e5
 (Project checks, Seventh build of the top), and the partition clock pins of that column
-from the fourth build. The release run's figures come from the same check on the release
-build of 09b9f30 (Release build), the partition clock pins from late derated arrivals read
-at the partitions' root buffers in the same session. The earliest registers at SS are the
+from the fourth build. The release run's figures come from the same check on the second release build (Second
+release build); the partition clock pins of the first release build are late derated
+arrivals read at the partitions' root buffers in the same session. The earliest registers at SS are the
 top's own in the west strip (``u_leaf``, ``u_dispatch``), and the latest lane 3's.
 
 Resets
@@ -567,12 +568,13 @@ is 3 mW for each 64x256 and 1.5 mW for each other macro.
      - 2%
      - passed in sign-off on the sixth build (b12097f); not run on the seventh build,
        whose partitions' build folders were deleted during the run
-     - to be filled
+     - missed: ``VDD`` 5.35%, ``VSS`` 10.31%, fed at the bumps (Second release build)
 
 Sign-off's IR check of the top is fed at the bumps, three points along the M9 strap under
 each (Top clock tree and routing, Power sources). The top's earlier builds were checked
-with a feed over every M9 strap, which reads lower than a feed at the bumps, and no build
-has yet been checked with the bump feed.
+with a feed over every M9 strap, which reads lower than a feed at the bumps. The second
+release build is the first that was checked with the bump feed, and it misses the top's
+share on both rails; the cause was not traced.
 
 Test
 ----

@@ -5,12 +5,12 @@ Release 1.0 of Isabelline-RTU is the tile as ``make signoff`` and ``make handoff
 from one commit: the three levels routed to GDS, sign-off and the project's checks run at
 each level, and the hand-off views collected with their manifest (Integration, Views).
 
-Release 1.0 is not signed off. Its figures come from the release build of 09b9f30, in
-which every level was built from an empty build folder by the flow's make rules at
-``FLOW_THREADS=8`` and sign-off was run at each level by hand (Release build). The lane
-passes sign-off. The node cache misses setup at one endpoint by 30.0 ps and at one output
-by 0.4 ps. The top's full sign-off run was stopped for memory, and only its timing,
-electrical, clock and levels checks were run again.
+Release 1.0 is not signed off. Its figures come from the second release build, whose
+inputs are those of ca1fda3: the flow's make rules rebuilt, at ``FLOW_THREADS=8``, every
+stage whose inputs had changed since the first release build, the partitions from their
+ECO stage and the top from its floorplan, and sign-off was run at each level by hand
+(Second release build). The lane and the node cache pass sign-off. The top meets setup and
+hold and misses slew at three pins.
 
 Commit
 ------
@@ -22,7 +22,7 @@ Commit
      - value
    * - commit of the release build's inputs (``make flow-status`` names each stage as
        current)
-     - 09b9f30
+     - ca1fda3
    * - RTL
      - frozen at b55aced (Specification, RTL freeze and outline)
    * - hand-off manifest
@@ -43,22 +43,19 @@ when its run ends with SIGNOFF PASS.
      - checks passed
      - checks open or failed
    * - lane (``rtu_lane``)
-     - SIGNOFF PASS, and SIGNOFF PASS with ``--release``
-     - 28, and 29 with ``--release``
+     - SIGNOFF PASS; with ``--release``: LANERELEASE
+     - 28
      - none
    * - node cache (``rtu_node_cache``)
-     - SIGNOFF FAIL
-     - 26
-     - slack (setup -30.0 ps at ``bist_cmd_data``, -0.4 ps at ``busy``), and electrical
-       and record on pending rows and recorded figures since brought up to date
+     - SIGNOFF PASS; its run with ``--release`` was stopped by the kernel for memory
+     - 28
+     - none
    * - top (``isabelline_rtu``)
-     - no verdict: the full run was stopped for memory
-     - before it stopped: lock, size, structure, equiv, design, rtl, crossings, bench,
-       gatesim, coverage, mutants and power; run again alone: parasitics, slack, corners
-       and clocks
-     - electrical (slew, 4 pins up to 447.7 ps at SS), levels (the node cache); power's
-       stale pending row, since removed; IR drop, routing, DRC, LVS and the other layout
-       checks not run
+     - SIGNOFF FAIL
+     - every other check that ended; slack 30 of 30
+     - electrical (slew at 3 pins, up to 788.7 ps at SS), IR drop (5.35% on ``VDD`` and
+       10.31% on ``VSS`` against 2%), routing (one M2 spacing violation at the node
+       cache's edge)TOPOTHER
 
 .. list-table::
    :header-rows: 1
@@ -74,10 +71,11 @@ when its run ends with SIGNOFF PASS.
      - pass
    * - clock tree, SS and FF, ``func`` and ``shift``
      - all three, the top flat
-     - pass but for the node cache's own window at FF (217.6 ps against 215 ps)
+     - pass but for the node cache's own window, 249.6 to 308.9 ps at SS and 174.7 to
+       217.3 ps at FF, against 250 to 315 ps and 170 to 215 ps
    * - flat timing, SS and FF, ``func`` and ``shift``
      - the top with its partitions
-     - pass, setup +9.6 ps at SS and hold +9.2 ps at FF
+     - pass, setup +7.5 ps at SS and hold +8.7 ps at FF
 
 Targets
 -------
@@ -102,25 +100,25 @@ Targets
      - 7
    * - setup and hold slack, every level, SS and FF, both modes
      - 0 ps
-     - lane +7.4 and +2.8 ps; node cache -30.0 ps setup; top +79.7 and +9.4 ps
+     - lane +5.2 and +3.7 ps; node cache +3.1 and +7.3 ps; top met, hold +11.5 ps at FF (slack 30 of 30)
    * - flat setup and hold slack across the levels
      - 0 ps
-     - +9.6 ps setup at SS, +9.2 ps hold at FF
+     - +7.5 ps setup at SS, +8.7 ps hold at FF
    * - clock insertion and skew, flat
      - at most 595 and 100 ps
-     - 472.5 to 572.1 ps and 99.6 ps at SS, 336.4 to 412.8 ps and 76.4 ps at FF
+     - 484.3 to 578.6 ps and 94.3 ps at SS, 347.9 to 420.6 ps and 72.7 ps at FF
    * - SLVT cells
      - at most 35%
      - 14.5% flat
    * - static IR drop: partitions, top
      - 1% and 2% of the 3% a rail
-     - lane 0.92%, node cache 0.97%; top not run
+     - lane 0.92%, node cache 0.97%; top 5.35% on ``VDD`` and 10.31% on ``VSS``, missed
    * - scan chains
      - at most 800 flops, inside their partition
      - at most 675 flops, each inside its partition
    * - DRC, LVS, routing
      - clean
-     - lane and node cache pass; top not run on this build
+     - lane and node cache pass; top: LVS passes, routing has one spacing violation, TOPDRC
 
 Listed misses
 -------------
@@ -134,19 +132,25 @@ project's checks.
    * - level and check
      - cause
      - figure
-   * - node cache, setup at SS from ``bist_cmd_data`` into bank 2's tag collar
-     - the ECO stage's repeater on the wire across the partition has no parasitics in its
-       session, so the path read short of hold and got a delay cell of 78.5 ps (design
-       review, DR28); the BIST command inputs have no register stage in each bank (DR19)
-     - -30.0 ps, 1 endpoint
-   * - node cache, setup at SS to the output ``busy``
-     - the register is clocked 11.6 ps after the port budgets' reference and drives its
-       pin through two repeaters
-     - -0.4 ps
-   * - node cache, its own clock window at FF
-     - lane 2's output registers behind one tap whose input wire took 35.5 ps routed
-       against 22.9 ps at the clock tree stage
-     - 217.6 ps against 215 ps
+   * - top, slew at SS, TT and FF
+     - repeaters that the placement repair left in the 4.32 um channel between lanes 2 and
+       3 share nets across lane 3 with repeaters in the south strip; the slew is nearly the
+       same at every corner, so the routed wire sets it
+     - 3 pins, worst 788.7 ps at SS
+   * - top, static IR drop, fed at the bumps
+     - not traced; the drop is over 2% at the partitions' supply pins across the middle of
+       every lane and over much of the node cache, and ``VSS`` drops twice as much as
+       ``VDD``
+     - 5.35% on ``VDD``, 10.31% on ``VSS``, against 2%
+   * - top, routing
+     - the ECO stage's repeater beside the node cache's edge, whose net runs down that edge;
+       routing it again moved the violation but did not clear it
+     - one M2 spacing violation
+   * - node cache, its own clock window
+     - at FF, lane 2's output registers behind one tap whose input wire is longer routed
+       than at the clock tree stage; at SS, one register of bank 3's tag macro, not traced
+     - 249.6 to 308.9 ps at SS and 174.7 to 217.3 ps at FF, against 250 to 315 ps and
+       170 to 215 ps
    * - node cache, starting utilization
      - the width follows from the crossbar's wires across the middle bank rows (design
        review, DR15; Floorplan, Node cache)
@@ -155,16 +159,6 @@ project's checks.
      - the lanes stand on multiples of M6's track period of 8.64 um, and a lane is 10.5
        periods high (Floorplan, Top)
      - 12.96 um against 12 um
-   * - top, levels
-     - the node cache's own run does not pass
-     - open
-   * - top, power, IR drop and layout checks
-     - the full sign-off run was stopped for memory (Release build)
-     - not run
-   * - top, slew at SS, TT and FF
-     - the ECO stage's ``repair_design`` put a ``BUFx2`` beside strong repeaters on scan
-       nets from the southeast pins, whose new nets it judges without parasitics
-     - 4 pins, worst 447.7 ps at SS
 
 Not run
 -------
@@ -179,8 +173,10 @@ These are not part of the release run, or are not judged by it:
   cells in the GDS, and its macro timing views are typical only. Every timing figure that
   rests on them is an estimate.
 - A scan capture cycle is not timed as a mode of its own (Integration, Test ports).
-- ``signoff run --release`` at the node cache and the top (the lane's passes), ``make handoff``, and
-  ``make signoff`` as one command (Release build, Not run).
+- ``signoff run --release`` at the node cache (stopped by the kernel for memory beside the
+  top's run) and at the top, and ``make signoff`` as one command: its stages ran by the
+  same make rules (``make -j 2 release`` and the top's final stages), and sign-off was run
+  at each level by hand (Second release build).
 
 Rebuilding the release
 ----------------------

@@ -459,6 +459,36 @@ empty.
      - 0
      - 166,667 with the partitions
      - 71%
+   * - ``rtu_lane``, second release build, ECO stage with estimates for its new nets
+     - eb10730
+     - final, sign-off
+     - +5.2
+     - 0
+     - +3.7 ps at FF, SIGNOFF PASS
+     - none
+     - 0
+     -
+     -
+   * - ``rtu_node_cache``, second release build, ECO stage with estimates for its new nets
+     - eb10730
+     - final, sign-off
+     - +3.1
+     - 0
+     - +7.3 ps at FF, SIGNOFF PASS
+     - none
+     - 0
+     -
+     -
+   * - ``isabelline_rtu``, second release build, 130 um wire bound
+     - ca1fda3
+     - final, sign-off
+     - met (slack 30 of 30)
+     - 0
+     - +11.5 ps at FF; SIGNOFF FAIL on slew, IR drop and one spacing violation
+     - 610 tiles at global route
+     - 1
+     -
+     -
 
 The top's run through scan and its clock trunk with the lane's placed views, its
 global-route trials and its placement with the 87 um west strip (-60.8 ps, commit d8c1c88,
@@ -471,6 +501,6 @@ cache on a tall outline, Lane rebuilt to closure, Sustained node visits per cycl
 the frozen RTL, Node cache at the crossbar's width, and the top's Fourth build, lanes on
 M6's track period, Fifth build, delay chains spread out, Sixth build, far registers and a
 wider slew margin, Seventh build, the trunk at the plain width and an ECO stage, Partition H-trees,
-and Release build.
+Release build, and Second release build.
 The BIST simulation, the hit latency and the backtracking cost are recorded in BIST
 simulation and measured hit latency.

@@ -8,12 +8,14 @@ levels with 28 SRAM macros: the lane (`rtu_lane`, placed four times), the node c
 (`rtu_node_cache`) and the top (`isabelline_rtu`) with ray dispatch, the AXI4-Lite
 registers and the BIST controllers.
 
-**The design is not signed off.** The RTL is frozen at b55aced. On the release build of
-09b9f30 (Release build) the lane passes sign-off (SIGNOFF PASS, also with `--release`), and the project's flat
-timing, flat clock tree, scan shift and four-state checks pass across all three levels.
-The node cache misses setup at one endpoint by 30.0 ps and at one output by 0.4 ps, and
-its own clock window at FF by 2.6 ps. The top meets setup and hold in sign-off, misses slew at four pins, and its full run was stopped for memory before its power, IR and layout checks ended. The kit's SRAM macros have typical-only timing views, so
-every timing figure below is an estimate.
+**The design is not signed off.** The RTL is frozen at b55aced. On the second release build,
+whose inputs are those of ca1fda3 (Second release build), the lane and the node cache pass sign-off (SIGNOFF PASS),
+and the project's flat timing, flat clock tree, scan shift and four-state checks pass across
+all three levels. The top meets setup and hold in sign-off (SIGNOFF FAIL): it misses slew at
+three pins on nets across lane 3, its IR drop fed at the bumps (5.35% on `VDD`, 10.31% on
+`VSS`, against 2%), and one spacing rule at the node cache's edge. The node
+cache misses its own clock window by 0.4 ps at SS and 2.3 ps at FF. The kit's SRAM macros
+have typical-only timing views, so every timing figure below is an estimate.
 
 <img src="runs/isabelline_rtu_routed.png" width="480" alt="routed top, release build">
 
@@ -36,12 +38,12 @@ Run records are cited by title and section, each with the commit that gave the f
 | plain top channels | at most 12 um | central 10.4 um, middle 12.96 um | middle channel missed, listed | Top through scan and clock tree, Fourth build, 51693ea |
 | placed WNS at SS | no worse than -63 ps | lane +1.0, node cache +3.9, top +54.1 ps | met | Runs, 4bec0e2 and b2dec04 |
 | pin edges, layers | as specified | sign-off's routing check passes at the lane and the node cache on the release build, and passed at the top on the seventh build | layers met, pin sides in no record | Release build, 09b9f30; Full sign-off of the seventh build, 6c096c1 |
-| setup and hold at SS and FF, both modes, port budgets included | no negative slack | lane +7.4 ps setup and +2.8 ps hold; node cache -30.0 ps setup at one endpoint and -0.4 ps at the output `busy`, hold met; top +79.7 ps and +9.4 ps on the partitions' views; flat +9.6 ps setup and +9.2 ps hold | node cache missed | Release build, 09b9f30 |
-| slew (320 ps), capacitance, fanout | sign-off's | lane and node cache pass; top 4 pins up to 447.7 ps at SS on scan nets | top missed | the same |
-| clock-pin slew, port skew, routing, DRC, LVS | sign-off's, clean | lane and node cache pass; the top's clocks pass, its routing, DRC and LVS were not run on the release build | met at the partitions, top open | the same |
-| clock insertion and skew across the levels | at most 595 and 100 ps | flat at SS 472.5 to 572.1 ps and 99.6 ps of skew, at FF 336.4 to 412.8 ps and 76.4 ps; `axi_clk` 501.4 to 510.4 ps at SS | met | Release build, project checks, 09b9f30 |
-| SLVT cells | at most 35% | flat 14.5%, lane 14.2%, node cache 13.5% | met | the same |
-| static IR drop | 3% per rail, 1% in each partition and 2% at the top | lane 0.92% and 0.86%, node cache 0.97% and 0.93%; the top not run on the release build | top open | Release build, 09b9f30 |
+| setup and hold at SS and FF, both modes, port budgets included | no negative slack | lane +5.2 ps setup and +3.7 ps hold; node cache +3.1 ps and +7.3 ps; top met in sign-off (30 of 30 slack items, hold +11.5 ps at FF) on the partitions' views; flat +7.5 ps setup at SS and +8.7 ps hold at FF | met | Second release build, ca1fda3 |
+| slew (320 ps), capacitance, fanout | sign-off's | lane and node cache pass; top 3 pins up to 788.7 ps at SS, on nets across lane 3 between the south strip and the channel between lanes 2 and 3 | top missed | the same |
+| clock-pin slew, port skew, routing, DRC, LVS | sign-off's, clean | lane and node cache pass; the top's clocks and LVS pass, its routing check finds one M2 spacing violation at the node cache's edge, DRC TOPDRC | top missed | Second release build, ca1fda3 |
+| clock insertion and skew across the levels | at most 595 and 100 ps | flat at SS 484.3 to 578.6 ps and 94.3 ps of skew, at FF 347.9 to 420.6 ps and 72.7 ps; `axi_clk` 502.2 to 511.8 ps at SS | met | Second release build, project checks, ca1fda3 |
+| SLVT cells | at most 35% | flat 14.5%, lane 14.2%, node cache 13.4% | met | the same |
+| static IR drop | 3% per rail, 1% in each partition and 2% at the top | lane 0.92% and 0.86%, node cache 0.97% and 0.93%; top 5.35% on `VDD` and 10.31% on `VSS`, fed at the bumps | top missed | Second release build, ca1fda3 |
 | test logic on macro paths | at most one mux ahead of a macro input | one 2:1 mux in each macro wrapper (Test, Macro wrappers) | not measured | none |
 | scan chains | every flop on a chain inside its partition, at most 800 flops | 102 chains at the top's pins, through the lane's 21 chains of 674 and 675 flops, the node cache's 14 of 617 and the top's own of up to 602, shift as mapped | met | the same |
 | mutants caught | 26 of 30 and 14 of 20 | top 30 and 20, lane 27 and 20, node cache 29 and 20 | met | `signoff run --only bench,mutants`, 7aa7a9d and 0c0674b |
@@ -51,13 +53,14 @@ Run records are cited by title and section, each with the commit that gave the f
 
 signoff/pending lists each miss with its figure and cause.
 
-- Node cache: setup on `bist_cmd_data` into bank 2's tag collar (-30.0 ps), where the ECO stage put a delay cell on a path that read short of hold only because its new repeater had no parasitics (design review, DR28), and the output `busy` (-0.4 ps).
-- Node cache: the BIST command inputs' register stage in each bank is not built (DR19).
-- Node cache: its own clock window at FF, 217.6 ps against 215 ps (Release build).
+- Top: slew at 3 pins, up to 788.7 ps at SS, on nets between repeaters that the placement repair left in the 4.32 um channel between lanes 2 and 3 and repeaters in the south strip, across lane 3 (Second release build). The ECO stage's own slew fault of the first release build is mended (design review, DR28).
+- Top: static IR drop fed at the bumps, 5.35% on `VDD` and 10.31% on `VSS` against the top's 2% share, over 2% at the partitions' supply pins across the middle of every lane; the cause was not traced (Second release build).
+- Top: one spacing violation, found by sign-off's routing check and in the router's report, between the net of an ECO repeater placed 2.3 um from the node cache and the node cache's edge; the stage that routes it again left it (Second release build).
+- Node cache: its own clock window, 249.6 to 308.9 ps at SS and 174.7 to 217.3 ps at FF against 250 to 315 and 170 to 215 ps (Second release build). The flat clock targets are met.
+- Node cache: the BIST command inputs' register stage in each bank is not built (DR19); its paths now meet setup.
 - Node cache: starting utilization, since its width follows from the crossbar (DR15).
 - Top: the middle channel is 12.96 um wide, over the 12 um limit.
-- Top: slew at 4 pins on scan nets, where the ECO stage's `repair_design` put a weak buffer beside a strong one (Release build).
-- Top: the full sign-off run (IR drop, routing, DRC, LVS) on the release build, stopped for memory at 27.5 GB; the levels check waits on the node cache.
+
 ## Tools
 
 The machine's `signoff` command is the project's sign-off (`signoff help`). The flow also
