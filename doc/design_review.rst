@@ -9,7 +9,8 @@ nothing was run. DR15 comes from the node cache's global route on the outline th
 each bank row to its lane. DR16 to DR19 are faults of the plan that the closure runs
 showed, and DR20 to DR26 come from a reading of the clock budget (Floorplan, Clocking) by
 a reviewer with no part in it, in which nothing was run. DR27 and DR28 are faults of the
-ECO stage that the release build showed.
+ECO stage that the release build showed, and DR29 to DR31 faults of the plan that the
+second release build showed.
 
 .. list-table::
    :header-rows: 1
@@ -280,3 +281,27 @@ ECO stage that the release build showed.
        first proposal, would have left the same blind spot for the slew repair itself.
      - the node cache's final stage and sign-off on the second release build (run records,
        Second release build)
+   * - DR29
+     - The thin channels between lanes 0 and 1 and between lanes 2 and 3 keep only global
+       placement out. Buffers that the placement repair puts on long nets of the top can be
+       legalized there, so their nets cross a lane upright: on the
+       second release build three such nets, 119 to 127 um long, read up to 788.7 ps of
+       slew at SS and nearly as much at FF.
+     - high
+     - Open. Keep the repair's buffers out of those channels, or route such nets around
+       the lane column.
+     - the top's sign-off on the second release build (run records, Second release build)
+   * - DR30
+     - The top's IR budget was never checked with the bump feed. Fed at the bumps, the
+       top drops 5.35% on ``VDD`` and 10.31% on ``VSS`` against its 2% share, over 2% at
+       the partitions' supply pins across the middle of every lane.
+     - high
+     - Open; the cause, and why ``VSS`` drops twice as much as ``VDD``, were not traced.
+     - the top's sign-off on the second release build
+   * - DR31
+     - The ECO stage may put a new cell against a partition's edge, and its net then runs
+       along that edge: one spacing violation against the node cache on the second release
+       build, which routing the net again moved but did not clear.
+     - medium
+     - Open. A keep-out beside the partitions for the ECO stage's new cells.
+     - the top's sign-off on the second release build (routing check)

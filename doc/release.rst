@@ -26,7 +26,8 @@ Commit
    * - RTL
      - frozen at b55aced (Specification, RTL freeze and outline)
    * - hand-off manifest
-     - not built: ``make handoff`` was not run on the release build
+     - ``make handoff`` on 1536f26, from the second release build's final databases: 33
+       files of the three levels in ``build/handoff`` (not committed)
 
 Sign-off by level
 -----------------
