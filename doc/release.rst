@@ -44,7 +44,8 @@ when its run ends with SIGNOFF PASS.
      - checks passed
      - checks open or failed
    * - lane (``rtu_lane``)
-     - SIGNOFF PASS; with ``--release``: LANERELEASE
+     - SIGNOFF PASS; its run with ``--release`` had passed every check through sdc and was
+       in its mutants check when this record was written, so it has no verdict
      - 28
      - none
    * - node cache (``rtu_node_cache``)
@@ -53,10 +54,12 @@ when its run ends with SIGNOFF PASS.
      - none
    * - top (``isabelline_rtu``)
      - SIGNOFF FAIL
-     - every other check that ended; slack 30 of 30
+     - 25, among them slack (setup +60.4 ps, hold +7.5 ps), DRC (480 of 2,400 windows), LVS
+       and power (279.8 mW)
      - electrical (slew at 3 pins, up to 788.7 ps at SS), IR drop (5.35% on ``VDD`` and
        10.31% on ``VSS`` against 2%), routing (one M2 spacing violation at the node
-       cache's edge)TOPOTHER
+       cache's edge); levels failed only on its pending row, which had nothing under it and
+       was removed
 
 .. list-table::
    :header-rows: 1
@@ -101,7 +104,7 @@ Targets
      - 7
    * - setup and hold slack, every level, SS and FF, both modes
      - 0 ps
-     - lane +5.2 and +3.7 ps; node cache +3.1 and +7.3 ps; top met, hold +11.5 ps at FF (slack 30 of 30)
+     - lane +5.2 and +3.7 ps; node cache +3.1 and +7.3 ps; top +60.4 and +7.5 ps
    * - flat setup and hold slack across the levels
      - 0 ps
      - +7.5 ps setup at SS, +8.7 ps hold at FF
@@ -119,7 +122,7 @@ Targets
      - at most 675 flops, each inside its partition
    * - DRC, LVS, routing
      - clean
-     - lane and node cache pass; top: LVS passes, routing has one spacing violation, TOPDRC
+     - lane and node cache pass; top: LVS and DRC (480 of 2,400 windows) pass, routing has one spacing violation
 
 Listed misses
 -------------

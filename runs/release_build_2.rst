@@ -174,8 +174,17 @@ tiles).
    FAIL  routing      5 of 6 items passed
          fail rules/Metal_Spacing/M2: 1 in .../routing/violations.txt: inst:u_node_cache and net3544 at 421.625 21.177 um
 
-The worst hold in sign-off is +11.5 ps at FF and the worst setup path of ``clk`` at SS
-reads +440.1 ps in its report, in both modes.
+The run ended with:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed (the deck ran on 480 of the die's 2400 windows)
+   FAIL  levels       fail pending/*: nothing fails under the pending row isabelline_rtu:levels:*: remove the row
+   SIGNOFF FAIL isabelline_rtu (not signed off): 25 passed; failed: routing, levels; open: ir, electrical
+   setup_slack_ns=0.060361 hold_slack_ns=0.007514 power_mw=279.83
+
+The levels check now finds both partitions' own runs passing, and its pending row was
+removed. The run took 140 minutes.
 
 The slew misses. Each of the three nets joins a repeater in the south strip (y = 7.3 um)
 and one at y = 100.4 to 100.7 um, in the 4.32 um channel between lanes 2 and 3, 119 to
@@ -193,3 +202,18 @@ across the middle of every lane (x = 200 to 340 um) and over much of the node ca
 at the top's own cells it reaches 52.9 mV on ``VSS`` in the dispatch. Why ``VSS`` drops
 twice as much as ``VDD`` was not traced; the lanes' own runs, with ideal supplies at their
 pins, read 0.92% and 0.86%.
+
+Not run or not ended
+--------------------
+
+- ``signoff run --release`` at the node cache: stopped by the kernel for memory beside the
+  top's run, after its crossings check.
+- ``signoff run --release`` at the lane: every check through sdc passed; it was in its
+  mutants check when this record was written, and has no verdict.
+- ``signoff run --release`` at the top, and ``make signoff`` as one command.
+- The traces of the top's slew nets' routes, of its IR drop and of the node cache's
+  earliest clock sink at SS.
+
+``make handoff`` on 1536f26 wrote 33 files of the three levels with their manifest into
+``build/handoff``. A clean clone of 1536f26 passed ``.ci/run`` with an empty HOME in
+17 minutes, beside the runs above.

@@ -482,9 +482,9 @@ empty.
    * - ``isabelline_rtu``, second release build, 130 um wire bound
      - ca1fda3
      - final, sign-off
-     - met (slack 30 of 30)
+     - +60.4
      - 0
-     - +11.5 ps at FF; SIGNOFF FAIL on slew, IR drop and one spacing violation
+     - +7.5 ps; SIGNOFF FAIL on slew, IR drop and one spacing violation
      - 610 tiles at global route
      - 1
      -

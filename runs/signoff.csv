@@ -1,4 +1,5 @@
 name,figure,value
+isabelline_rtu,bench_backtrack_level_cycles,37
 isabelline_rtu,bench_bist_cycles,1301
 isabelline_rtu,bench_cycles,8129
 isabelline_rtu,bench_hit_rate_pct,92.42
@@ -6,17 +7,18 @@ isabelline_rtu,bench_node_visits_per_cycle,1.008
 isabelline_rtu,bench_run_hit_rate_pct,92.76
 isabelline_rtu,bench_run_node_visits_per_cycle,0.929
 isabelline_rtu,bench_window_cycles,6694
-isabelline_rtu,cell_area_um2,2070.87
+isabelline_rtu,cell_area_um2,2356.06
 isabelline_rtu,core_area_um2,234796
 isabelline_rtu,die_area_um2,236938
 isabelline_rtu,excepted_endpoints,203
 isabelline_rtu,exceptions,5
-isabelline_rtu,hold_slack_ns,0.007083
+isabelline_rtu,hold_slack_ns,0.007514
 isabelline_rtu,period_ns,1.25
-isabelline_rtu,setup_slack_ns,0.04972
+isabelline_rtu,power_mw,279.83
+isabelline_rtu,setup_slack_ns,0.060361
 isabelline_rtu,synth_cells,11330
 isabelline_rtu,timed_endpoints,15183
-isabelline_rtu,wire_length_um,383439
+isabelline_rtu,wire_length_um,392569
 rtu_lane,bench_backtrack_level_cycles,37
 rtu_lane,bench_bist_cycles,1301
 rtu_lane,bench_cycles,8129
