@@ -44,9 +44,8 @@ when its run ends with SIGNOFF PASS.
      - checks passed
      - checks open or failed
    * - lane (``rtu_lane``)
-     - SIGNOFF PASS; its run with ``--release`` had passed every check through sdc and was
-       in its mutants check when this record was written, so it has no verdict
-     - 28
+     - SIGNOFF PASS, and SIGNOFF PASS with ``--release``
+     - 28, and 29 with ``--release``
      - none
    * - node cache (``rtu_node_cache``)
      - SIGNOFF PASS; its run with ``--release`` was stopped by the kernel for memory

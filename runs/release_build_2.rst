@@ -64,6 +64,13 @@ Sign-off of the lane (``signoff run signoff/rtu_lane.toml -j 3 --record``):
    SIGNOFF PASS rtu_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    setup_slack_ns=0.005223 hold_slack_ns=0.003665 power_mw=49.542
 
+With ``--release`` (``--out build/signoff_release/rtu_lane``), beside the top's run:
+
+.. code-block:: text
+
+   PASS  record       22 of 22 items passed
+   SIGNOFF PASS rtu_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Sign-off of the node cache found every path met; its only failures were the two pending
 rows for setup and the output ``busy``, which had nothing under them and were removed:
 
@@ -208,8 +215,6 @@ Not run or not ended
 
 - ``signoff run --release`` at the node cache: stopped by the kernel for memory beside the
   top's run, after its crossings check.
-- ``signoff run --release`` at the lane: every check through sdc passed; it was in its
-  mutants check when this record was written, and has no verdict.
 - ``signoff run --release`` at the top, and ``make signoff`` as one command.
 - The traces of the top's slew nets' routes, of its IR drop and of the node cache's
   earliest clock sink at SS.

@@ -9,7 +9,7 @@ levels with 28 SRAM macros: the lane (`rtu_lane`, placed four times), the node c
 registers and the BIST controllers.
 
 **The design is not signed off.** The RTL is frozen at b55aced. On the second release build,
-whose inputs are those of ca1fda3 (Second release build), the lane and the node cache pass sign-off (SIGNOFF PASS),
+whose inputs are those of ca1fda3 (Second release build), the lane and the node cache pass sign-off (SIGNOFF PASS, the lane also with `--release`),
 and the project's flat timing, flat clock tree, scan shift and four-state checks pass across
 all three levels. The top meets setup and hold in sign-off (+60.4 and +7.5 ps) and DRC, LVS and the levels check pass, but it is SIGNOFF FAIL: it misses slew at
 three pins on nets across lane 3, its IR drop fed at the bumps (5.35% on `VDD`, 10.31% on
