@@ -1,20 +1,19 @@
 # outline
-# the height is the least, on the top's grid, at which four lanes, the node cache and the channels fit
-# a 3:2 die, with one grid step to spare (Floorplan, Outline). the width follows from the starting
-# utilization. both are multiples of the top's placement grid of 1.728 um by 4.32 um
-set utilization 0.54
+# the outline is the one fixed at RTL freeze, 271.296 um by 90.72 um, which the specification's goal on the
+# lane's die area holds (Floorplan, Outline). the height is the least, on the top's grid, at which four
+# lanes, the node cache and the channels fit a 3:2 die, with one grid step to spare. both are multiples of
+# the top's placement grid of 1.728 um by 4.32 um. a width that followed the cell count grew past the goal
+# when the slot table's hand-over queue came in (Third release build)
 set height 90.72
 if {[info exists ::env(LANE_HEIGHT)]} {
     set height $::env(LANE_HEIGHT)
 }
-set margin 1.08
-set keep_out 2.0
-set core_height [expr {$height - 2 * $margin}]
-set needed [expr {([standard_cell_area] + [macro_area]) / $utilization}]
-set width [snap [expr {$needed / $core_height + 2 * $margin}] 1.728]
+set width 271.296
 if {[info exists ::env(LANE_WIDTH)]} {
     set width $::env(LANE_WIDTH)
 }
+set margin 1.08
+set keep_out 2.0
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $width $height] \
     -core_area [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]

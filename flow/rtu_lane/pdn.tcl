@@ -16,6 +16,11 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # macros
-# their supply pins run on M4, under the M5 straps
+# their supply pins run on M4, under the M5 straps. the core's straps, 5.4 um apart, cross an 8.4 um
+# register file once or twice, and the traversal state's file, fed by one pair, dropped 1.161% on VDD
+# and 1.019% on VSS against the lane's 1% (Third release build). each macro therefore gets its own M5
+# straps at a quarter of the core's pitch, joined to the M6 straps above
 define_pdn_grid -name macros -macro -cells $macros -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
