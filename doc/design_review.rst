@@ -288,8 +288,12 @@ second release build showed.
        second release build three such nets, 119 to 127 um long, read up to 788.7 ps of
        slew at SS and nearly as much at FF.
      - high
-     - Open. Keep the repair's buffers out of those channels, or route such nets around
-       the lane column.
+     - Changed, not yet measured on a routed top. The cause was the global router: with
+       M7 as the top of its range it closed M7 over every partition, so such nets were
+       routed on M5 inside lane 3's obstruction. M8 now stands in its range with no
+       capacity, and a trial from the third release build's clock tree routed them on M7
+       over the lane, with no overflowed tile over lanes 0 to 2 and 12 over lane 3
+       (Floorplan, Routing).
      - the top's sign-off on the second release build (run records, Second release build)
    * - DR30
      - The top's IR budget was never checked with the bump feed. Fed at the bumps, the

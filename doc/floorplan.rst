@@ -170,7 +170,8 @@ With the partitions at RTL freeze (lane 271.296 by 90.72 um, node cache 172.8 by
    * - south strip
      - below the node cache and the lane column (7.56 um): registers,
        AXI4-Lite slave, command unit, BIST controllers, reset pipeline, the clock trunk,
-       and the clock, reset, AXI4-Lite and test pins within 100 um of the east edge
+       and the clock, reset, AXI4-Lite and test pins along the south edge below the node
+       cache
 
 The bank rows are 94.5 um apart and the lanes 90.72 um. The lane column stands where the
 mean of the lanes' centres meets the mean of the rows', so each lane is within 2.5 um of
@@ -208,8 +209,8 @@ lane's height as it was.
 Lane
 ----
 
-The lane is 90.72 um high, as derived above. Its width follows from the starting
-utilization of 54%:
+The lane is 271.296 by 90.72 um, the outline fixed at RTL freeze, which the goal on the
+lane's die area holds. The width was first derived from a starting utilization of 54%:
 
 .. math::
 
@@ -217,7 +218,10 @@ utilization of 54%:
 
 rounded up to 1.728 um. :math:`A_{cells}` counts every flop at the area of the scan flop
 ``SDFHx1`` that replaces it (0.29 um2 becomes 0.36 um2), because scan insertion comes
-after the floorplan. The four macros take 2,352 um2.
+after the floorplan. The four macros take 2,352 um2. The flow no longer derives the width:
+with the slot table's hand-over queue of the RTL mend the same rule gave 274.752 um, over
+the goal (run records, Third release build), so the outline is set, and the mended RTL
+starts at 54.6%.
 
 .. list-table::
    :header-rows: 1
@@ -363,9 +367,16 @@ Top
      - ``ray_*``, ``leaf_*``, ``dist_*``
    * - north, over the node cache
      - ``l1_*``
-   * - south, within 100 um of the east edge
+   * - south, below the node cache
      - ``clk`` and ``axi_clk`` (on M5, 20 um and 22 um from the east edge), ``rst_n``,
        ``axi_rst_n``, ``s_axi_*``, ``scan_*``, ``test_mode``
+
+The corner's pins first stood within 100 um of the east edge. Their 320 or so wires then
+ran west under the node cache, in the 8.64 um of the south strip, and 270 of the 462
+overflowed tiles of a global-route trial lay there, at x = 440 to 520 um (trial from the
+third release build's clock tree). Spread along the node cache's whole south edge, the scan
+wires reach the lanes' east-edge pins up the central channel, and the same trial left 209
+tiles, none under the east part of the node cache.
 
 The L1 fill data keeps its bit order in groups of 64 bits, because the pin placer put a
 single group of 256 outside its region. The top routes signals on M2 to M7 and crosses a
@@ -392,6 +403,11 @@ Power grid
      - 0.12 um
      - 5.4 um
      - straps, joined to the macros' M4 supply pins
+   * - lane, over each macro
+     - M5
+     - 0.12 um
+     - 1.35 um
+     - the macro's own straps, joined to its M4 supply pins and to the M6 straps
    * - partitions and top
      - M6
      - 0.288 um
@@ -416,6 +432,11 @@ pitch with 1.6 um between the rails. The ``VSS`` straps are centred on their bum
 the ``VDD`` bumps stand 76 nm off their straps' centres. The via arrays from M6 to M7 use a cut pitch of 0.34 um by 0.08 um, and
 those from M8 to M9 a pitch of 0.114 um, to keep the cut spacing of the kit. The drop
 limit of 3% is shared: 1% inside a partition and 2% at the top.
+
+A lane's register files are 8.36 um wide, so the core's M5 straps cross each once or
+twice. Fed by one pair, the traversal state's file dropped 1.161% on ``VDD`` and 1.019%
+on ``VSS`` (Third release build). Each macro of the lane therefore has straps of its own
+at a quarter of the core's pitch, six pairs over each register file.
 
 Clocking
 --------
@@ -733,6 +754,16 @@ column now takes 40% of the core, and the quarter is held back again: 626 tiles 
 beside the pins of the west data macros. Design rules, setup and hold are then repaired
 with the routed parasitics. Each repair moves cells, and only the nets that the moves
 touch are routed again.
+
+At the top, M8 is in the global router's range with no capacity. The router closes a
+lone free layer between a block's obstruction and the top of its range, so with M7 as its
+top layer it put no wire over a partition: nets between the south strip and the north
+went round the lanes through the channels, and the few that a repeater in a channel forced
+across lane 3 were routed on M5, inside the lane's obstruction, where the detailed router
+had to detour (the slew misses of the second release build, design review, DR29). With M8
+closed only by its adjustment, a trial from the third release build's clock tree ran such
+nets straight over lane 3 on M7 and left no overflow over the lanes; the detailed router
+keeps to M7.
 
 ``FIRST_PASS=1`` leaves out the repair after global routing, and ``ROUTE_ITERATIONS=N``
 stops the detailed router after N passes, for a first pass through routing whose leftover

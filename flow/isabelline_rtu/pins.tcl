@@ -42,11 +42,16 @@ foreach mterm [[$cache getMaster] getMTerms] {
 puts "pins: $placed L1 pins above the node cache's"
 
 # southeast corner, where the GPU clock spine ends
-# the clocks sit 20 um from the east edge on M5, and the resets, AXI4-Lite and test pins around them
+# the clocks sit 20 um from the east edge on M5, and the resets, AXI4-Lite and test pins along the south
+# edge below the node cache, the south strip's share of the plan (Floorplan, Outline). packed into the last
+# 100 um, their 320 or so wires ran west under the node cache in the 8.64 um south strip, whose tiles
+# overflowed at global routing (trial on the third build's tree: 462 tiles, 270 of them at x = 440 to
+# 520 um); spread to the node cache's west edge, the scan wires meet the lanes' east-edge pins up the
+# central channel, and 209 tiles were left, none of them under the node cache's east part
 place_pin -pin_name clk -layer M5 -location [list [expr {$die_right - 20.0}] 0] -pin_size {0.024 0.048} -force_to_die_boundary
 place_pin -pin_name axi_clk -layer M5 -location [list [expr {$die_right - 22.0}] 0] -pin_size {0.024 0.048} -force_to_die_boundary
 set corner_ports [port_names {rst_n axi_rst_n s_axi_* scan_* test_mode}]
-set_io_pin_constraint -region bottom:[expr {$die_right - 100.0}]-$die_right -pin_names $corner_ports
+set_io_pin_constraint -region bottom:[expr {$cache_x / double($dbu)}]-$die_right -pin_names $corner_ports
 
 # scan inputs drive nothing until the chains are stitched, and the pin placer keeps such a port to its
 # region only as part of a group
