@@ -233,10 +233,12 @@ starts at 54.6%.
      - west end, on the south edge, 16 um from the core edge
      - MY, pins east
    * - traversal state (``fakeregfile_64x64``)
-     - north edge, at 40% of the core width
+     - north edge, at 40% of the core width or the first place east of it where two
+       pairs of M5 straps cross it
      - MY, pins east
    * - ring stack 0 (``fakeregfile_128x64``)
-     - north edge, at 55% of the core width
+     - north edge, at 55% of the core width or the first place east of it where two
+       pairs of M5 straps cross each stack
      - R0, pins west
    * - ring stack 1 (``fakeregfile_128x64``)
      - north edge, 0.5 um east of stack 0
@@ -403,11 +405,6 @@ Power grid
      - 0.12 um
      - 5.4 um
      - straps, joined to the macros' M4 supply pins
-   * - lane, over each macro
-     - M5
-     - 0.12 um
-     - 1.35 um
-     - the macro's own straps, joined to its M4 supply pins and to the M6 straps
    * - partitions and top
      - M6
      - 0.288 um
@@ -435,8 +432,11 @@ limit of 3% is shared: 1% inside a partition and 2% at the top.
 
 A lane's register files are 8.36 um wide, so the core's M5 straps cross each once or
 twice. Fed by one pair, the traversal state's file dropped 1.161% on ``VDD`` and 1.019%
-on ``VSS`` (Third release build). Each macro of the lane therefore has straps of its own
-at a quarter of the core's pitch, six pairs over each register file.
+on ``VSS`` (run records, Third release build). Each register file now stands where two
+pairs cross it: from its nominal column the floorplan moves it east, on the site grid, to
+the first such place. Straps of each macro's own at a quarter of the core's pitch were
+tried first (Fourth release build): they cut the core's straps at every macro's keep-out,
+and a clock buffer on the first row above the ray-record macro then dropped 1.169%.
 
 Clocking
 --------

@@ -5,8 +5,8 @@ FLOW_LEVELS := rtu_lane rtu_node_cache isabelline_rtu
 VIEWS_STAGE ?= final
 
 # a run repeats exactly only at the same thread count, so every OpenROAD stage gets the count explicitly
-# and its stamp records it
-FLOW_THREADS ?= 8
+# and its stamp records it. six, so that the two partitions build side by side on the machine's 15 cores
+FLOW_THREADS ?= 6
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_THREADS FLOW_HOME
 unexport FLOW_BUILD

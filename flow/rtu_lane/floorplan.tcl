@@ -40,8 +40,38 @@ set stacks [instances_of fakeregfile_128x64]
 set stack_width [width_of [lindex $stacks 0]]
 set state_top [expr {$north - [height_of $state]}]
 set stack_top [expr {$north - [height_of [lindex $stacks 0]]}]
-set column [expr {$west + 0.40 * ($east - $west)}]
+# each register file stands where two pairs of the core's M5 straps cross it (Power grid): a pair spans
+# 0.312 um from 0.24 um past the core's west edge, every 5.4 um (flow/rtu_lane/pdn.tcl). from its nominal
+# column, each file moves east on the site grid to the first place where two pairs lie within it
+proc pairs_within {x width} {
+    global west
+    set count 0
+    for {set k 0} {$west + 0.24 + 5.4 * $k < $x + $width} {incr k} {
+        set low [expr {$west + 0.24 + 5.4 * $k}]
+        if {$low >= $x && $low + 0.312 <= $x + $width} {
+            incr count
+        }
+    }
+    return $count
+}
+proc strap_column {nominal widths gap} {
+    for {set x [expr {round($nominal / 0.054) * 0.054}]} {$x < $nominal + 5.4} {set x [expr {$x + 0.054}]} {
+        set left $x
+        set fits 1
+        foreach width $widths {
+            if {[pairs_within $left $width] < 2} {
+                set fits 0
+            }
+            set left [expr {$left + $width + $gap}]
+        }
+        if {$fits} {
+            return $x
+        }
+    }
+    error "no place within 5.4 um of $nominal um where two strap pairs cross each register file"
+}
+set column [strap_column [expr {$west + 0.40 * ($east - $west)}] [list [width_of $state]] 0.0]
 place_block $state $column $state_top MY
-set column [expr {$west + 0.55 * ($east - $west)}]
+set column [strap_column [expr {$west + 0.55 * ($east - $west)}] [list $stack_width $stack_width] 0.5]
 place_block [lindex $stacks 0] $column $stack_top R0
 place_block [lindex $stacks 1] [expr {$column + $stack_width + 0.5}] $stack_top MY

@@ -16,11 +16,10 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # macros
-# their supply pins run on M4, under the M5 straps. the core's straps, 5.4 um apart, cross an 8.4 um
-# register file once or twice, and the traversal state's file, fed by one pair, dropped 1.161% on VDD
-# and 1.019% on VSS against the lane's 1% (Third release build). each macro therefore gets its own M5
-# straps at a quarter of the core's pitch, joined to the M6 straps above
+# their supply pins run on M4, under the M5 straps. a register file is 8.36 um wide, so the core's straps,
+# 5.4 um apart, cross it once or twice: fed by one pair, the traversal state's file dropped 1.161% against
+# the lane's 1% (Third release build). at the fixed outline two pairs cross each register file.
+# straps of the macros' own at a quarter of the pitch cut the core's straps at each macro's keep-out, and a
+# clock buffer on the first row above the ray records then dropped 1.169% (Fourth release build)
 define_pdn_grid -name macros -macro -cells $macros -halo {2.0 2.0 2.0 2.0}
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M6}
