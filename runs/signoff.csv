@@ -21,24 +21,24 @@ isabelline_rtu,timed_endpoints,15183
 isabelline_rtu,wire_length_um,392569
 rtu_lane,bench_backtrack_level_cycles,37
 rtu_lane,bench_bist_cycles,1301
-rtu_lane,bench_cycles,8129
+rtu_lane,bench_cycles,8088
 rtu_lane,bench_hit_rate_pct,92.42
-rtu_lane,bench_node_visits_per_cycle,1.008
-rtu_lane,bench_run_hit_rate_pct,92.76
-rtu_lane,bench_run_node_visits_per_cycle,0.929
-rtu_lane,bench_window_cycles,6694
-rtu_lane,cell_area_um2,11782.4
+rtu_lane,bench_node_visits_per_cycle,1.001
+rtu_lane,bench_run_hit_rate_pct,92.73
+rtu_lane,bench_run_node_visits_per_cycle,0.934
+rtu_lane,bench_window_cycles,6734
+rtu_lane,cell_area_um2,12024.8
 rtu_lane,core_area_um2,23834.7
 rtu_lane,die_area_um2,24612
 rtu_lane,excepted_endpoints,42
 rtu_lane,exceptions,4
-rtu_lane,hold_slack_ns,0.003665
+rtu_lane,hold_slack_ns,0.008807
 rtu_lane,period_ns,1.25
-rtu_lane,power_mw,49.5417
-rtu_lane,setup_slack_ns,0.005223
-rtu_lane,synth_cells,67222
-rtu_lane,timed_endpoints,60169
-rtu_lane,wire_length_um,554675
+rtu_lane,power_mw,49.755
+rtu_lane,setup_slack_ns,-0.001857
+rtu_lane,synth_cells,68353
+rtu_lane,timed_endpoints,61039
+rtu_lane,wire_length_um,566080
 rtu_node_cache,bench_hit_latency_cycles,7
 rtu_node_cache,cell_area_um2,7627.59
 rtu_node_cache,core_area_um2,64501.9

@@ -8,7 +8,7 @@ levels with 28 SRAM macros: the lane (`rtu_lane`, placed four times), the node c
 (`rtu_node_cache`) and the top (`isabelline_rtu`) with ray dispatch, the AXI4-Lite
 registers and the BIST controllers.
 
-**The design is not signed off.** The RTL was mended after the second release build for four faults that directed tests found (a node-cache livelock on a crowded set, read data across core reset, a stray distance taken for a waiting record, a ray taken as core reset acts; 8588621, run records, RTL mend after the second release build), and the benches test each. On the third release build of that RTL the node cache passes sign-off (SIGNOFF PASS, setup +8.7 ps, hold +9.3 ps) and the lane fails on its IR drop (1.16% against 1%), its die goal (24,926 against 24,612 um2) and its recorded figures; the top was built through global routing (+5.4 ps setup at SS, 517 overflowed tiles, 317 over lane 3) and not routed or signed off. The figures below that name the second release build are from the RTL before the mend. On the second release build,
+**The design is not signed off.** The RTL was mended after the second release build for four faults that directed tests found (a node-cache livelock on a crowded set, read data across core reset, a stray distance taken for a waiting record, a ray taken as core reset acts; 8588621, run records, RTL mend after the second release build), and the benches test each. On the fourth release build of that RTL (Third and fourth release builds, c0a1793 at `FLOW_THREADS=6`) the node cache passes sign-off (SIGNOFF PASS, setup +1.7 ps, hold +9.4 ps) and the lane, now at its fixed outline of 24,612 um2, fails on setup by 1.9 ps at one endpoint (its reset input) and on IR drop (1.169% against 1%). The lane's grid and register-file places were changed again after that build (83675a5) and not yet measured. The top was not routed on the mended RTL; its global route now crosses the partitions on M7 and its corner pins spread along the node cache's south edge, which in a trial left 209 overflowed tiles where the third build had 517. The figures below that name the second release build are from the RTL before the mend. On the second release build,
 whose inputs are those of ca1fda3 (Second release build), the lane and the node cache pass sign-off (SIGNOFF PASS, the lane also with `--release`),
 and the project's flat timing, flat clock tree, scan shift and four-state checks pass across
 all three levels. The top meets setup and hold in sign-off (+60.4 and +7.5 ps) and DRC, LVS and the levels check pass, but it is SIGNOFF FAIL: it misses slew at
@@ -53,10 +53,10 @@ Run records are cited by title and section, each with the commit that gave the f
 
 signoff/pending lists each miss with its figure and cause.
 
-- Top: not routed or signed off on the mended RTL. Its power grid now has a strap of each rail every 6.25 um on M8 and M9, and a ring of routing obstruction around each partition; neither is yet measured (design review, DR30 and DR31).
-- Lane, third release build: IR drop 1.161% on `VDD` and 1.019% on `VSS` at the state macro against 1%, die area 24,926 against 24,612 um2, and cell area and wire length beyond the recorded figures.
+- Top: not routed or signed off on the mended RTL. Its power grid has a strap of each rail every 6.25 um on M8 and M9, and a ring of routing obstruction around each partition; neither is yet measured (design review, DR30 and DR31). Its global route with M7 open over the partitions and its spread corner pins are measured only at global route, in a trial (Third and fourth release builds).
+- Lane, fourth release build: setup misses by 1.857 ps from `rst_n` to `lane_rst_n`, and the IR drop is 1.169% on `VDD` at a clock buffer above the ray-record macro, against 1%. The change after it (register files where two strap pairs cross them, the core's straps whole) is not yet measured.
 
-- Top: slew at 3 pins, up to 788.7 ps at SS, on nets between repeaters that the placement repair left in the 4.32 um channel between lanes 2 and 3 and repeaters in the south strip, across lane 3 (Second release build). The ECO stage's own slew fault of the first release build is mended (design review, DR28).
+- Top: slew at 3 pins, up to 788.7 ps at SS, on nets across lane 3 between repeaters in the 4.32 um channel between lanes 2 and 3 and repeaters in the south strip (Second release build). The global router had routed them on M5 inside the lane, since with M7 at the top of its range it closed M7 over every partition; M8 now stands in its range with no capacity (design review, DR29), measured only at global route.
 - Top: static IR drop fed at the bumps, 5.35% on `VDD` and 10.31% on `VSS` against the top's 2% share, over 2% at the partitions' supply pins across the middle of every lane; the cause was not traced (Second release build).
 - Top: one spacing violation, found by sign-off's routing check and in the router's report, between the net of an ECO repeater placed 2.3 um from the node cache and the node cache's edge; the stage that routes it again left it (Second release build).
 - Node cache: its own clock window, 249.6 to 308.9 ps at SS and 174.7 to 217.3 ps at FF against 250 to 315 and 170 to 215 ps (Second release build). The flat clock targets are met.
@@ -83,7 +83,7 @@ Python 3 with NumPy, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_H
 | `make LEVEL-route`, `make LEVEL-final` | scan, clock tree, global and detailed routing, then the final database and GDS of a level through its ECO stage (`make LEVEL-eco`). Trial settings: `FIRST_PASS=1` leaves out the repair after global routing, `ROUTE_ITERATIONS=N` stops the router after N passes, `ROUTED_STAGE_LEVEL=11_route` (for example `ROUTED_STAGE_rtu_lane=11_route`) finishes from detailed routing |
 | `make LEVEL-views`, `make runs/LEVEL_routed.png` | a level's views, each corner in its own OpenROAD run, and its routed picture |
 | `make flow-status` | each flow stage (of one level with `LEVEL=`) as current or why it would run. A stage reruns only when what it reads changes: its scripts, the level's RTL and constraints, its settings with `FLOW_THREADS` among them, the kit, the tool version or a stage before it. Dates don't count, so a new checkout with the build folder kept rebuilds nothing |
-| `make signoff` | the release run: the two partitions side by side (`SIGNOFF_JOBS`, default 2), then the top, at one pinned `FLOW_THREADS` (default 8). It refuses trial settings, keeps every current stage, then runs `signoff run` at each level and the project's own checks (hours, outside CI). On the first release build each partition took about 95 minutes from synthesis to views, side by side, and the top 95 minutes more; on the second, the partitions from their ECO stage took 35 minutes and the top from its floorplan about 155 (its ECO route 52 minutes, the stage that routes violating nets again 30). The lane's sign-off takes about 45 minutes at `-j 3`, the node cache's about 55, and the top's over two hours at `-j 8` with a main process of 17.4 GB and children up to 9.2 GB; on the first release build it was stopped at 27.5 GB beside other runs, so it needs the machine to itself |
+| `make signoff` | the release run: the two partitions side by side (`SIGNOFF_JOBS`, default 2), then the top, at one pinned `FLOW_THREADS` (default 6). It refuses trial settings, keeps every current stage, then runs `signoff run` at each level and the project's own checks (hours, outside CI). On the first release build each partition took about 95 minutes from synthesis to views, side by side, and the top 95 minutes more; on the second, the partitions from their ECO stage took 35 minutes and the top from its floorplan about 155 (its ECO route 52 minutes, the stage that routes violating nets again 30). The lane's sign-off takes about 45 minutes at `-j 3`, the node cache's about 55, and the top's over two hours at `-j 8` with a main process of 17.4 GB and children up to 9.2 GB; on the first release build it was stopped at 27.5 GB beside other runs, so it needs the machine to itself |
 | `make handoff` | hand-off views of every level from the final databases (GDS, LEF, Liberty, netlist, SPEF, SDC) into `build/handoff`, with a manifest |
 | `make bist-map` | `runs/bist_map.csv`, the map of macros to BIST controllers, from the RTL |
 | `make checks` | the project's own checks: four-state reset, scan shift, clock tree and flat timing (Project checks) |
