@@ -14,6 +14,12 @@ if {[info exists ::env(LANE_WIDTH)]} {
 }
 set margin 1.08
 set keep_out 2.0
+
+# the specification's starting utilization, against which the outline is reported
+set utilization 0.54
+set needed [expr {([standard_cell_area] + [macro_area]) / $utilization / ($height - 2 * $margin) + 2 * $margin}]
+puts [format "floorplan: a starting utilization of %.0f%% asks for a lane %.3f um wide; the outline is %.3f um" \
+    [expr {100.0 * $utilization}] [snap $needed 1.728] $width]
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $width $height] \
     -core_area [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]
