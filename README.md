@@ -34,7 +34,7 @@ Run records are cited by title and section, each with the commit that gave the f
 | BIST of all 28 macros | at most 10,000 cycles | 1,301, and a stuck bit in one macro reads fail at that macro alone | met | the same |
 | cells at synthesis | lane 67,000 planned and 134,000 at most, node cache 42,000, top's own 18,000 | 67,222, 36,552 and 10,926 | met | Lane on the frozen RTL (4bec0e2), `make LEVEL-synth` (46bf381) |
 | die area | top 236,938 um2 (596.16 by 397.44 um, 3:2), lane 24,612 um2 (271.296 by 90.72 um), node cache 65,692 um2 (172.8 by 380.16 um) | the same | met, and sign-off's goals pass at the lane and the node cache | Release build, 09b9f30 |
-| starting utilization | lane 54%, node cache 48% | 53.7% and 28.8% | node cache missed (DR15) | Lane on the frozen RTL, Node cache at the crossbar's width, 4bec0e2 |
+| starting utilization | lane 54%, node cache 48% | 54.6% at the lane's fixed outline with the mended RTL, 28.8% | node cache missed (DR15) | Third and fourth release builds, c9abc3b; Node cache at the crossbar's width, 4bec0e2 |
 | plain top channels | at most 12 um | central 10.4 um, middle 12.96 um | middle channel missed, listed | Top through scan and clock tree, Fourth build, 51693ea |
 | placed WNS at SS | no worse than -63 ps | lane +1.0, node cache +3.9, top +54.1 ps | met | Runs, 4bec0e2 and b2dec04 |
 | pin edges, layers | as specified | sign-off's routing check passes at the lane and the node cache on the release build, and passed at the top on the seventh build | layers met, pin sides in no record | Release build, 09b9f30; Full sign-off of the seventh build, 6c096c1 |
