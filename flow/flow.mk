@@ -5,8 +5,11 @@ FLOW_LEVELS := rtu_lane rtu_node_cache isabelline_rtu
 VIEWS_STAGE ?= final
 
 # a run repeats exactly only at the same thread count, so every OpenROAD stage gets the count explicitly
-# and its stamp records it. six, so that the two partitions build side by side on the machine's 15 cores
+# and its stamp records it. six, so that the two partitions build side by side on the machine's 15 cores.
+# the top builds after them, beside their sign-off runs, at a count of its own (FLOW_THREADS_isabelline_rtu)
 FLOW_THREADS ?= 6
+FLOW_THREADS_isabelline_rtu ?= 8
+level_threads = $(or $(FLOW_THREADS_$(1)),$(FLOW_THREADS))
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_THREADS FLOW_HOME
 unexport FLOW_BUILD
@@ -35,8 +38,10 @@ space := $(empty) $(empty)
 comma := ,
 stage_plan = stage:$(1) $(addprefix out:,$(STAGE_OUT_$(1))) $(addprefix after:,$(STAGE_AFTER_$(1))) \
 	$(addprefix file:,$(STAGE_FILES_$(1))) \
-	$(foreach name,$(STAGE_ENV_$(1)),env:$(name)=$(subst $(space),$(comma),$(strip $($(name))))) \
+	$(foreach name,$(STAGE_ENV_$(1)),env:$(name)=$(subst $(space),$(comma),$(strip $(call stage_setting,$(1),$(name))))) \
 	$(addprefix tool:,$(STAGE_TOOL_$(1)))
+# a stage's thread count is its level's
+stage_setting = $(if $(filter FLOW_THREADS,$(2)),$(call level_threads,$(firstword $(subst /, ,$(1)))),$($(2)))
 export STAMP_PLAN = $(addprefix kit:,$(KIT_FILES)) $(foreach id,$(STAGES),$(call stage_plan,$(id)))
 
 # the stages to run, found once, when make first needs them
@@ -138,7 +143,7 @@ $(eval $(call stage,isabelline_rtu/14_drc_repair,build/isabelline_rtu/14_drc_rep
 define run_stage
 	@echo "$(1): $(2)"
 	@exec $(PYTHON) scripts/stamps.py run build $(1)/$(3) --log build/$(1)/$(3).log -- \
-		env LEVEL=$(1) $(OPENROAD) -no_init -exit flow/$(2).tcl
+		env LEVEL=$(1) FLOW_THREADS=$(call level_threads,$(1)) $(OPENROAD) -no_init -exit flow/$(2).tcl
 	@grep -h "^utilization:\|^[0-9a-z_]*: worst \|^[0-9a-z_]*: [SFT][SFT] worst\|^congestion: .* in all\|^scan: [0-9]\|^clock slew:" build/$(1)/$(3).log || true
 endef
 
@@ -207,7 +212,7 @@ build/$(1)/views/$(1)_SS.lib: $$$$(call stage_needs,$(1)/views)
 	@exec $(PYTHON) scripts/stamps.py run build $(1)/views --log build/$(1)/views.log -- sh -c ' \
 		rm -f build/$(1)/views/*; \
 		for corner in SS TT FF; do \
-			VIEWS_STAGE=$(VIEWS_STAGE) CORNER=$$$$corner LEVEL=$(1) $(OPENROAD) -no_init -exit flow/views.tcl \
+			FLOW_THREADS=$(call level_threads,$(1)) VIEWS_STAGE=$(VIEWS_STAGE) CORNER=$$$$corner LEVEL=$(1) $(OPENROAD) -no_init -exit flow/views.tcl \
 				> build/$(1)/views_$$$$corner.log 2>&1 || { tail -30 build/$(1)/views_$$$$corner.log; exit 1; }; \
 			if [ $(VIEWS_STAGE) = final ]; then \
 				cp build/$(1)/parasitics/$$$$corner.spef build/$(1)/views/$(1)_$$$$corner.spef || exit 1; \
@@ -288,7 +293,7 @@ release: $(foreach level,$(FLOW_LEVELS),build/$(level)/final.gds build/$(level)/
 
 signoff:
 	@$(if $(strip $(trial_settings)),echo "the release run takes no trial settings: $(strip $(trial_settings))"; exit 1,true)
-	@echo "release run: $(SIGNOFF_JOBS) jobs, FLOW_THREADS=$(FLOW_THREADS)"
+	@echo "release run: $(SIGNOFF_JOBS) jobs, FLOW_THREADS=$(FLOW_THREADS), the top at $(call level_threads,isabelline_rtu)"
 	@$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) release
 	@$(MAKE) --no-print-directory scan-map
 	@mkdir -p build/signoff
