@@ -501,6 +501,7 @@ cache on a tall outline, Lane rebuilt to closure, Sustained node visits per cycl
 the frozen RTL, Node cache at the crossbar's width, and the top's Fourth build, lanes on
 M6's track period, Fifth build, delay chains spread out, Sixth build, far registers and a
 wider slew margin, Seventh build, the trunk at the plain width and an ECO stage, Partition H-trees,
-Release build, Second release build, and Third and fourth release builds.
+Release build, Second release build, Third and fourth release builds, and Fifth release
+build.
 The BIST simulation, the hit latency and the backtracking cost are recorded in BIST
 simulation and measured hit latency.

@@ -8,7 +8,7 @@ levels with 28 SRAM macros: the lane (`rtu_lane`, placed four times), the node c
 (`rtu_node_cache`) and the top (`isabelline_rtu`) with ray dispatch, the AXI4-Lite
 registers and the BIST controllers.
 
-**The design is not signed off.** The RTL was mended after the second release build for four faults that directed tests found (a node-cache livelock on a crowded set, read data across core reset, a stray distance taken for a waiting record, a ray taken as core reset acts; 8588621, run records, RTL mend after the second release build), and the benches test each. On the fourth release build of that RTL (Third and fourth release builds, c0a1793 at `FLOW_THREADS=6`) the node cache passes sign-off (SIGNOFF PASS, setup +1.7 ps, hold +9.4 ps) and the lane, now at its fixed outline of 24,612 um2, fails on setup by 1.9 ps at one endpoint (its reset input) and on IR drop (1.169% against 1%). The lane's grid and register-file places were changed again after that build (83675a5) and not yet measured. The top was not routed on the mended RTL; its global route now crosses the partitions on M7 and its corner pins spread along the node cache's south edge, which in a trial left 209 overflowed tiles where the third build had 517. The figures below that name the second release build are from the RTL before the mend. On the second release build,
+**The design is not signed off.** The RTL was mended after the second release build for four faults that directed tests found (a node-cache livelock on a crowded set, read data across core reset, a stray distance taken for a waiting record, a ray taken as core reset acts; 8588621, run records, RTL mend after the second release build), and the benches test each. On the fifth release build of that RTL (Fifth release build, flow of 4ed8ff3) the lane, at its fixed outline of 24,612 um2, meets every item of sign-off (setup +3.0 ps, hold +9.0 ps, IR drop 0.92% and 0.86%), but its run is SIGNOFF FAIL for two pending rows under which nothing failed any more, since removed; it has not been run again without them. The node cache is SIGNOFF FAIL on slew: the scan-enable pins of 12 clock-gate copies reach up to 365.5 ps against 320 ps, on one long net that the ECO stage did not split (it passed on the fourth release build). The top was built through global route on these partitions (362 overflowed tiles, setup +15.2 ps and hold +9.8 ps after its repair); its detailed route was falling through 2,597 violations after three passes when the session ended, and the top is neither routed nor signed off on the mended RTL. The figures below that name the second release build are from the RTL before the mend. On the second release build,
 whose inputs are those of ca1fda3 (Second release build), the lane and the node cache pass sign-off (SIGNOFF PASS, the lane also with `--release`),
 and the project's flat timing, flat clock tree, scan shift and four-state checks pass across
 all three levels. The top meets setup and hold in sign-off (+60.4 and +7.5 ps) and DRC, LVS and the levels check pass, but it is SIGNOFF FAIL: it misses slew at
@@ -53,8 +53,9 @@ Run records are cited by title and section, each with the commit that gave the f
 
 signoff/pending lists each miss with its figure and cause.
 
-- Top: not routed or signed off on the mended RTL. Its power grid has a strap of each rail every 6.25 um on M8 and M9, and a ring of routing obstruction around each partition; neither is yet measured (design review, DR30 and DR31). Its global route with M7 open over the partitions and its spread corner pins are measured only at global route, in a trial (Third and fourth release builds).
-- Lane, fourth release build: setup misses by 1.857 ps from `rst_n` to `lane_rst_n`, and the IR drop is 1.169% on `VDD` at a clock buffer above the ray-record macro, against 1%. The change after it (register files where two strap pairs cross them, the core's straps whole) is not yet measured.
+- Top: not routed or signed off on the mended RTL (Fifth release build). Its power grid has a strap of each rail every 6.25 um on M8 and M9, and a ring of routing obstruction around each partition; neither is yet measured (design review, DR30 and DR31).
+- Lane, fifth release build: every sign-off item passes, but no run has yet given SIGNOFF PASS with the two stale pending rows removed.
+- Node cache, fifth release build: slew up to 365.5 ps at the SE pins of 12 copies of the clock gate `u_fill.u_high_gate`, on one net of 19 loads that reach 116 um from their BUFx16f driver; the ECO stage sizes drivers and splits no net.
 
 - Top: slew at 3 pins, up to 788.7 ps at SS, on nets across lane 3 between repeaters in the 4.32 um channel between lanes 2 and 3 and repeaters in the south strip (Second release build). The global router had routed them on M5 inside the lane, since with M7 at the top of its range it closed M7 over every partition; M8 now stands in its range with no capacity (design review, DR29), measured only at global route.
 - Top: static IR drop fed at the bumps, 5.35% on `VDD` and 10.31% on `VSS` against the top's 2% share, over 2% at the partitions' supply pins across the middle of every lane; the cause was not traced (Second release build).
