@@ -585,7 +585,12 @@ with ``RSZ-0074``, a global route that reaches only some pins of a net, on a new
 time the last was left out (Clock clusters behind the small gates); without them it ran
 through. Why the wires spoil those routes was not traced. After ``repair_design``, the driver of each pin of a kit cell that is still
 over 288 ps, the limit less 10%, on its extracted wires grows a size at a time within its
-family while that lowers the pin's slew, and its own inputs' slew is counted as well. The
+family while that lowers the pin's slew, and its own inputs' slew is counted as well.
+Loads that no size brings under 288 ps are cut into parts at most 40 um wide and high
+together, and each part of two loads or more gets a ``BUFx6f`` at its centre on the
+driver's net. On the node cache's fifth release build the scan-enable pins of 12
+clock-gate copies, 19 loads up to 116 um from one ``BUFx16f``, read up to 365.5 ps at SS
+once routed, and a larger driver only slowed its own input. The
 stage reads the placement's estimate for every net before it reads the extraction, which
 then stands on every net that the router made, so the nets that ``repair_design`` and hold
 repair make are timed with an estimated wire. Without the estimate they were timed as if

@@ -229,7 +229,7 @@ foreach entry $output_paths {
 # slew, capacitance and hold
 # the hold margin is the flow's own, and every corner loaded is repaired. a partition's functional mode
 # holds the test ports by case analysis, under which repair_design leaves their nets alone, so the case
-# is lifted for this repair: the clock-gate clones on scan_en had slews of 408 ps
+# is lifted for this repair and the slew repair after it: the clock-gate clones on scan_en had slews of 408 ps
 # a level that bounds its wires between repeaters keeps the bound here: on the top's first release build,
 # with estimates for its new nets, the stage put a BUFx16f beside the BUFx12f or BUFx16f that drove each
 # of four nets of 157 to 169 um, which left the wire as long as it was
@@ -239,9 +239,6 @@ if {[info exists max_wire_length]} {
     set wire_args [list -max_wire_length $max_wire_length]
 }
 repair_design -slew_margin 10 -cap_margin 10 {*}$wire_args
-if {$test_ports_held} {
-    set_case_analysis 0 [get_ports {scan_en test_mode}]
-}
 
 # slew on the extracted wires
 # repair_design leaves pins between the limit less its margin and the limit: in the lane's ECO stage of
@@ -263,6 +260,7 @@ foreach pin [get_pins -hierarchical * -filter "direction == input"] {
         }
     }
 }
+set unsized {}
 proc worst_slew {pins} {
     tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]
 }
@@ -301,6 +299,46 @@ dict for {name pins} $slow_pins {
     }
     puts [format "eco: %s from %s to %s, its loads' worst slew from %.1f to %.1f ps" $name $master \
         [get_property $cell ref_name] $first [worst_slew $pins]]
+    if {[worst_slew $pins] > $eco_slew_target} {
+        lappend unsized [list $name $pins]
+    }
+}
+
+# loads that no size of their driver brings under the target
+# such loads are cut into parts within the reach of a leaf net, each behind a new buffer at its centre on
+# the driver's net, so that the driver sees one pin in place of each part. on the node cache's fifth
+# release build, the 19 scan-enable loads of 12 clock-gate copies lay up to 116 um from one BUFx16f,
+# which had no better size, and read up to 365.5 ps at SS on the routed wires. a part of one load is
+# left as it is, since a buffer beside the load would leave the long wire ahead of it
+set eco_split_buffer BUFx6f_ASAP7_75t_R
+set eco_split_reach 40.0
+set split_loads 0
+foreach entry $unsized {
+    lassign $entry name pins
+    set net [get_nets -of_objects [lindex $pins 0]]
+    set by_iterm [dict create]
+    foreach pin $pins {
+        dict set by_iterm [sta::sta_to_db_pin $pin] $pin
+    }
+    foreach part [leaf_parts [dict keys $by_iterm] [expr {$eco_split_reach * $dbu}]] {
+        if {[llength $part] < 2} {
+            puts "eco: [get_full_name [dict get $by_iterm $part]] is the only slow load in its part, left as it is"
+            continue
+        }
+        lassign [centre_of_part $part] x y
+        set x [expr {$x / $dbu}]
+        set y [expr {$y / $dbu}]
+        insert_buffer -buffer_cell $eco_split_buffer -net $net \
+            -load_pins [lmap iterm $part {dict get $by_iterm $iterm}] -location [list $x $y] \
+            -buffer_name slew_eco_$split_loads -net_name slew_eco_net_$split_loads
+        puts [format "eco: %d of the slow loads of %s behind slew_eco_%d at (%.1f, %.1f)" [llength $part] \
+            $name $split_loads $x $y]
+        incr split_loads
+    }
+}
+puts "eco: $split_loads buffers for loads that no size of their driver brought under [format %.1f $eco_slew_target] ps"
+if {$test_ports_held} {
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
 # a level may ask for a wider hold margin here (eco_hold_margin), where the routes that follow move
 # its hold
