@@ -9,14 +9,14 @@ foreach flavour $flavours {
 # the slow corner for setup and the fast one for hold, each with its own kit views. the macros have a
 # typical view only, which stands in at every corner
 proc read_corner_libraries {corners} {
-    global macro_libs partitions
+    global macro_libs partitions partition_views
     define_corners {*}$corners
     foreach corner $corners {
         foreach lib [concat [kit_libs $corner] $macro_libs] {
             read_liberty -corner $corner $lib
         }
         foreach name $partitions {
-            read_liberty -corner $corner build/$name/views/${name}_$corner.lib
+            read_liberty -corner $corner build/$name/$partition_views/${name}_$corner.lib
         }
     }
 }

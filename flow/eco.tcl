@@ -1,4 +1,7 @@
 source flow/backend.tcl
+foreach name $partitions {
+    check_plan_abstract build/$name/plan_views/$name.lef build/$name/views/$name.lef
+}
 
 # parasitics of the routed level
 # extraction rewrites every net's wiring as ordered paths and drops the router's patches, after which the

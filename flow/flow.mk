@@ -6,9 +6,10 @@ VIEWS_STAGE ?= final
 
 # a run repeats exactly only at the same thread count, so every OpenROAD stage gets the count explicitly
 # and its stamp records it. six, so that the two partitions build side by side on the machine's 15 cores.
-# the top builds after them, beside their sign-off runs, at a count of its own (FLOW_THREADS_isabelline_rtu)
+# the top builds beside them on their plan views, and beside their sign-off runs, at a count of its own
+# (FLOW_THREADS_isabelline_rtu), four, so that the three builds together ask for about the 15 cores
 FLOW_THREADS ?= 6
-FLOW_THREADS_isabelline_rtu ?= 8
+FLOW_THREADS_isabelline_rtu ?= 4
 level_threads = $(or $(FLOW_THREADS_$(1)),$(FLOW_THREADS))
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_THREADS FLOW_HOME
@@ -99,7 +100,7 @@ define level_stages
 $(call stage,$(1)/1_synth,build/$(1)/1_synth.v,,\
 	flow/synth.tcl $(call setup_files,$(1)) $(or $(RTL_FILES),$(foreach dir,$(RTL_DIRS_$(1)),$(wildcard rtl/$(dir)/*.sv))),\
 	RTL_FILES,yosys=$(YOSYS))
-$(call stage,$(1)/2_floorplan,build/$(1)/2_floorplan.odb,$(1)/1_synth $(foreach name,$(PARTITIONS_$(1)),$(name)/views),\
+$(call stage,$(1)/2_floorplan,build/$(1)/2_floorplan.odb,$(1)/1_synth $(foreach name,$(PARTITIONS_$(1)),$(name)/plan_views),\
 	flow/floorplan.tcl flow/$(1)/floorplan.tcl $(call openroad_stage,$(1)),FLOW_THREADS $(FLOORPLAN_ENV_$(1)),$(openroad_tool))
 $(call stage,$(1)/3_pdn,build/$(1)/3_pdn.odb,$(1)/2_floorplan,\
 	flow/pdn.tcl flow/$(1)/pdn.tcl $(call openroad_stage,$(1)),FLOW_THREADS,$(openroad_tool))
@@ -120,7 +121,7 @@ $(call stage,$(1)/10_groute,build/$(1)/10_groute.odb,$(1)/9_cts,\
 	FLOW_THREADS FIRST_PASS,$(openroad_tool))
 $(call stage,$(1)/11_route,build/$(1)/11_route.odb,$(1)/10_groute,\
 	flow/route.tcl $(call backend_stage,$(1)),FLOW_THREADS ROUTE_ITERATIONS,$(openroad_tool))
-$(call stage,$(1)/12_eco,build/$(1)/12_eco.odb,$(1)/11_route,\
+$(call stage,$(1)/12_eco,build/$(1)/12_eco.odb,$(1)/11_route $(foreach name,$(PARTITIONS_$(1)),$(name)/views),\
 	flow/eco.tcl flow/$(1)/place.tcl $(call cts_files,$(1)) flow/$(1)/route.tcl $(call backend_stage,$(1)),FLOW_THREADS,$(openroad_tool))
 $(call stage,$(1)/13_eco_route,build/$(1)/13_eco_route.odb,$(1)/12_eco,\
 	flow/eco_route.tcl $(call openroad_files,$(1)),FLOW_THREADS ROUTE_ITERATIONS,$(openroad_tool))
@@ -132,7 +133,21 @@ $(call stage,$(1)/views,$(foreach file,$(1)_SS.lib $(1)_TT.lib $(1)_FF.lib $(1).
 	$(1)/$(VIEWS_STAGE),flow/views.tcl $(call backend_stage,$(1)),FLOW_THREADS VIEWS_STAGE,$(openroad_tool))
 endef
 
+# plan views
+# the top is floorplanned, placed, treed and routed on views of the partitions' clock-tree stage, which
+# carry their pins, abstracts and clock insertion, so that it is built while they are routed. its ECO
+# stage and every stage after it read the partitions' final views, and its ECO stage first checks that
+# each final abstract is the plan's, so that the top's routes stand on the abstract that is handed off
+PLAN_VIEWS_STAGE := 9_cts
+PLAN_VIEW_STAGES := 2_floorplan 3_pdn 4_pins 5_global 6_resize 7_place 8_scan 9_cts 10_groute 11_route
+partition_views = $(if $(and $(PARTITIONS_$(1)),$(filter $(2),$(PLAN_VIEW_STAGES))),plan_views,views)
+define plan_view_stage
+$(call stage,$(1)/plan_views,$(foreach file,$(1)_SS.lib $(1)_TT.lib $(1)_FF.lib $(1).lef $(1).sdc,build/$(1)/plan_views/$(file)),\
+	$(1)/$(PLAN_VIEWS_STAGE),flow/views.tcl $(call backend_stage,$(1)),FLOW_THREADS,$(openroad_tool))
+endef
+
 $(foreach level,$(FLOW_LEVELS),$(eval $(call level_stages,$(level))))
+$(foreach name,$(PARTITIONS_isabelline_rtu),$(eval $(call plan_view_stage,$(name))))
 
 # the top's nets that its ECO route left with a violation are routed again (flow/drc_repair.tcl)
 $(eval $(call stage,isabelline_rtu/14_drc_repair,build/isabelline_rtu/14_drc_repair.odb,isabelline_rtu/13_eco_route,\
@@ -143,7 +158,8 @@ $(eval $(call stage,isabelline_rtu/14_drc_repair,build/isabelline_rtu/14_drc_rep
 define run_stage
 	@echo "$(1): $(2)"
 	@exec $(PYTHON) scripts/stamps.py run build $(1)/$(3) --log build/$(1)/$(3).log -- \
-		env LEVEL=$(1) FLOW_THREADS=$(call level_threads,$(1)) $(OPENROAD) -no_init -exit flow/$(2).tcl
+		env LEVEL=$(1) FLOW_THREADS=$(call level_threads,$(1)) PARTITION_VIEWS=$(call partition_views,$(1),$(3)) \
+		$(OPENROAD) -no_init -exit flow/$(2).tcl
 	@grep -h "^utilization:\|^[0-9a-z_]*: worst \|^[0-9a-z_]*: [SFT][SFT] worst\|^congestion: .* in all\|^scan: [0-9]\|^clock slew:" build/$(1)/$(3).log || true
 endef
 
@@ -220,8 +236,19 @@ build/$(1)/views/$(1)_SS.lib: $$$$(call stage_needs,$(1)/views)
 		done; \
 		if [ $(VIEWS_STAGE) = final ]; then cp build/$(1)/final.v build/$(1)/views/$(1).v; fi'
 
+build/$(1)/plan_views/$(1)_SS.lib: $$$$(call stage_needs,$(1)/plan_views)
+	@mkdir -p build/$(1)/plan_views
+	@echo "$(1): plan views of $(PLAN_VIEWS_STAGE)"
+	@exec $(PYTHON) scripts/stamps.py run build $(1)/plan_views --log build/$(1)/plan_views.log -- sh -c ' \
+		rm -f build/$(1)/plan_views/*; \
+		for corner in SS TT FF; do \
+			FLOW_THREADS=$(call level_threads,$(1)) VIEWS_STAGE=$(PLAN_VIEWS_STAGE) VIEWS_DIR=plan_views CORNER=$$$$corner \
+				LEVEL=$(1) $(OPENROAD) -no_init -exit flow/views.tcl \
+				> build/$(1)/plan_views_$$$$corner.log 2>&1 || { tail -30 build/$(1)/plan_views_$$$$corner.log; exit 1; }; \
+		done'
+
 .PHONY: $(1)-synth $(1)-floorplan $(1)-global $(1)-place $(1)-views $(1)-gpl-check
-.PHONY: $(1)-scan $(1)-cts $(1)-groute $(1)-route $(1)-eco $(1)-final
+.PHONY: $(1)-scan $(1)-cts $(1)-groute $(1)-route $(1)-eco $(1)-final $(1)-plan-views
 $(1)-synth: build/$(1)/1_synth.v
 $(1)-floorplan: build/$(1)/4_pins.odb
 $(1)-global: build/$(1)/5_global.odb
@@ -233,6 +260,7 @@ $(1)-route: build/$(1)/11_route.odb
 $(1)-eco: build/$(1)/13_eco_route.odb
 $(1)-final: build/$(1)/final.gds
 $(1)-views: build/$(1)/views/$(1)_SS.lib
+$(1)-plan-views: build/$(1)/plan_views/$(1)_SS.lib
 $(1)-gpl-check: build/$(1)/5_global.odb
 	@LEVEL=$(1) $(OPENROAD) -no_init -exit flow/check_global.tcl > build/$(1)/check_global.log 2>&1; \
 		status=$$$$?; grep "^CHECK" build/$(1)/check_global.log; \
@@ -278,11 +306,11 @@ scan-map: $(foreach level,$(FLOW_LEVELS),build/$(level)/final.odb)
 		for level in $(FLOW_LEVELS); do tail -n +3 build/$$level/scan_chains.csv; done; } > runs/scan_chains.csv
 
 # the release run
-# every level from its sources to GDS and views, the two partitions side by side and the top after them,
-# then sign-off at each level in the same order, since the top's run reads the partitions' own, and the
+# every level from its sources to GDS and views, the two partitions side by side and the top beside them
+# on their plan views from their clock tree on (three jobs), then sign-off at each level in the same order, since the top's run reads the partitions' own, and the
 # project's own checks. stages that are current by their stamps are kept. trial settings would give
 # databases other than the release's, so the run refuses them
-SIGNOFF_JOBS ?= 2
+SIGNOFF_JOBS ?= 3
 TRIAL_SETTINGS := FIRST_PASS ROUTE_ITERATIONS LANE_HEIGHT LANE_WIDTH TOP_WIDTH RTL_FILES
 trial_settings = $(foreach name,$(TRIAL_SETTINGS),$(if $($(name)),$(name))) \
 	$(if $(filter-out final,$(VIEWS_STAGE)),VIEWS_STAGE) \

@@ -8,25 +8,53 @@ if {[info exists ::env(FLOW_THREADS)]} {
 suppress_message STA 1212
 file mkdir $build/reports
 
+# the folder of the partitions' views that a stage of the top reads: their final views, or, up to the
+# top's detailed route, their plan views (views of their clock-tree stage), so that the top is placed,
+# treed and routed while the partitions are still routed
+set partition_views views
+if {[info exists ::env(PARTITION_VIEWS)]} {
+    set partition_views $::env(PARTITION_VIEWS)
+}
+
 proc read_physical {} {
-    global tech_lef cell_lefs macro_lefs partitions
+    global tech_lef cell_lefs macro_lefs partitions partition_views
     read_lef $tech_lef
     foreach lef [concat $cell_lefs $macro_lefs] {
         read_lef $lef
     }
     foreach name $partitions {
-        read_lef build/$name/views/$name.lef
+        read_lef build/$name/$partition_views/$name.lef
     }
+}
+
+# a partition's final abstract must be the plan's, on which the top was laid out: the top's database
+# keeps the plan's, so another final abstract would be handed off under routes made for the plan's
+proc check_plan_abstract {plan final} {
+    foreach path [list $plan $final] {
+        if {![file exists $path]} {
+            error "abstract check: no $path"
+        }
+    }
+    set files {}
+    foreach path [list $plan $final] {
+        set file [open $path]
+        lappend files [read $file]
+        close $file
+    }
+    if {[lindex $files 0] ne [lindex $files 1]} {
+        error "abstract check: $final is not the abstract on which the top was laid out, $plan"
+    }
+    puts "abstract check: $final is the plan's"
 }
 
 # the kit's cells come first, so that the session's units are theirs (ps and fF)
 proc read_libraries {corner} {
-    global macro_libs partitions
+    global macro_libs partitions partition_views
     foreach lib [concat [kit_libs $corner] $macro_libs] {
         read_liberty $lib
     }
     foreach name $partitions {
-        read_liberty build/$name/views/${name}_$corner.lib
+        read_liberty build/$name/$partition_views/${name}_$corner.lib
     }
 }
 

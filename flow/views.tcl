@@ -1,5 +1,10 @@
 source flow/backend.tcl
-file mkdir $build/views
+# the final views go in views, the plan views on which the top is laid out in plan_views
+set views_dir $build/views
+if {[info exists ::env(VIEWS_DIR)]} {
+    set views_dir $build/$::env(VIEWS_DIR)
+}
+file mkdir $views_dir
 
 # one corner a session, because with several loaded every view gets the slow clock-to-output
 set corner $::env(CORNER)
@@ -26,10 +31,10 @@ if {$stage eq "final"} {
 } else {
     estimate_parasitics -placement
 }
-write_timing_model -library_name ${top}_$corner $build/views/${top}_$corner.lib
+write_timing_model -library_name ${top}_$corner $views_dir/${top}_$corner.lib
 
 # abstract and the constraints as applied
 if {$corner eq "SS"} {
-    write_abstract_lef -bloat_occupied_layers $build/views/$top.lef
-    write_sdc -no_timestamp $build/views/$top.sdc
+    write_abstract_lef -bloat_occupied_layers $views_dir/$top.lef
+    write_sdc -no_timestamp $views_dir/$top.sdc
 }

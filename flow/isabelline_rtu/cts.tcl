@@ -118,7 +118,7 @@ proc take_sinks {port} {
 
 # inside latency of a partition, midway between its earliest and latest register, from its slow view
 proc inside_latency {name} {
-    set file [open build/$name/views/${name}_SS.lib]
+    set file [open build/$name/$::partition_views/${name}_SS.lib]
     set lines [split [read $file] \n]
     close $file
     set start [lsearch -regexp $lines {^\s*pin\("?clk"?\)}]
