@@ -810,6 +810,14 @@ extracted parasitics and constraints without drivers.
    * - parasitics
      - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
 
+A partition's plan views (``make LEVEL-plan-views``, in ``build/LEVEL/plan_views/``) are
+its abstract, timing models and constraints, written in the same way from its clock-tree
+database with the placement's wire estimate. They carry the partition's pins, abstract
+and clock insertion. The top is floorplanned, placed, treed and routed on them, so that
+it is built while the partitions are routed. Its ECO stage and every stage after it read
+the final views. The ECO stage stops unless each final abstract is the plan's, byte for
+byte, because the top's database keeps the abstract that it was placed on.
+
 The GDS is ``build/LEVEL/final.gds``. ``make signoff`` builds every level to its GDS and
-views, the partitions before the top, and then runs sign-off at each level in the same
-order.
+views in three jobs, the top on the partitions' plan views beside their routes, and then
+runs sign-off at each level, the partitions before the top.

@@ -198,10 +198,10 @@ README names, ``signoff`` among them, and the ASAP7 platform in ``$FLOW_HOME``.
    make handoff
 
 ``COMMIT`` is the release commit above. ``make signoff`` builds every level from its
-sources to GDS and views, the partitions before the top, runs sign-off at each level and
-the project's checks, and takes hours; ``FLOW_THREADS`` sets the threads of each OpenROAD
-session of the partitions (6 by default) and ``FLOW_THREADS_isabelline_rtu`` those of
-the top (8 by default). It also writes the scan chain map, ``runs/scan_chains.csv``, from
+sources to GDS and views, the top on the partitions' plan views beside their routes
+(Floorplan, Views), runs sign-off at each level and the project's checks, and takes
+hours; ``FLOW_THREADS`` sets the threads of each OpenROAD session of the partitions (6 by
+default) and ``FLOW_THREADS_isabelline_rtu`` those of the top (4 by default). It also writes the scan chain map, ``runs/scan_chains.csv``, from
 the final databases. ``make bist-map`` writes ``runs/bist_map.csv`` from the RTL where
 it is older than its sources. ``git status`` then prints nothing when every committed file
 that the run wrote again came out as committed. ``make handoff`` writes each level's

@@ -84,7 +84,7 @@ Python 3 with NumPy, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_H
 | `make LEVEL-route`, `make LEVEL-final` | scan, clock tree, global and detailed routing, then the final database and GDS of a level through its ECO stage (`make LEVEL-eco`). Trial settings: `FIRST_PASS=1` leaves out the repair after global routing, `ROUTE_ITERATIONS=N` stops the router after N passes, `ROUTED_STAGE_LEVEL=11_route` (for example `ROUTED_STAGE_rtu_lane=11_route`) finishes from detailed routing |
 | `make LEVEL-views`, `make runs/LEVEL_routed.png` | a level's views, each corner in its own OpenROAD run, and its routed picture |
 | `make flow-status` | each flow stage (of one level with `LEVEL=`) as current or why it would run. A stage reruns only when what it reads changes: its scripts, the level's RTL and constraints, its settings with `FLOW_THREADS` among them, the kit, the tool version or a stage before it. Dates don't count, so a new checkout with the build folder kept rebuilds nothing |
-| `make signoff` | the release run: the two partitions side by side (`SIGNOFF_JOBS`, default 2), then the top, at pinned thread counts (`FLOW_THREADS`, default 6, for the partitions; `FLOW_THREADS_isabelline_rtu`, default 8, for the top). It refuses trial settings, keeps every current stage, then runs `signoff run` at each level and the project's own checks (hours, outside CI). On the first release build each partition took about 95 minutes from synthesis to views, side by side, and the top 95 minutes more; on the second, the partitions from their ECO stage took 35 minutes and the top from its floorplan about 155 (its ECO route 52 minutes, the stage that routes violating nets again 30). The lane's sign-off takes about 45 minutes at `-j 3`, the node cache's about 55, and the top's over two hours at `-j 8` with a main process of 17.4 GB and children up to 9.2 GB; on the first release build it was stopped at 27.5 GB beside other runs, so it needs the machine to itself |
+| `make signoff` | the release run: the two partitions side by side and the top beside them on their plan views from their clock-tree stage (`SIGNOFF_JOBS`, default 3; Floorplan, Views), at pinned thread counts (`FLOW_THREADS`, default 6, for the partitions; `FLOW_THREADS_isabelline_rtu`, default 4, for the top). It refuses trial settings, keeps every current stage, then runs `signoff run` at each level and the project's own checks (hours, outside CI). On the first release build each partition took about 95 minutes from synthesis to views, side by side, and the top 95 minutes more; on the second, the partitions from their ECO stage took 35 minutes and the top from its floorplan about 155 (its ECO route 52 minutes, the stage that routes violating nets again 30). The lane's sign-off takes about 45 minutes at `-j 3`, the node cache's about 55, and the top's over two hours at `-j 8` with a main process of 17.4 GB and children up to 9.2 GB; on the first release build it was stopped at 27.5 GB beside other runs, so it needs the machine to itself |
 | `make handoff` | hand-off views of every level from the final databases (GDS, LEF, Liberty, netlist, SPEF, SDC) into `build/handoff`, with a manifest |
 | `make bist-map` | `runs/bist_map.csv`, the map of macros to BIST controllers, from the RTL |
 | `make checks` | the project's own checks: four-state reset, scan shift, clock tree and flat timing (Project checks) |
