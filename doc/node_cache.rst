@@ -405,7 +405,9 @@ are given relative to the edge ``h`` at which the L1 drives a fill's high beat.
        to ``h-1`` with the notice two cycles before the wake, retries at ``h`` and
        ``h+1``, hits after), then two requests of one lane for a line at every spacing up
        to the fill against a fast L1, then in each bank two lines of an empty set that
-       miss while both are outstanding and both hit afterwards
+       miss while both are outstanding and both hit afterwards, with none, one and two
+       lower MSHRs of the bank held by pinned lines of other sets, so that the pair takes
+       entries 0 and 1, 1 and 2, and 2 and 3 in turn
      - DR2; both traces of the wake on fill completion; a victim way that another MSHR
        holds
    * - ``hot_set``

@@ -827,6 +827,17 @@ mutant does not. Scan shift overwrites that state in any case, so no case tests 
 Sign-off sets such a mutant aside when the configuration holds ``scan_en`` at zero under
 ``[[inserted]]``, and a run with that setting caught 30 of 30.
 
+The RTL has changed since, and the draw with it. With the configuration as it stands,
+``signoff run signoff/rtu_node_cache.toml --only bench,mutants`` sets the clock-gate
+mutant aside and caught 29 of 30 and 20 of 20. The survivor inverted bit 0 of the term by
+which MSHR 2 of bank 0 adds its way to the ways that a victim must avoid. Way 0 then
+counted as free while MSHR 2 reserved it, so that a second miss in the set took way 0 as
+well, and its fill overwrote the first line, whose woken read never hit again. The pair of
+lines in one set that ``join`` ends with had only met MSHRs 0 and 1. The pair now runs
+again with one and with two lower MSHRs of the bank held by pinned lines of other sets
+(Node cache, Testbench), and the same command then caught 30 of 30 and 20 of 20, the
+survivor in ``join``.
+
 Lane testbench
 --------------
 

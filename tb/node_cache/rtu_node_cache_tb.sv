@@ -1017,30 +1017,49 @@ module rtu_node_cache_tb;
   task automatic two_ways();
     int id [2];
     logic [25:0] lines [2];
+    logic [25:0] others [2];
+    logic [3:0] other_mshr [2];
 
     set_l1(100, 20, 20, 0, 0);
     for (int bank = 0; bank < BANKS; bank++) begin
-      for (int way = 0; way < 2; way++) begin
-        lines[way] = line_index(7 + way, 11, bank);
-        request(way, lines[way], 0, 0, id[way]);
-        step();
-      end
-      for (int way = 0; way < 2; way++) begin
-        wait_response(id[way]);
-        expect_kind(id[way], 2'd2, $sformatf("line %0d of an empty set in bank %0d, with the other outstanding", way, bank));
-      end
-      for (int way = 0; way < 2; way++) begin
-        if (kind_of(id[way]) == 2'd2) begin
-          wait_wake(mshr_of(id[way]));
-          read_pinned(way, lines[way], mshr_of(id[way]));
+      for (int taken = 0; taken < 3; taken++) begin
+        // Lines of other sets, pinned by unread wakes, hold the lowest MSHRs, so that the
+        // pair also takes entries 1 to 3. Each entry adds its own way to the ways that a
+        // victim must avoid.
+        for (int k = 0; k < taken; k++) begin
+          others[k] = line_index(9 + taken, 26 + k, bank);
+          first_miss(2 + k, others[k], other_mshr[k]);
+          wait_wake(other_mshr[k]);
         end
-      end
-      quiesce();
-      for (int way = 0; way < 2; way++) begin
-        request(2 + way, lines[way], 0, 0, id[way]);
-        step(2);
-        wait_response(id[way]);
-        expect_kind(id[way], 2'd1, $sformatf("line %0d of a set with two lines in bank %0d", way, bank));
+
+        for (int way = 0; way < 2; way++) begin
+          lines[way] = line_index(7 + way, 11 + 10 * taken, bank);
+          request(way, lines[way], 0, 0, id[way]);
+          step();
+        end
+        for (int way = 0; way < 2; way++) begin
+          wait_response(id[way]);
+          expect_kind(id[way], 2'd2, $sformatf("line %0d of an empty set in bank %0d, with the other outstanding and %0d MSHRs held",
+                                               way, bank, taken));
+        end
+        for (int way = 0; way < 2; way++) begin
+          if (kind_of(id[way]) == 2'd2) begin
+            wait_wake(mshr_of(id[way]));
+            read_pinned(way, lines[way], mshr_of(id[way]));
+          end
+        end
+        for (int k = 0; k < taken; k++) begin
+          read_pinned(2 + k, others[k], other_mshr[k]);
+        end
+        quiesce();
+
+        for (int way = 0; way < 2; way++) begin
+          request(2 + way, lines[way], 0, 0, id[way]);
+          step(2);
+          wait_response(id[way]);
+          expect_kind(id[way], 2'd1, $sformatf("line %0d of a set with two lines in bank %0d, after %0d MSHRs held",
+                                               way, bank, taken));
+        end
       end
     end
     quiesce();
