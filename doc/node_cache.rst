@@ -398,8 +398,10 @@ are given relative to the edge ``h`` at which the L1 drives a fill's high beat.
      - two lanes, then four lanes four times, on one bank in one cycle (one hit each
        time, each lane winning once), four lanes on four banks, a request to a fill's
        bank launched at each edge from ``h-3`` to ``h+5`` (retries at ``h`` and ``h+1``
-       alone), and a collision followed by a request in the fill's read slot
-     - DR1; pipeline trace, request in a fill slot dropped
+       alone), a collision followed by a request in the fill's read slot, and in each
+       bank each lane's woken read against plain requests that the round robin favours,
+       then refused by another woken read and holding off a plain request
+     - DR1; pipeline trace, request in a fill slot dropped; woken reads first
    * - ``join``
      - a second request for a line launched at each edge from ``h-4`` to ``h+3`` (joins up
        to ``h-1`` with the notice two cycles before the wake, retries at ``h`` and

@@ -745,6 +745,29 @@ the tile.
   two 24-bit significands to be ones with a bit set below them. The largest such product,
   ``2^24 * (2^24 - 1)``, has zeros below, so the case never arises.
 
+On the RTL as it stands, ``signoff run signoff/isabelline_rtu.toml --only bench,mutants``
+caught 29 of 30 and 20 of 20 in the top's default draw. The survivor inverts bit 1 of the
+bank number in bank 2's compare of lane 2's woken flag, so that in bank 2 a woken request
+of lane 2 counts as woken only with an MSHR of bank 0, which no lane sends. Lane 2's
+woken reads on bank 2 then take their turn in the round robin like plain requests, and
+one that is refused no longer holds off the other requests. The MSHR table takes the
+woken flag of the granted request from a compare of its own, which the mutant leaves
+alone, so each such read still hits its pinned line and lowers its MSHR's count. Only the
+cycle in which a request is granted changes. Every other request on the bank still makes
+progress, so the mutant changes when rays end and not whether they do, and the
+specification leaves that timing free where requests meet in the crossbar. The bench was
+changed for one trial run, which was not kept, to run ``set_clash_bank2`` at every L1
+latency from 16 to 64 cycles with the mutant. Every ray ended with its records, and each
+batch took at most 13 cycles longer than without the mutant. The same cases in the other
+banks took as long as without it, within one cycle.
+
+The mutant shows at the node cache's ports, where ``collide`` tries every lane's woken
+read on every bank (Node-cache testbench). The node cache's own draw does not hold it, so
+that case was run on a copy of the RTL with this one fault, which was not kept. It failed
+with seven errors, among them a woken read of lane 2 on bank 2 that got a retry while a
+plain request of lane 3 hit, and a plain request of lane 3 that hit while a refused woken
+read of lane 1 waited.
+
 Node-cache testbench
 --------------------
 
@@ -765,6 +788,15 @@ cases below are added to those of the node-cache chapter or extend them.
        starts. Then lanes launch on random banks for 400 cycles, every other cycle on
        banks 0 and 1 alone, all for cached lines. In each bank exactly the lane that
        this order names must hit, and every other lane on the bank must get a retry.
+       Last, in each bank and for each lane, a lone request of the lane moves the
+       bank's pointer past it, and in the next cycle its woken read meets plain requests
+       of the other three lanes. The woken read must hit and the others must get a
+       retry. Then the lane's woken read meets the woken read of the next lane, which the
+       pointer favours and which must hit. A lone plain request in the next cycle must
+       get a retry, because the bank grants only woken reads until the refused lane has
+       had one, and the lane's woken read and a plain request after it must then hit.
+       The woken flag counts only in the bank that the MSHR names, and each bank
+       compares it lane by lane, so every lane is tried on every bank.
    * - ``hot_set``
      - The sequence of two pinned lines and a third line in one set runs in every bank.
        The second line must get a miss notice and not a retry, because the first line

@@ -939,6 +939,98 @@ module rtu_node_cache_tb;
     wait_wake(m);
     read_pinned(0, line, m);
     set_l1(100, 2, 2, 0, 0);
+    quiesce();
+    woken_first(cached);
+  endtask
+
+  // In each bank, each lane's woken read meets plain requests that the round robin
+  // favours, and then a woken read that another woken read refused holds off a lone plain
+  // request. The woken flag counts only in the bank that the MSHR names, and each bank
+  // compares it lane by lane, so every lane is tried on every bank.
+  task automatic woken_first(input logic [25:0] cached [LANES]);
+    int id [LANES];
+    int plain;
+    logic [25:0] pinned [LANES];
+    logic [3:0] m [LANES];
+    int other;
+    int third;
+    int favoured;
+    int refused;
+    int held_off;
+    int granted;
+
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        other = (lane + 1) % 4;
+        third = (lane + 2) % 4;
+
+        // pins of this lane and the next, not yet read
+        pinned[lane] = line_index(6, 24 + lane, bank);
+        pinned[other] = line_index(7, 24 + lane, bank);
+        first_miss(lane, pinned[lane], m[lane]);
+        first_miss(other, pinned[other], m[other]);
+        wait_wake(m[lane]);
+        wait_wake(m[other]);
+        step(4);
+
+        // a lone grant moves the pointer past this lane, yet its woken read goes first
+        request(lane, cached[bank], 0, 0, plain);
+        step();
+        for (int k = 0; k < LANES; k++) begin
+          if (k == lane) begin
+            request(k, pinned[lane], 1, m[lane], id[k]);
+          end else begin
+            request(k, cached[bank], 0, 0, id[k]);
+          end
+        end
+        step();
+        for (int k = 0; k < LANES; k++) begin
+          wait_response(id[k]);
+          if (k == lane) begin
+            expect_kind(id[k], 2'd1, $sformatf("bank %0d, woken read of lane %0d with plain requests of the others", bank, k));
+          end else begin
+            expect_kind(id[k], 2'd3, $sformatf("bank %0d, plain request of lane %0d with a woken read of lane %0d", bank, k, lane));
+          end
+        end
+        expect_kind(plain, 2'd1, $sformatf("bank %0d, lone request of lane %0d", bank, lane));
+
+        // two woken reads: the pointer favours the next lane, and until this lane's read
+        // is granted the bank takes no plain request
+        if (kind_of(id[lane]) != 2'd1) begin
+          read_pinned(lane, pinned[lane], m[lane]);
+        end
+        pinned[lane] = line_index(8, 24 + lane, bank);
+        first_miss(lane, pinned[lane], m[lane]);
+        wait_wake(m[lane]);
+        step(4);
+        request(lane, cached[bank], 0, 0, plain);
+        step();
+        request(lane, pinned[lane], 1, m[lane], refused);
+        request(other, pinned[other], 1, m[other], favoured);
+        step();
+        request(third, cached[bank], 0, 0, held_off);
+        step();
+        request(lane, pinned[lane], 1, m[lane], granted);
+        step();
+        request(third, cached[bank], 0, 0, plain);
+        step();
+        wait_response(plain);
+        expect_kind(favoured, 2'd1, $sformatf("bank %0d, woken read of lane %0d that the pointer favours", bank, other));
+        expect_kind(refused, 2'd3, $sformatf("bank %0d, woken read of lane %0d refused by another", bank, lane));
+        expect_kind(held_off, 2'd3, $sformatf("bank %0d, plain request of lane %0d while a refused woken read waits", bank, third));
+        expect_kind(granted, 2'd1, $sformatf("bank %0d, woken read of lane %0d after its refusal", bank, lane));
+        expect_kind(plain, 2'd1, $sformatf("bank %0d, plain request of lane %0d once the woken read is granted", bank, third));
+
+        // every pin read
+        if (kind_of(favoured) != 2'd1) begin
+          read_pinned(other, pinned[other], m[other]);
+        end
+        if (kind_of(granted) != 2'd1) begin
+          read_pinned(lane, pinned[lane], m[lane]);
+        end
+        quiesce();
+      end
+    end
   endtask
 
   task automatic test_join();
