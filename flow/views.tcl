@@ -34,7 +34,38 @@ if {$stage eq "final"} {
 write_timing_model -library_name ${top}_$corner $views_dir/${top}_$corner.lib
 
 # abstract and the constraints as applied
+# the obstruction of each occupied layer spans the whole outline. the tool's box ends where the level's
+# shapes end, which its routes to the edge pins move: the lane's final box reached 0.58 um nearer its
+# south and north edges than its clock-tree box, so the top, laid out on the plan abstract, could route
+# where the lane has wires
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $views_dir/$top.lef
+    set die [[ord::get_db_block] getDieArea]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set outline [format "RECT  %g %g %g %g ;" [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
+        [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+    set file [open $views_dir/$top.lef]
+    set lines [split [read -nonewline $file] \n]
+    close $file
+    set obstruction 0
+    set rewritten 0
+    set out {}
+    foreach line $lines {
+        if {[regexp {^\s*OBS\s*$} $line]} {
+            set obstruction 1
+        } elseif {$obstruction && [regexp {^\s*END\s*$} $line]} {
+            set obstruction 0
+        } elseif {$obstruction && [regexp {^(\s*)RECT\s} $line -> indent]} {
+            set line $indent$outline
+            incr rewritten
+        }
+        lappend out $line
+    }
+    if {$rewritten == 0} {
+        error "views: no obstruction in the abstract $views_dir/$top.lef"
+    }
+    set file [open $views_dir/$top.lef w]
+    puts $file [join $out \n]
+    close $file
     write_sdc -no_timestamp $views_dir/$top.sdc
 }
