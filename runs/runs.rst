@@ -489,6 +489,36 @@ empty.
      - 1
      -
      -
+   * - ``rtu_lane``, sixth release build, mended RTL
+     - 6e1ae94
+     - final, sign-off
+     - +2.9
+     - 0
+     - +9.4 ps; SIGNOFF PASS
+     - none
+     - 0
+     -
+     -
+   * - ``rtu_node_cache``, sixth release build, mended RTL
+     - 6e1ae94
+     - final, sign-off
+     - -8.9
+     - -0.011
+     - +7.7 ps at FF; fails setup at 2 endpoints
+     - none
+     - 0
+     -
+     -
+   * - ``isabelline_rtu``, sixth release build, plan views
+     - 6e1ae94
+     - global route
+     - +5.3
+     - 0
+     - +10.3 ps at FF
+     - 276 tiles
+     - not finished
+     -
+     -
 
 The top's run through scan and its clock trunk with the lane's placed views, its
 global-route trials and its placement with the 87 um west strip (-60.8 ps, commit d8c1c88,
@@ -501,7 +531,7 @@ cache on a tall outline, Lane rebuilt to closure, Sustained node visits per cycl
 the frozen RTL, Node cache at the crossbar's width, and the top's Fourth build, lanes on
 M6's track period, Fifth build, delay chains spread out, Sixth build, far registers and a
 wider slew margin, Seventh build, the trunk at the plain width and an ECO stage, Partition H-trees,
-Release build, Second release build, Third and fourth release builds, and Fifth release
-build.
+Release build, Second release build, Third and fourth release builds, Fifth release
+build, and Sixth release build.
 The BIST simulation, the hit latency and the backtracking cost are recorded in BIST
 simulation and measured hit latency.

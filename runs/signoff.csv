@@ -27,18 +27,18 @@ rtu_lane,bench_node_visits_per_cycle,1.001
 rtu_lane,bench_run_hit_rate_pct,92.73
 rtu_lane,bench_run_node_visits_per_cycle,0.934
 rtu_lane,bench_window_cycles,6734
-rtu_lane,cell_area_um2,12003.3
+rtu_lane,cell_area_um2,12003.4
 rtu_lane,core_area_um2,23834.7
 rtu_lane,die_area_um2,24612
 rtu_lane,excepted_endpoints,42
 rtu_lane,exceptions,4
-rtu_lane,hold_slack_ns,0.009038
+rtu_lane,hold_slack_ns,0.009365
 rtu_lane,period_ns,1.25
-rtu_lane,power_mw,49.5397
-rtu_lane,setup_slack_ns,0.003038
+rtu_lane,power_mw,49.5396
+rtu_lane,setup_slack_ns,0.002945
 rtu_lane,synth_cells,68353
 rtu_lane,timed_endpoints,61029
-rtu_lane,wire_length_um,566563
+rtu_lane,wire_length_um,566562
 rtu_node_cache,bench_hit_latency_cycles,7
 rtu_node_cache,cell_area_um2,7627.59
 rtu_node_cache,core_area_um2,64501.9

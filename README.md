@@ -8,7 +8,7 @@ levels with 28 SRAM macros: the lane (`rtu_lane`, placed four times), the node c
 (`rtu_node_cache`) and the top (`isabelline_rtu`) with ray dispatch, the AXI4-Lite
 registers and the BIST controllers.
 
-**The design is not signed off.** The RTL was mended after the second release build for four faults that directed tests found (a node-cache livelock on a crowded set, read data across core reset, a stray distance taken for a waiting record, a ray taken as core reset acts; 8588621, run records, RTL mend after the second release build), and the benches test each. On the fifth release build of that RTL (Fifth release build, flow of 4ed8ff3) the lane, at its fixed outline of 24,612 um2, meets every item of sign-off (setup +3.0 ps, hold +9.0 ps, IR drop 0.92% and 0.86%), but its run is SIGNOFF FAIL for two pending rows under which nothing failed any more, since removed; it has not been run again without them. The node cache is SIGNOFF FAIL on slew: the scan-enable pins of 12 clock-gate copies reach up to 365.5 ps against 320 ps, on one long net that the ECO stage did not split (it passed on the fourth release build). The top was built through global route on these partitions (362 overflowed tiles, setup +15.2 ps and hold +9.8 ps after its repair); its detailed route was falling through 2,597 violations after three passes when the session ended, and the top is neither routed nor signed off on the mended RTL. The figures below that name the second release build are from the RTL before the mend. On the second release build,
+**The design is not signed off.** The RTL was mended after the second release build for four faults that directed tests found (a node-cache livelock on a crowded set, read data across core reset, a stray distance taken for a waiting record, a ray taken as core reset acts; 8588621, run records, RTL mend after the second release build), and the benches test each. On the sixth release build of that RTL (Sixth release build, flow of 6e1ae94), built from an empty build folder, the lane, at its fixed outline of 24,612 um2, passes sign-off (SIGNOFF PASS: setup +2.9 ps, hold +9.4 ps, IR drop 0.92% and 0.86%). The node cache's slew miss of the fifth release build is mended (the ECO stage now splits such a net), and its one miss is setup at SS, -8.9 ps at 2 endpoints, on the BIST command input of bank 2's collar, whose register stage is not built (DR19). The top was built through global route on the partitions' plan views (276 overflowed tiles, setup +5.3 ps and hold +10.3 ps after its repair); its detailed route was still running when the session ended, and the top is neither routed nor signed off on the mended RTL. The last finished layout of the top is that of the second release build, of ca1fda3, whose RTL is the one before the mend, so the four faults stay open until the top is laid out again. The figures below that name the second release build are from the RTL before the mend. On the second release build,
 whose inputs are those of ca1fda3 (Second release build), the lane and the node cache pass sign-off (SIGNOFF PASS, the lane also with `--release`),
 and the project's flat timing, flat clock tree, scan shift and four-state checks pass across
 all three levels. The top meets setup and hold in sign-off (+60.4 and +7.5 ps) and DRC, LVS and the levels check pass, but it is SIGNOFF FAIL: it misses slew at
@@ -53,9 +53,9 @@ Run records are cited by title and section, each with the commit that gave the f
 
 signoff/pending lists each miss with its figure and cause.
 
-- Top: not routed or signed off on the mended RTL (Fifth release build). Its power grid has a strap of each rail every 6.25 um on M8 and M9, and a ring of routing obstruction around each partition; neither is yet measured (design review, DR30 and DR31).
-- Lane, fifth release build: every sign-off item passes, but no run has yet given SIGNOFF PASS with the two stale pending rows removed.
-- Node cache, fifth release build: slew up to 365.5 ps at the SE pins of 12 copies of the clock gate `u_fill.u_high_gate`, on one net of 19 loads that reach 116 um from their BUFx16f driver; the ECO stage sizes drivers and splits no net.
+- Top: not routed or signed off on the mended RTL (Sixth release build); the last finished layout of the top is the second release build's, of ca1fda3, with the RTL before the mend. Its power grid has a strap of each rail every 6.25 um on M8 and M9, and a ring of routing obstruction around each partition; neither is yet measured (design review, DR30 and DR31). The rows below that name the second release build were not measured again.
+- Node cache, sixth release build: setup at SS in the functional mode, -8.9 ps at 2 of 19,658 endpoints, from `bist_cmd_addr[6]` to the read enables of bank 2's tag and low data collars. The ECO stage's setup repair, which adds and removes no buffer, left -1.8 ps and the ECO route -8.6 ps.
+- Top: one of the mutants in the top's draw survives (29 of 30), a fault of bank 2's woken-request compare that changes only when rays end; the node cache's bench catches it (Verification, Mutants).
 
 - Top: slew at 3 pins, up to 788.7 ps at SS, on nets across lane 3 between repeaters in the 4.32 um channel between lanes 2 and 3 and repeaters in the south strip (Second release build). The global router had routed them on M5 inside the lane, since with M7 at the top of its range it closed M7 over every partition; M8 now stands in its range with no capacity (design review, DR29), measured only at global route.
 - Top: static IR drop fed at the bumps, 5.35% on `VDD` and 10.31% on `VSS` against the top's 2% share, over 2% at the partitions' supply pins across the middle of every lane; the cause was not traced (Second release build).
@@ -84,7 +84,7 @@ Python 3 with NumPy, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_H
 | `make LEVEL-route`, `make LEVEL-final` | scan, clock tree, global and detailed routing, then the final database and GDS of a level through its ECO stage (`make LEVEL-eco`). Trial settings: `FIRST_PASS=1` leaves out the repair after global routing, `ROUTE_ITERATIONS=N` stops the router after N passes, `ROUTED_STAGE_LEVEL=11_route` (for example `ROUTED_STAGE_rtu_lane=11_route`) finishes from detailed routing |
 | `make LEVEL-views`, `make runs/LEVEL_routed.png` | a level's views, each corner in its own OpenROAD run, and its routed picture |
 | `make flow-status` | each flow stage (of one level with `LEVEL=`) as current or why it would run. A stage reruns only when what it reads changes: its scripts, the level's RTL and constraints, its settings with `FLOW_THREADS` among them, the kit, the tool version or a stage before it. Dates don't count, so a new checkout with the build folder kept rebuilds nothing |
-| `make signoff` | the release run: the two partitions side by side and the top beside them on their plan views from their clock-tree stage (`SIGNOFF_JOBS`, default 3; Floorplan, Views), at pinned thread counts (`FLOW_THREADS`, default 6, for the partitions; `FLOW_THREADS_isabelline_rtu`, default 4, for the top). It refuses trial settings, keeps every current stage, then runs `signoff run` at each level and the project's own checks (hours, outside CI). On the first release build each partition took about 95 minutes from synthesis to views, side by side, and the top 95 minutes more; on the second, the partitions from their ECO stage took 35 minutes and the top from its floorplan about 155 (its ECO route 52 minutes, the stage that routes violating nets again 30). The lane's sign-off takes about 45 minutes at `-j 3`, the node cache's about 55, and the top's over two hours at `-j 8` with a main process of 17.4 GB and children up to 9.2 GB; on the first release build it was stopped at 27.5 GB beside other runs, so it needs the machine to itself |
+| `make signoff` | the release run: the two partitions side by side and the top beside them on their plan views from their clock-tree stage (`SIGNOFF_JOBS`, default 3; Floorplan, Views), at pinned thread counts (`FLOW_THREADS`, default 6, for the partitions; `FLOW_THREADS_isabelline_rtu`, default 4, for the top). It refuses trial settings, keeps every current stage, then runs `signoff run` at each level and the project's own checks (hours, outside CI). On the first release build each partition took about 95 minutes from synthesis to views, side by side, and the top 95 minutes more; on the second, the partitions from their ECO stage took 35 minutes and the top from its floorplan about 155 (its ECO route 52 minutes, the stage that routes violating nets again 30). On the sixth, from an empty build folder, the partitions took 3 hours from synthesis to their final databases side by side, and the top reached global route on their plan views 40 minutes after synthesis began. The lane's sign-off takes about 45 minutes at `-j 3`, the node cache's about 55, and the top's over two hours at `-j 8` with a main process of 17.4 GB and children up to 9.2 GB; on the first release build it was stopped at 27.5 GB beside other runs, so it needs the machine to itself |
 | `make handoff` | hand-off views of every level from the final databases (GDS, LEF, Liberty, netlist, SPEF, SDC) into `build/handoff`, with a manifest |
 | `make bist-map` | `runs/bist_map.csv`, the map of macros to BIST controllers, from the RTL |
 | `make checks` | the project's own checks: four-state reset, scan shift, clock tree and flat timing (Project checks) |
