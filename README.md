@@ -46,7 +46,7 @@ Run records are cited by title and section, each with the commit that gave the f
 | static IR drop | 3% per rail, 1% in each partition and 2% at the top | lane 0.92% and 0.86%, node cache 0.97% and 0.93%; top 5.35% on `VDD` and 10.31% on `VSS`, fed at the bumps | top missed | Second release build, ca1fda3 |
 | test logic on macro paths | at most one mux ahead of a macro input | one 2:1 mux in each macro wrapper (Test, Macro wrappers) | not measured | none |
 | scan chains | every flop on a chain inside its partition, at most 800 flops | 102 chains at the top's pins, through the lane's 21 chains of 674 and 675 flops, the node cache's 14 of 617 and the top's own of up to 602, shift as mapped | met | the same |
-| mutants caught | 26 of 30 and 14 of 20 | top 30 and 20, lane 27 and 20, node cache 29 and 20 | met | `signoff run --only bench,mutants`, 7aa7a9d and 0c0674b |
+| mutants caught | 26 of 30 and 14 of 20 | top 29 and 20, lane 27 and 20, node cache 30 and 20 | met | `signoff run --only bench,mutants`, 7aa7a9d and 0c0674b (lane), 5f9655a (top and node cache; Verification, Mutants) |
 | line and branch coverage | 90% | top with the partitions 98.9% and 98.0%, node cache 100% and 100% | met | `signoff run --only coverage`, 9f18ae5 and 46bf381 |
 
 ## Open items
