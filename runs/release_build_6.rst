@@ -59,7 +59,7 @@ signoff/rtu_node_cache.toml -j 3 --record``, side by side beside the top's build
                    levels, faults, record
                    setup +2.9 ps, hold +9.4 ps, 49.5 mW, cell area 12,003 um2, wire 566,562 um
                    drop/VDD 0.92 %, drop/VSS 0.86 % (at most 1)
-   rtu_node_cache  failed: electrical, slack; every other item that had ended passed
+   rtu_node_cache  SIGNOFF FAIL rtu_node_cache (not signed off): 26 passed; failed: slack, electrical
                    electrical: nothing fails under the pending row for slew, which is removed
                    setup/func/SS: -8.9 ps, bist_cmd_addr[6] to
                    u_bank2.u_tag_collar.wrapper_ren$_SDFF_PN0_/D; 2 of 19658 endpoints miss
@@ -72,9 +72,8 @@ register whose clock arrives 28 ps ahead of the budget's reference register. The
 stage's setup repair, which swaps thresholds, sizes cells and swaps pins but adds and
 removes no buffer, left -1.8 ps, and the ECO route moved the path to -8.6 ps. It stands
 in the pending list. Removing the buffer in that repair, or a wider margin, was not
-tried. The node cache's run had not ended when this record was written, with its DRC item
-still running, so its verdict line and its figures in ``runs/signoff.csv`` are not
-here. ``runs/signoff.csv`` holds the lane's figures of this build (``--record``).
+tried. ``runs/signoff.csv`` holds both partitions' figures of this build (``--record``): for the
+node cache setup -8.9 ps, hold +7.7 ps, 76.3 mW, cell area 7,677 um2, wire 1,204,420 um.
 
 The lane passes sign-off on the mended RTL, with no pending row.
 

@@ -40,15 +40,15 @@ rtu_lane,synth_cells,68353
 rtu_lane,timed_endpoints,61029
 rtu_lane,wire_length_um,566562
 rtu_node_cache,bench_hit_latency_cycles,7
-rtu_node_cache,cell_area_um2,7627.59
+rtu_node_cache,cell_area_um2,7676.76
 rtu_node_cache,core_area_um2,64501.9
 rtu_node_cache,die_area_um2,65691.6
 rtu_node_cache,excepted_endpoints,28
 rtu_node_cache,exceptions,4
-rtu_node_cache,hold_slack_ns,0.007291
+rtu_node_cache,hold_slack_ns,0.007693
 rtu_node_cache,period_ns,1.25
-rtu_node_cache,power_mw,75.982
-rtu_node_cache,setup_slack_ns,0.003056
-rtu_node_cache,synth_cells,36414
-rtu_node_cache,timed_endpoints,43486
-rtu_node_cache,wire_length_um,1.19624e+06
+rtu_node_cache,power_mw,76.3484
+rtu_node_cache,setup_slack_ns,-0.008947
+rtu_node_cache,synth_cells,36689
+rtu_node_cache,timed_endpoints,43566
+rtu_node_cache,wire_length_um,1.20442e+06
