@@ -133,7 +133,7 @@
       "+test=bist_fault +mem_fault=dut. +bist_expect=0fffffff",
       "+test=invalidate +then=set_clash",
       "+test=resets +then=reset_entry",
-      "+test=reset_sweep +then=read_across_reset"
+      "+test=reset_sweep +then=read_across_reset,write_across_reset"
     ]
   }
 }

@@ -275,8 +275,13 @@ Checks
        reset, and no AXI4-Lite address or data is taken
      - monitor
    * - each AXI4-Lite transaction gets one response, responses are held until taken,
-       and a transaction overtaken by a core reset ends with SLVERR
+       and a transaction taken before the ninth ``clk`` edge that samples ``rst_n`` low in
+       a core reset and answered after that edge ends with SLVERR
      - AXI4-Lite master
+   * - a write whose address or data is taken at an edge that samples ``rst_n`` low ends
+       with SLVERR and leaves ``CTRL`` clear, and a write taken after the reset ends with
+       OKAY and sets it
+     - testbench (``write_across_reset``)
    * - ``s_axi_bresp`` and ``s_axi_rresp`` hold OKAY or SLVERR in every ``axi_clk``
        cycle out of reset, valid or not
      - AXI4-Lite master
@@ -428,6 +433,18 @@ sets the models' random draws (1 unless given).
        the core reset clears, with ``rst_n`` first sampled low from 1 to 10 ``clk`` edges
        after the edge that takes the read address. The answer must be SLVERR or OKAY with
        the value from before the reset.
+   * - ``+test=write_across_reset``
+     -
+     - A write of ``CTRL`` = 1 posted with the core reset starting from 6 ``clk`` edges
+       before to 10 after, in 17 resets. A write whose address or data is taken at an
+       edge that samples ``rst_n`` low must end with SLVERR, because the ``clk`` side is
+       in reset and cannot act on it (Interface, Core reset alone). A write taken before
+       the reset may end with either answer, and one taken after it must end with OKAY.
+       ``CTRL`` must then read 0, 0 and 1 in turn. The run prints each write's edge and answer,
+       and fails if no write was taken in reset. In ``signoff run --only bench`` on the
+       bench that added the run and the RTL of 8588621, four writes were taken in reset,
+       at the first, the second and, twice, the fourth edge that sampled ``rst_n`` low,
+       and three writes taken one to three edges before the reset ended with SLVERR.
    * - ``+test=stray_distance``
      - stray
      - The ray of ``stray`` with the leaf port held and a distance of +0.0 with the ray's
@@ -452,11 +469,13 @@ the word it read.
 
 ``+test=backtrack`` runs the backtracking cost alone after the resets. The twelve runs of
 the design description reach it through ``overflow``, so it has no run of its own there.
-Sign-off takes at most twelve runs at each level, so four tests follow another in one run
-with ``+then=``, which brings the tile up again before the second: ``stray_distance``
-after ``errors``, ``set_clash`` after ``invalidate``, ``reset_entry`` after ``resets`` and
-``read_across_reset`` after ``reset_sweep``. The node-cache bench runs its ``set_clash``
-after ``woken_retry`` in the same way, behind a core reset.
+Sign-off takes at most twelve runs at each level, so five tests follow another in one run
+with ``+then=``, which names one test or several with commas between them and brings the
+tile up again before each: ``stray_distance`` after ``errors``, ``set_clash`` after
+``invalidate``, ``reset_entry`` after ``resets``, and ``read_across_reset`` and then
+``write_across_reset`` after ``reset_sweep``. An empty or unknown name in the list fails
+the run. The node-cache bench runs its ``set_clash`` after ``woken_retry`` in the same
+way, behind a core reset.
 
 Backtracking cost
 ~~~~~~~~~~~~~~~~~
@@ -767,6 +786,14 @@ that case was run on a copy of the RTL with this one fault, which was not kept. 
 with seven errors, among them a woken read of lane 2 on bank 2 that got a retry while a
 plain request of lane 3 hit, and a plain request of lane 3 that hit while a refused woken
 read of lane 1 waited.
+
+A fault that removes the write response's assignment in the AXI4-Lite slave, so that
+``s_axi_bresp`` stays OKAY, is caught by ``write_across_reset``. On a copy of the RTL with
+this one fault, which was not kept, the four writes taken in reset answered OKAY, and the
+AXI4-Lite master's check saw two of them answered after the ninth edge of the reset. The
+same fault in the read response, so that ``s_axi_rresp`` stays OKAY, is caught by
+``read_across_reset`` on a one-fault copy, where reads that the reset overtook answered
+OKAY with zero data.
 
 Node-cache testbench
 --------------------

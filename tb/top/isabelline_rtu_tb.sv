@@ -1568,6 +1568,131 @@ module isabelline_rtu_tb;
     check_counters("after reads across core resets");
   endtask
 
+  // edges of a write across a core reset, counted from the start of the watch
+  bit write_watch = 0;
+  int unsigned write_edge = 0;
+  int unsigned write_address_edge = 0;
+  int unsigned write_data_edge = 0;
+  int unsigned write_reset_edge = 0;
+  bit write_address_low = 0;
+  bit write_data_low = 0;
+
+  always @(posedge clk) begin
+    if (!write_watch) begin
+      write_edge = 0;
+      write_address_edge = 0;
+      write_data_edge = 0;
+      write_reset_edge = 0;
+      write_address_low = 0;
+      write_data_low = 0;
+    end else begin
+      write_edge++;
+      if (!rst_n && write_reset_edge == 0)
+        write_reset_edge = write_edge;
+      if (axi_edge && s_axi_awvalid && s_axi_awready && write_address_edge == 0) begin
+        write_address_edge = write_edge;
+        write_address_low = !rst_n;
+      end
+      if (axi_edge && s_axi_wvalid && s_axi_wready && write_data_edge == 0) begin
+        write_data_edge = write_edge;
+        write_data_low = !rst_n;
+      end
+    end
+  end
+
+  // A write whose address or data is taken at an edge that samples rst_n low must end with
+  // SLVERR, because the clk side is in reset and cannot act on it. One taken before the
+  // reset may end with either answer.
+  task automatic write_across_reset(input int shift, inout int unsigned in_reset, inout int unsigned slverr_before);
+    logic [1:0] response;
+    bit completed;
+    int unsigned reset_delay;
+    int unsigned write_delay;
+    int unsigned taken_edge;
+    bit taken_in_reset;
+    bit taken_after;
+    string answer;
+    string when;
+
+    reset_delay = shift > 0 ? shift : 0;
+    write_delay = shift < 0 ? -shift : 0;
+    @(posedge axi_clk);
+    write_watch = 1;
+    fork
+      begin
+        clocks(reset_delay);
+        core_reset_low(CORE_RESET_CYCLES);
+      end
+      begin
+        clocks(write_delay);
+        u_axi.write(CTRL, 1, response, completed);
+      end
+    join
+    clocks(2);
+    write_watch = 0;
+    core_reset_seen();
+
+    taken_edge = write_address_edge > write_data_edge ? write_address_edge : write_data_edge;
+    taken_in_reset = write_address_low || write_data_low;
+    taken_after = !taken_in_reset && write_address_edge > write_reset_edge
+                  && write_data_edge > write_reset_edge;
+    if (!completed)
+      answer = "no answer";
+    else if (response === OKAY)
+      answer = "OKAY";
+    else if (response === SLVERR)
+      answer = "SLVERR";
+    else
+      answer = $sformatf("response %b", response);
+    if (write_address_edge == 0 || write_data_edge == 0)
+      when = "never taken";
+    else if (taken_in_reset)
+      when = $sformatf("taken in reset at E1 + %0d", taken_edge - write_reset_edge);
+    else if (taken_after)
+      when = "taken after the reset";
+    else
+      when = $sformatf("taken at E1 - %0d", write_reset_edge - taken_edge);
+    $display("write_across_reset: core reset from %0d clk edges %s the write is posted, %s: %s",
+             shift < 0 ? -shift : shift, shift < 0 ? "before" : "after", when, answer);
+
+    if (write_reset_edge == 0)
+      miss("write_across_reset: rst_n was never sampled low");
+    else if (!completed)
+      miss($sformatf("write_across_reset: a write %s got no answer", when));
+    else if (taken_in_reset) begin
+      in_reset++;
+      if (response !== SLVERR)
+        miss($sformatf("write_across_reset: a write %s answered %s, expected SLVERR", when, answer));
+      register_expect(CTRL, '1, 0, "CTRL after a write taken in a core reset");
+    end else if (taken_after) begin
+      if (response !== OKAY)
+        miss($sformatf("write_across_reset: a write %s answered %s, expected OKAY", when, answer));
+      register_expect(CTRL, '1, 1, "CTRL after a write taken after a core reset");
+    end else begin
+      if (response === SLVERR)
+        slverr_before++;
+      else if (response !== OKAY)
+        miss($sformatf("write_across_reset: a write %s answered %s, expected SLVERR or OKAY", when, answer));
+      register_expect(CTRL, '1, 0, "CTRL after a write taken before a core reset");
+    end
+  endtask
+
+  task automatic test_write_across_reset();
+    int unsigned in_reset = 0;
+    int unsigned slverr_before = 0;
+
+    environment("normal");
+    u_axi.delay_max = 0;
+    bring_up();
+    for (int shift = -6; shift <= 10; shift++)
+      write_across_reset(shift, in_reset, slverr_before);
+    $display("write_across_reset: %0d writes taken in reset, %0d taken before it ended with SLVERR",
+             in_reset, slverr_before);
+    if (in_reset == 0)
+      miss("write_across_reset: no write was taken while rst_n was low, so none tested SLVERR");
+    check_counters("after writes across core resets");
+  endtask
+
   // one ray of the stray case, and a distance with its tag while the leaf port is held
   task automatic stray_run(input int unsigned later, input bit from_record, input int unsigned hold);
     int unsigned taken_before;
@@ -1697,6 +1822,7 @@ module isabelline_rtu_tb;
       "reset_sweep": test_reset_sweep();
       "set_clash": test_set_clash();
       "read_across_reset": test_read_across_reset();
+      "write_across_reset": test_write_across_reset();
       "stray_distance": test_stray_distance();
       "reset_entry": test_reset_entry();
       default: miss($sformatf("no test named %s", name));
@@ -1721,10 +1847,28 @@ module isabelline_rtu_tb;
 
     run_test(test);
 
-    // a second test, which brings the tile up again, so that one run can hold two
+    // more tests after the first, with commas between them
     if ($value$plusargs("then=%s", then_test)) begin
-      $display("test %s after %s", then_test, test);
-      run_test(then_test);
+      string previous;
+      int start;
+
+      previous = test;
+      start = 0;
+      for (int index = 0; index <= then_test.len(); index++) begin
+        if (index == then_test.len() || then_test[index] == ",") begin
+          string next;
+
+          next = then_test.substr(start, index - 1);
+          if (next.len() == 0)
+            miss($sformatf("an empty test name in +then=%s", then_test));
+          else begin
+            $display("test %s after %s", next, previous);
+            run_test(next);
+            previous = next;
+          end
+          start = index + 1;
+        end
+      end
     end
     finish();
   end
