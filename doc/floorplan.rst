@@ -561,7 +561,19 @@ zero after the route of every signal net that follows (Release build). A cell th
 leave a path under the setup margin is taken out again, and the hold miss stays, since on
 the lane of 167db5c a delay cell of 33.8 ps took ``disp_valid`` to -35.1 ps of setup. Every level runs that stage (ECO stage on the routed lane). In both
 partitions the ECO stage also repairs setup by sizing and threshold swaps, without new
-buffers, whose nets would have no guides on the routed database. At every level, the
+buffers, whose nets would have no guides on the routed database. In the node cache, whose
+BIST command inputs run from the south edge to the collars of every bank and reach
+registers that are clocked ahead of the port budgets' reference (design review, DR19),
+the repairs after global routing and in the ECO stage aim those inputs 25 ps inside their
+budget, since the route of every signal net after the ECO stage slows them by several
+picoseconds; the final stage and sign-off read the budget unchanged. Before its sizing,
+the ECO stage there takes out each repeater that an earlier repair put on an input path
+short of the setup margin, where that raises the worst setup slack at the repeater's
+driver and keeps its hold, and puts the others back. After the sizing, the registers at
+which such paths are still short get a clock buffer in front of their clock pins on their
+leaf net, which stays only if each of them gains setup at its data pin, keeps the hold
+margin there and keeps 25 ps of setup on the paths that it launches: the BIST collars'
+registers drive the memories' pins with hundreds of picoseconds to spare. At every level, the
 scan flop behind an output whose path has less than 10 ps of setup grows a size at a time
 while that helps, since the route that follows took the node cache's ``busy`` output from
 no miss in the stage to -0.4 ps on the first release build. After it, every signal

@@ -33,6 +33,32 @@ proc load_clocked_stage {stage corners} {
     set_layers
 }
 
+# repair against a tighter input budget
+# a level may name input ports whose paths the routes after the repair are known to slow (a dict of port
+# pattern and margin in ps, input_budget_margin). their budget is the constraints' own plus the margin,
+# in this session only, so that the repair leaves that much slack to the routes; the final stage and
+# sign-off read the constraints unchanged. the constraints set the budget and its reference at the
+# global level, where this reads them
+proc tighten_input_budgets {} {
+    global input_budget_margin
+    if {![info exists input_budget_margin]} {
+        return
+    }
+    foreach name {budget outside} {
+        if {![info exists ::$name]} {
+            error "tighten_input_budgets: the constraints set no $name"
+        }
+    }
+    dict for {pattern margin} $input_budget_margin {
+        set ports [get_ports $pattern]
+        if {![llength $ports]} {
+            error "tighten_input_budgets: no port matches $pattern"
+        }
+        set_input_delay {*}$::outside -max [expr {$::budget + $margin}] $ports
+        puts "input budget: [llength $ports] ports $pattern repaired against [expr {$::budget + $margin}] ps, $margin ps over the constraints"
+    }
+}
+
 # hold repair may use the kit's delay cells, which the flow's list of weak cells otherwise bars. they
 # take about half as many cells as plain buffers. a hold buffer goes in at the driver, ahead of
 # functional loads too: one ahead of a scan input, put in after global routing, took a box-tester path

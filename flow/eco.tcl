@@ -35,6 +35,7 @@ source flow/$level/cts.tcl
 source flow/$level/route.tcl
 report_clocked_stage 12_before_eco
 report_clock_slew
+tighten_input_budgets
 
 # cells before repair, by name, with their master and place
 set block [ord::get_db_block]
@@ -184,12 +185,158 @@ dict for {name slow} $slow_nets {
     incr split
 }
 
+# repeaters on the input paths
+# a level that asks for it (eco_input_unbuffer) loses the repeaters that the earlier setup repairs put on
+# its input paths short of the setup margin, where that raises the worst setup slack at the repeater's
+# driver and keeps its hold: the node cache's BIST command decode drives collars in every bank, and the
+# repeater that isolated one of them cost its path more than the load it took away (run records, Seventh
+# release build). a repeater whose removal does not pay is put back as it was
+proc input_path_repeaters {margin} {
+    set names {}
+    foreach path [find_timing_paths -path_delay max -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
+        if {![[get_property $path startpoint] is_top_level_port] || [[get_property $path endpoint] is_top_level_port]} {
+            continue
+        }
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output" || [$pin is_top_level_port]} {
+                continue
+            }
+            set cell [get_cells -of_objects $pin]
+            if {[string match rebuffer* [get_full_name $cell]] && [get_full_name $cell] ni $names} {
+                lappend names [get_full_name $cell]
+            }
+        }
+    }
+    return $names
+}
+
+if {[info exists eco_input_unbuffer] && $eco_input_unbuffer} {
+    set unbuffered 0
+    foreach name [input_path_repeaters $eco_setup_repair_margin] {
+        set cell [get_cells $name]
+        set input_net [get_nets -of_objects [get_pins $name/A]]
+        set driver [get_pins -of_objects $input_net -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            continue
+        }
+        set setup_before [get_property $driver slack_max]
+        set hold_before [get_property $driver slack_min]
+        set master [get_property $cell ref_name]
+        set output_net [get_full_name [get_nets -of_objects [get_pins $name/Y]]]
+        set loads [lmap pin [get_pins -of_objects [get_nets $output_net] -filter "direction == input"] {get_full_name $pin}]
+        set location [[sta::sta_to_db_inst $cell] getLocation]
+        remove_buffers $cell
+        set setup_after [get_property $driver slack_max]
+        set hold_after [get_property $driver slack_min]
+        if {$setup_after > $setup_before && $hold_after >= min($hold_before, $hold_margin)} {
+            puts [format "eco: %s (%s, %d loads) removed, setup at %s from %.1f to %.1f ps, hold from %.1f to %.1f ps" \
+                $name $master [llength $loads] [get_full_name $driver] $setup_before $setup_after $hold_before $hold_after]
+            incr unbuffered
+            continue
+        }
+        insert_buffer -buffer_cell $master -net [get_nets -of_objects $driver] -load_pins [get_pins $loads] \
+            -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]] \
+            -buffer_name $name -net_name $output_net
+        puts [format "eco: %s kept, its removal would take setup at %s from %.1f to %.1f ps and hold from %.1f to %.1f ps" \
+            $name [get_full_name $driver] $setup_before $setup_after $hold_before $hold_after]
+    }
+    puts "eco: $unbuffered repeaters removed from the input paths"
+}
+
 # setup inside the level
 # a level that asks for it gets setup repair by sizing and threshold swaps. new buffers need guides that
 # the routed nets lack (RSZ-0075), so rebuffering is left out
 if {[info exists eco_setup_repair] && $eco_setup_repair} {
     repair_timing -setup -setup_margin $eco_setup_repair_margin -skip_buffering -skip_gate_cloning \
         -skip_buffer_removal -repair_tns 100
+}
+
+# clock skew at the input paths' registers
+# a level that asks for it (eco_input_skew) delays the clock of the registers at which its input paths
+# stay short of the setup margin after sizing, by a clock buffer in front of their clock pins on their
+# leaf net. it pays where those registers launch paths with wide setup slack and take their data with
+# hold to spare, as the node cache's BIST collars do, whose registers drive the memories' pins and are
+# clocked ahead of the port budgets' reference. the buffer comes out again unless every register behind
+# it gains setup at its data pin, keeps the hold margin there and the setup margin on the paths that it
+# launches
+proc register_output_slack {cell} {
+    set slack 1e9
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+        set slack [expr {min($slack, [get_property $pin slack_max])}]
+    }
+    return $slack
+}
+
+if {[info exists eco_input_skew] && $eco_input_skew} {
+    set eco_launch_margin 25
+    set by_leaf [dict create]
+    foreach path [find_timing_paths -path_delay max -slack_max $eco_setup_repair_margin -group_path_count 1000 \
+        -endpoint_path_count 1] {
+        set endpoint [get_property $path endpoint]
+        if {![[get_property $path startpoint] is_top_level_port] || [$endpoint is_top_level_port]} {
+            continue
+        }
+        set register [get_cells -of_objects $endpoint]
+        set clock_pin [get_pins -quiet [get_full_name $register]/CLK]
+        if {[llength $clock_pin] != 1 || [get_property $endpoint direction] ne "input"} {
+            continue
+        }
+        dict lappend by_leaf [get_full_name [get_nets -of_objects $clock_pin]] [get_full_name $register]
+    }
+    set skewed 0
+    dict for {leaf registers} $by_leaf {
+        set registers [lsort -unique $registers]
+        set before [dict create]
+        foreach name $registers {
+            dict set before $name [get_property [get_pins $name/D] slack_max]
+        }
+        set x_sum 0
+        set y_sum 0
+        foreach name $registers {
+            set box [[sta::sta_to_db_inst [get_cells $name]] getBBox]
+            set x_sum [expr {$x_sum + ([$box xMin] + [$box xMax]) / 2.0}]
+            set y_sum [expr {$y_sum + ([$box yMin] + [$box yMax]) / 2.0}]
+        }
+        set x [expr {$x_sum / [llength $registers] / $dbu}]
+        set y [expr {$y_sum / [llength $registers] / $dbu}]
+        set buffer skew_eco_$skewed
+        insert_buffer -buffer_cell [lindex $clock_buffers 0] -net [get_nets $leaf] \
+            -load_pins [get_pins [lmap name $registers {string cat $name /CLK}]] -location [list $x $y] \
+            -buffer_name $buffer -net_name skew_eco_net_$skewed
+        set pays 1
+        set figures {}
+        foreach name $registers {
+            set data [get_pins $name/D]
+            set setup [get_property $data slack_max]
+            set hold [get_property $data slack_min]
+            set launched [register_output_slack [get_cells $name]]
+            lappend figures [format "%s setup %.1f to %.1f ps, hold %.1f ps, launched %.1f ps" $name \
+                [dict get $before $name] $setup $hold $launched]
+            if {$setup <= [dict get $before $name] || $hold < $hold_margin || $launched < $eco_launch_margin} {
+                set pays 0
+            }
+        }
+        if {$pays} {
+            puts "eco: [llength $registers] registers of $leaf behind $buffer at [format {(%.1f, %.1f)} $x $y]: [join $figures {; }]"
+            incr skewed
+            continue
+        }
+        # the buffer comes out, and its loads go back to the leaf net
+        set inst [sta::sta_to_db_inst [get_cells $buffer]]
+        set input [[$inst findITerm A] getNet]
+        set output [[$inst findITerm Y] getNet]
+        foreach iterm [$output getITerms] {
+            if {[$iterm getInst] ne $inst} {
+                $iterm disconnect
+                $iterm connect $input
+            }
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        puts "eco: no clock buffer for [llength $registers] registers of $leaf, it would not pay: [join $figures {; }]"
+    }
+    puts "eco: $skewed clock buffers in front of the input paths' registers"
 }
 
 # setup at the output ports

@@ -20,6 +20,7 @@ read_constraints
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -global_routing
 report_stage 10_before_repair
+tighten_input_budgets
 
 # repair with routed parasitics
 # each repair moves cells, and only the nets that the moves touch are routed again. FIRST_PASS=1 leaves
@@ -48,6 +49,11 @@ if {!([info exists ::env(FIRST_PASS)] && $::env(FIRST_PASS))} {
 check_placement -verbose
 global_connect
 
+# the report reads the constraints' own budgets
+if {[info exists input_budget_margin]} {
+    read_constraints
+    set_wire_rc -clock -layer $clock_wire_layer
+}
 estimate_parasitics -global_routing
 save_stage 10_groute
 report_clocked_stage 10_groute
