@@ -186,11 +186,12 @@ dict for {name slow} $slow_nets {
 }
 
 # repeaters on the input paths
-# a level that asks for it (eco_input_unbuffer) loses the repeaters that the earlier setup repairs put on
-# its input paths short of the setup margin, where that raises the worst setup slack at the repeater's
-# driver and keeps its hold: the node cache's BIST command decode drives collars in every bank, and the
-# repeater that isolated one of them cost its path more than the load it took away (run records, Seventh
-# release build). a repeater whose removal does not pay is put back as it was
+# a level that repairs inputs against a tighter budget (input_budget_margin) loses the repeaters that the
+# earlier setup repairs put on its input paths short of the setup margin, where that raises the worst
+# setup slack at the repeater's driver and keeps its hold: the node cache's BIST command decode drives
+# collars in every bank, and the repeater that isolated one of them cost its path more than the load it
+# took away (run records, Seventh release build). a repeater whose removal does not pay is put back as it
+# was
 proc input_path_repeaters {margin} {
     set names {}
     foreach path [find_timing_paths -path_delay max -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
@@ -211,7 +212,7 @@ proc input_path_repeaters {margin} {
     return $names
 }
 
-if {[info exists eco_input_unbuffer] && $eco_input_unbuffer} {
+if {[info exists input_budget_margin]} {
     set unbuffered 0
     foreach name [input_path_repeaters $eco_setup_repair_margin] {
         set cell [get_cells $name]
@@ -253,13 +254,12 @@ if {[info exists eco_setup_repair] && $eco_setup_repair} {
 }
 
 # clock skew at the input paths' registers
-# a level that asks for it (eco_input_skew) delays the clock of the registers at which its input paths
-# stay short of the setup margin after sizing, by a clock buffer in front of their clock pins on their
-# leaf net. it pays where those registers launch paths with wide setup slack and take their data with
-# hold to spare, as the node cache's BIST collars do, whose registers drive the memories' pins and are
-# clocked ahead of the port budgets' reference. the buffer comes out again unless every register behind
-# it gains setup at its data pin, keeps the hold margin there and the setup margin on the paths that it
-# launches
+# such a level also delays the clock of the registers at which its input paths stay short of the setup
+# margin after sizing, by a clock buffer in front of their clock pins on their leaf net. it pays where
+# those registers launch paths with wide setup slack and take their data with hold to spare, as the node
+# cache's BIST collars do, whose registers drive the memories' pins and are clocked ahead of the port
+# budgets' reference. the buffer comes out again unless every register behind it gains setup at its data
+# pin, keeps the hold margin there and the setup margin on the paths that it launches
 proc register_output_slack {cell} {
     set slack 1e9
     foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
@@ -268,7 +268,7 @@ proc register_output_slack {cell} {
     return $slack
 }
 
-if {[info exists eco_input_skew] && $eco_input_skew} {
+if {[info exists input_budget_margin]} {
     set eco_launch_margin 25
     set by_leaf [dict create]
     foreach path [find_timing_paths -path_delay max -slack_max $eco_setup_repair_margin -group_path_count 1000 \

@@ -20,5 +20,3 @@ set input_budget_margin {bist_cmd_* 25}
 # missed by up to 9.2 ps at 33 endpoints. a third round at 20 ps put in 3,323 hold buffers, and its ECO
 # route still had 229 violations after twelve passes, 236 after the eleventh, so it was stopped (Node
 # cache at the crossbar's width, Third ECO round). the stage keeps the flow's margin here
-set eco_input_unbuffer 1
-set eco_input_skew 1
