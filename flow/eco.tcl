@@ -226,8 +226,19 @@ if {[info exists input_budget_margin]} {
         set master [get_property $cell ref_name]
         set output_net [get_full_name [get_nets -of_objects [get_pins $name/Y]]]
         set loads [lmap pin [get_pins -of_objects [get_nets $output_net] -filter "direction == input"] {get_full_name $pin}]
-        set location [[sta::sta_to_db_inst $cell] getLocation]
-        remove_buffers $cell
+        set inst [sta::sta_to_db_inst $cell]
+        set location [$inst getLocation]
+        # remove_buffers stops with GRT-0703 inside the incremental global route, so the loads move by hand
+        set input [[$inst findITerm A] getNet]
+        set output [[$inst findITerm Y] getNet]
+        foreach iterm [$output getITerms] {
+            if {[$iterm getInst] ne $inst} {
+                $iterm disconnect
+                $iterm connect $input
+            }
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
         set setup_after [get_property $driver slack_max]
         set hold_after [get_property $driver slack_min]
         if {$setup_after > $setup_before && $hold_after >= min($hold_before, $hold_margin)} {
