@@ -77,6 +77,9 @@ FLOORPLAN_ENV_isabelline_rtu := TOP_WIDTH
 
 PARTITIONS_isabelline_rtu := rtu_lane rtu_node_cache
 
+# the node cache's ECO stage sources its steps on the input paths
+ECO_FILES_rtu_node_cache := flow/eco_inputs.tcl
+
 # the partitions' clock hooks source the H-tree
 CTS_FILES_rtu_lane := flow/htree.tcl
 CTS_FILES_rtu_node_cache := flow/htree.tcl
@@ -122,7 +125,7 @@ $(call stage,$(1)/10_groute,build/$(1)/10_groute.odb,$(1)/9_cts,\
 $(call stage,$(1)/11_route,build/$(1)/11_route.odb,$(1)/10_groute,\
 	flow/route.tcl $(call backend_stage,$(1)),FLOW_THREADS ROUTE_ITERATIONS,$(openroad_tool))
 $(call stage,$(1)/12_eco,build/$(1)/12_eco.odb,$(1)/11_route $(foreach name,$(PARTITIONS_$(1)),$(name)/views),\
-	flow/eco.tcl flow/$(1)/place.tcl $(call cts_files,$(1)) flow/$(1)/route.tcl $(call backend_stage,$(1)),FLOW_THREADS,$(openroad_tool))
+	flow/eco.tcl $(ECO_FILES_$(1)) flow/$(1)/place.tcl $(call cts_files,$(1)) flow/$(1)/route.tcl $(call backend_stage,$(1)),FLOW_THREADS,$(openroad_tool))
 $(call stage,$(1)/13_eco_route,build/$(1)/13_eco_route.odb,$(1)/12_eco,\
 	flow/eco_route.tcl $(call openroad_files,$(1)),FLOW_THREADS ROUTE_ITERATIONS,$(openroad_tool))
 $(call stage,$(1)/final,$(foreach file,final.odb final.def final.v parasitics/SS.spef parasitics/TT.spef parasitics/FF.spef,build/$(1)/$(file)),\
