@@ -200,10 +200,12 @@ second release build showed.
      - The node cache's BIST command inputs cross the partition on wire to bank 3's data
        collar and missed setup by 15.2 ps at SS.
      - medium
-     - Open. A register stage for the command in each bank. On the release build the
-       path to bank 2's tag collar had -5.3 ps before the ECO stage, and the stage's own
-       delay cell (DR28) took it to -30.0 ps.
-     - not yet run
+     - Open. A register stage for the command in each bank is not built. The flow repairs
+       these inputs 25 ps inside their budget, and the ECO stage takes out a repeater on
+       their paths where that pays and delays the clock of collar registers that launch
+       with wide slack (Floorplan, Clock tree).
+     - Seventh release build: the node cache's sign-off passes setup at every corner in
+       both modes
    * - DR20
      - The budget's first form bounded each partition's spread and the offset between the
        two partitions' means. A lane with registers from 191 to 241 ps and a node cache from

@@ -566,13 +566,17 @@ BIST command inputs run from the south edge to the collars of every bank and rea
 registers that are clocked ahead of the port budgets' reference (design review, DR19),
 the repairs after global routing and in the ECO stage aim those inputs 25 ps inside their
 budget, since the route of every signal net after the ECO stage slows them by several
-picoseconds; the final stage and sign-off read the budget unchanged. Before its sizing,
-the ECO stage there takes out each repeater that an earlier repair put on an input path
-short of the setup margin, where that raises the worst setup slack at the repeater's
-driver and keeps its hold, and puts the others back. After the sizing, the registers at
-which such paths are still short get a clock buffer in front of their clock pins on their
-leaf net, which stays only if each of them gains setup at its data pin, keeps the hold
-margin there and keeps 25 ps of setup on the paths that it launches: the BIST collars'
+picoseconds; the final stage and sign-off read the budget unchanged. Before the
+incremental global route opens, the ECO stage there takes out each repeater that an
+earlier repair put on an input path short of the setup margin, where all its loads lie
+within 5 um of it, the removal raises the worst setup slack at the repeater's driver and
+hold keeps its margin; a repeater whose removal does not pay goes back inside the
+incremental global route, so that its nets get guides (flow/eco_inputs.tcl). After the
+sizing, the registers at which such paths are still short get a clock buffer in front of
+their clock pins on their leaf net, where each of them keeps 20 ps beyond the hold margin
+at its data pin and beyond 25 ps of setup on the paths that it launches, and the stage
+stops if the buffer breaks either margin. The step does not check the level's clock
+window (Clocking). The BIST collars'
 registers drive the memories' pins with hundreds of picoseconds to spare. At every level, the
 scan flop behind an output whose path has less than 10 ps of setup grows a size at a time
 while that helps, since the route that follows took the node cache's ``busy`` output from

@@ -519,6 +519,36 @@ empty.
      - not finished
      -
      -
+   * - ``rtu_lane``, seventh release build, mended RTL
+     - 3796cb5
+     - final, sign-off
+     - +2.7
+     - 0
+     - +9.4 ps at FF; SIGNOFF PASS
+     - none
+     - 0
+     -
+     -
+   * - ``rtu_node_cache``, seventh release build, mended RTL
+     - 3796cb5
+     - final, sign-off
+     - +4.8
+     - 0
+     - +2.7 ps at FF in sign-off; fails LVS and routing (one open net), parasitics and slew at one pin
+     - none
+     - 0
+     -
+     -
+   * - ``isabelline_rtu``, seventh release build, plan views
+     - 3796cb5
+     - detailed route, stopped
+     - +2.4
+     - 0
+     - +10.0 ps at FF
+     - 274 tiles
+     - 481 after 18 passes
+     -
+     -
 
 The top's run through scan and its clock trunk with the lane's placed views, its
 global-route trials and its placement with the 87 um west strip (-60.8 ps, commit d8c1c88,
@@ -532,6 +562,6 @@ the frozen RTL, Node cache at the crossbar's width, and the top's Fourth build, 
 M6's track period, Fifth build, delay chains spread out, Sixth build, far registers and a
 wider slew margin, Seventh build, the trunk at the plain width and an ECO stage, Partition H-trees,
 Release build, Second release build, Third and fourth release builds, Fifth release
-build, and Sixth release build.
+build, Sixth release build, and Seventh release build.
 The BIST simulation, the hit latency and the backtracking cost are recorded in BIST
 simulation and measured hit latency.

@@ -8,7 +8,7 @@ levels with 28 SRAM macros: the lane (`rtu_lane`, placed four times), the node c
 (`rtu_node_cache`) and the top (`isabelline_rtu`) with ray dispatch, the AXI4-Lite
 registers and the BIST controllers.
 
-**The design is not signed off.** The RTL was mended after the second release build for four faults that directed tests found (a node-cache livelock on a crowded set, read data across core reset, a stray distance taken for a waiting record, a ray taken as core reset acts; 8588621, run records, RTL mend after the second release build), and the benches test each. On the sixth release build of that RTL (Sixth release build, flow of 6e1ae94), built from an empty build folder, the lane, at its fixed outline of 24,612 um2, passes sign-off (SIGNOFF PASS: setup +2.9 ps, hold +9.4 ps, IR drop 0.92% and 0.86%). The node cache's slew miss of the fifth release build is mended (the ECO stage now splits such a net), and its one miss is setup at SS, -8.9 ps at 2 endpoints, on the BIST command input of bank 2's collar, whose register stage is not built (DR19). The top was built through global route on the partitions' plan views (276 overflowed tiles, setup +5.3 ps and hold +10.3 ps after its repair); its detailed route was still running when the session ended, and the top is neither routed nor signed off on the mended RTL. The last finished layout of the top is that of the second release build, of ca1fda3, whose RTL is the one before the mend, so the four faults stay open until the top is laid out again. The figures below that name the second release build are from the RTL before the mend. On the second release build,
+**The design is not signed off.** The RTL was mended after the second release build for four faults that directed tests found (a node-cache livelock on a crowded set, read data across core reset, a stray distance taken for a waiting record, a ray taken as core reset acts; 8588621, run records, RTL mend after the second release build), and the benches test each. The seventh release build of that RTL (Seventh release build, flow of 3796cb5), from an empty build folder, finished both partitions. The lane passes sign-off (SIGNOFF PASS, setup +2.9 ps, hold +9.4 ps). The node cache now meets setup, since its ECO stage takes a repeater out of the BIST command input path and delays the clock of two BIST collar registers (DR19). Its sign-off fails on one open net and on one slew pin: the open net is a repeater that the ECO stage put back on that path before the incremental global route opened, and the flow now puts it back inside the route (3db373f), but the node cache has not been laid out again with it; the slew pin is 326.4 ps against 320 ps on a register fed by bank 3's low data macro. Both partitions miss their own clock windows, the lane's by up to 11 ps. The top reached detailed routing on the partitions' plan views; after 18 passes its router still left between 401 and 481 violations in the last five, mostly shorts on M2 to M6, and it was stopped unfinished. The last finished layout of the top is therefore still that of the second release build, of ca1fda3, whose RTL is the one before the mend, so the four faults stay open until the top is laid out again. The figures below that name the second release build are from the RTL before the mend. On the second release build,
 whose inputs are those of ca1fda3 (Second release build), the lane and the node cache pass sign-off (SIGNOFF PASS, the lane also with `--release`),
 and the project's flat timing, flat clock tree, scan shift and four-state checks pass across
 all three levels. The top meets setup and hold in sign-off (+60.4 and +7.5 ps) and DRC, LVS and the levels check pass, but it is SIGNOFF FAIL: it misses slew at
@@ -53,15 +53,15 @@ Run records are cited by title and section, each with the commit that gave the f
 
 signoff/pending lists each miss with its figure and cause.
 
-- Top: not routed or signed off on the mended RTL (Sixth release build); the last finished layout of the top is the second release build's, of ca1fda3, with the RTL before the mend. Its power grid has a strap of each rail every 6.25 um on M8 and M9, and a ring of routing obstruction around each partition; neither is yet measured (design review, DR30 and DR31). The rows below that name the second release build were not measured again.
-- Node cache, sixth release build: setup at SS in the functional mode, -8.9 ps at 2 of 19,658 endpoints, from `bist_cmd_addr[6]` to the read enables of bank 2's tag and low data collars. The ECO stage's setup repair, which adds and removes no buffer, left -1.8 ps and the ECO route -8.6 ps.
+- Top: not routed or signed off on the mended RTL. On the seventh release build its detailed route on the partitions' plan views left 9,696 violations after its first pass and 481, mostly shorts on M2 to M6, after its eighteenth, no fewer than after its sixteenth, when it was stopped; their places were not read, since the router writes its report only at its end (Seventh release build). The last finished layout of the top is the second release build's, of ca1fda3, with the RTL before the mend. Its power grid has a strap of each rail every 6.25 um on M8 and M9, and a ring of routing obstruction around each partition; neither is yet measured (design review, DR30 and DR31). The rows below that name the second release build were not measured again.
+- Node cache, seventh release build: one open net, `net1179213525`, the output of a repeater that the ECO stage put back before the incremental global route opened; the flow now puts it back inside the route (3db373f), not yet laid out. One slew pin, 326.4 ps at SS against 320 ps, on a register fed by bank 3's low data macro; not traced. The ECO stage's clock buffer in front of bank 3's collar register is not checked against the clock window.
 - Top: one of the mutants in the top's draw survives (29 of 30), a fault of bank 2's woken-request compare that changes only when rays end; the node cache's bench catches it (Verification, Mutants).
 
 - Top: slew at 3 pins, up to 788.7 ps at SS, on nets across lane 3 between repeaters in the 4.32 um channel between lanes 2 and 3 and repeaters in the south strip (Second release build). The global router had routed them on M5 inside the lane, since with M7 at the top of its range it closed M7 over every partition; M8 now stands in its range with no capacity (design review, DR29), measured only at global route.
 - Top: static IR drop fed at the bumps, 5.35% on `VDD` and 10.31% on `VSS` against the top's 2% share, over 2% at the partitions' supply pins across the middle of every lane; the cause was not traced (Second release build).
 - Top: one spacing violation, found by sign-off's routing check and in the router's report, between the net of an ECO repeater placed 2.3 um from the node cache and the node cache's edge; the stage that routes it again left it (Second release build).
-- Node cache: its own clock window, 249.6 to 308.9 ps at SS and 174.7 to 217.3 ps at FF against 250 to 315 and 170 to 215 ps (Second release build). The flat clock targets are met.
-- Node cache: the BIST command inputs' register stage in each bank is not built (DR19); its paths now meet setup.
+- Both partitions miss their own clock windows (250 to 315 ps at SS, 170 to 215 ps at FF): the lane 269.3 to 323.0 and 188.8 to 226.2 ps, the node cache 244.4 to 316.4 and 172.2 to 222.0 ps (Seventh release build). The flat clock targets were met on the second release build and are not measured on the seventh.
+- Node cache: the BIST command inputs' register stage in each bank is not built (DR19); on the seventh release build their paths meet setup through the ECO stage's repeater removal and clock buffers.
 - Node cache: starting utilization, since its width follows from the crossbar (DR15).
 - Top: the middle channel is 12.96 um wide, over the 12 um limit.
 
